@@ -1,25 +1,35 @@
-# bi_flow_checker: synthesis, floorplan and placement; the tools' own command lines are in tools/
+# bi_flow_checker: synthesis, layout to GDS, and sign-off; the tools' own command lines are in tools/
 
 TOP := bi_flow_checker
 BUILD := build/flow
-THREADS := 4
+THREADS := 8
 RTL := rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/wires.tcl flow/checks.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_FLAGS :=
+# the netlist that the own simulations read; a test of the checks names another
+ROUTED_NETLIST := $(BUILD)/routed.v
 export BUILD THREADS
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place picture equivalence early check-floorplan ci-flow
+.PHONY: synth floorplan place cts route gds picture equivalence early check-floorplan ci-flow \
+  scan-shift reset-x check-targets own-checks signoff
 
-# stages, each with a saved database
+# stages, each with a saved database and DEF
 
 synth: $(BUILD)/synth/$(TOP).v
 
 floorplan: $(BUILD)/floorplan.odb
 
 place: $(BUILD)/placed.odb
+
+cts: $(BUILD)/cts.odb
+
+route: $(BUILD)/routed.odb
+
+gds: $(BUILD)/$(TOP).gds
 
 $(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
@@ -32,12 +42,25 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floor
 $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
 	$(LAYOUT) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
 
-# picture of the placed layout
-picture: $(BUILD)/placed.png
+# The tree and both modes' repairs run in two sessions, func first, because one session reads one
+# mode's constraints.
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/timing_reports.tcl
+	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
+	$(LAYOUT) flow/shift_hold.tcl > $(BUILD)/logs/shift_hold.log 2>&1 || (tail -30 $(BUILD)/logs/shift_hold.log; exit 1)
 
-$(BUILD)/placed.png: $(BUILD)/placed.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$(BUILD)/placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_reports.tcl
+	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
+
+$(BUILD)/$(TOP).gds: $(BUILD)/routed.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(BUILD)/routed.def -rd out=$@ -rd top=$(TOP) > $(BUILD)/logs/gds.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/gds.log; exit 1)
+
+# picture of the routed layout, committed as doc/layout.png
+picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/routed.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/routed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -30 $(BUILD)/logs/picture.log; exit 1)
 
 # checks of the placed design
 
@@ -53,3 +76,58 @@ check-floorplan: $(BUILD)/placed.odb
 
 # the flow part of CI
 ci-flow: place equivalence early check-floorplan
+
+# the project's own checks of the routed design, beside sign-off
+
+# The kit's cell models, renamed for the LVT and SLVT cells, as a run-time copy. Flops and latches get
+# 10 ps to their output, so that the zero-delay buffers of the clock tree cannot race the data. The
+# SLVT copy leaves out the primitives, which the LVT copy already defines.
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+$(BUILD)/checks/cells.v:
+	mkdir -p $(BUILD)/checks
+	for group in INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101; do \
+	  sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/^\(\s*\)buf (\(QN\?\|Q\), /\1buf #0.01 (\2, /' $(CELL_MODELS)/asap7sc7p5t_$$group.v; \
+	done > $@.part
+	for group in INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 AO_RVT_TT_201020 OA_RVT_TT_201020; do \
+	  sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODELS)/asap7sc7p5t_$$group.v; \
+	done >> $@.part
+	mv $@.part $@
+
+scan-shift: $(BUILD)/routed.odb $(BUILD)/checks/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
+	python3 scripts/scan_chains.py $(ROUTED_NETLIST) $(BUILD)/checks/scan_chains.svh
+	$(SIMULATE_SCAN_SHIFT)
+
+reset-x: $(BUILD)/routed.odb $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
+	$(SIMULATE_RESET_X)
+
+check-targets: $(BUILD)/routed.odb scripts/check_targets.py
+	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
+	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt
+
+own-checks: scan-shift reset-x check-targets
+
+# Whole sign-off from the committed files: every stage to GDS, the command, then the own checks.
+# A failing check of either kind still lets the others run, and the target fails at the end.
+signoff: $(BUILD)/$(TOP).gds doc/layout.png
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) check-targets || status=1; \
+	exit $$status
+
+# RTL tests: lint, then the sign-off command's function checks on the RTL and the bench
+.PHONY: lint test model ci
+
+lint:
+	verilator --lint-only -Wall --top-module $(TOP) lint/verilator.vlt $(RTL) models/*.v tb/models/ICGx1_ASAP7_75t_L.v
+
+test: lint
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test
+
+# protocol and bank pipeline models, outside CI (needs the rumur package)
+model:
+	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
+
+# everything CI runs: the RTL tests, and the flow through placement with its checks
+ci: test ci-flow

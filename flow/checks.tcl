@@ -16,8 +16,28 @@ proc check_constraints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock
   set text [utl::teeStringEnd]
-  if {[string match "*Warning*" $text] || [string match "*WARNING*" $text]} {
-    error "the constraints leave gaps"
+
+  # Behind the tree the timer lists the unread reserved header bits as endpoints. They drive
+  # nothing, so they are dropped from the count, and any other endpoint still fails.
+  set block [ord::get_db_block]
+  set gaps {}
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
+      set listing 1
+      continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+      set port [$block findBTerm $name]
+      if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+      lappend gaps $name
+      continue
+    }
+    set listing 0
+    if {[regexp {Warning|WARNING} $line]} { lappend gaps $line }
+  }
+  if {[llength $gaps]} {
+    error "the constraints leave gaps: [lrange $gaps 0 9]"
   }
 }
 
@@ -72,5 +92,18 @@ proc check_supplies {args} {
   }
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args
+  }
+}
+
+# Fails on any marker of the router's own rule check.
+proc check_router_markers {} {
+  utl::teeStringBegin
+  detailed_route -check_only
+  set text [utl::teeStringEnd]
+  if {![regexp {Number of violations = (\d+)} $text -> count]} {
+    error "the router's check printed no count"
+  }
+  if {$count} {
+    error "$count router markers left after detailed routing"
   }
 }

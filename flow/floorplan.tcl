@@ -42,8 +42,13 @@ initialize_floorplan -site $site \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 source flow/wires.tcl
-puts [format "core %.3f x %.3f um, cells and macros %.1f um2, utilization %.2f%%" \
+set summary [format "core %.3f x %.3f um, cells and macros %.1f um2, utilization %.2f%%" \
   $core_width $core_height $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}]]
+puts $summary
+file mkdir $out/reports
+set report [open $out/reports/floorplan.rpt w]
+puts $report $summary
+close $report
 
 # Macros in two rows flush with the north and south edges:
 #   north  bank 0, bank 1, reporter FIFOs, bank 2, bank 3

@@ -1,4 +1,4 @@
-# Layout picture from a DEF: cells and macros without the power grid
+# Layout picture from a DEF: macros, pins and the routed clock nets
 # Environment: PICTURE_DEF, PICTURE_PNG
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,6 +13,8 @@ read_def $::env(PICTURE_DEF)
 gui::show [join [list \
   {gui::set_display_controls "Nets/Power" visible false} \
   {gui::set_display_controls "Nets/Ground" visible false} \
+  {gui::set_display_controls "Nets/Signal" visible false} \
   {gui::set_display_controls "Instances/Physical/*" visible false} \
+  {gui::set_display_controls "Instances/StdCells/*" visible false} \
   {gui::set_display_controls "Misc/Scale bar" visible true} \
-  "save_image -width 1200 $::env(PICTURE_PNG)"] "\n"] false
+  "save_image -width 800 $::env(PICTURE_PNG)"] "\n"] false

@@ -88,7 +88,11 @@ proc remove_unread {net} {
   }
 }
 
-# Each chain runs from scan_in through SI and QN to scan_out, which the RTL tied low.
+# Each chain runs from scan_in through SI and QN to scan_out, which the RTL tied low. The last flop
+# reaches the port through an AND with scan_en, so that scan_out stays 0 in operation as in the RTL,
+# and is never unknown after reset, whatever that flop holds.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set gate_master [[ord::get_db] findMaster $scan_out_gate]
 dict for {chain flops} $chains {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set link [$port getNet]
@@ -107,9 +111,18 @@ dict for {chain flops} $chains {
     }
     incr step
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $link
+  [$gate findITerm B] connect $scan_enable
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
-  $port connect $link
+  set output [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $output
+  $port connect $output
+  set box [[lindex $flops end] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  $gate setDoNotTouch 1
   remove_unread $tied
   puts "scan chain $chain: [llength $flops] flops"
 }

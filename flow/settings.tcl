@@ -27,8 +27,8 @@ set top_bottom_pin_layer M5
 
 # power grid
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m5_strap {width 0.216 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.544 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
@@ -39,7 +39,23 @@ set ring_chain 15
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set unscanned_flops {*reset_sync*}
 set sync_first_stage {*sync*stage_1*}
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_L
+
+# clock tree
+set macro_clocks {rclk wclk}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_bound 25
+set clock_cluster_size 24
+set setup_margin 10
+set hold_margin 6
+set hold_buffer_percent 25
+set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
+
+# routing
+set route_adjustments {M2-M7 0.25}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -26,23 +26,34 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 close $loop_report
 
-# cells by threshold voltage, and utilization
+# cells by threshold voltage, and utilization; fill and taps apart, as sign-off counts them
 set block [ord::get_db_block]
-set counts [dict create L 0 SL 0 other 0]
+set counts [dict create L 0 SL 0 taps 0 fill 0 macros 0]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$master getName]
+  if {[lsearch -exact $fill_cells $name] >= 0} {
+    dict incr counts fill
+    continue
+  }
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
+  if {$name eq $tap_cell} {
+    dict incr counts taps
+  } elseif {[$master isBlock]} {
+    dict incr counts macros
+  } elseif {[regexp {_ASAP7_75t_(L|SL)$} $name -> flavour]} {
     dict incr counts $flavour
   } else {
-    dict incr counts other
+    error "cell $name is neither LVT nor SLVT"
   }
 }
+set cells [expr {[dict get $counts L] + [dict get $counts SL]}]
 set core [$block getCoreArea]
 set size_report [open $out/reports/${stage}_size.rpt w]
-puts $size_report [format "cells %d, LVT %d, SLVT %d (%.1f%%), macros and others %d" [llength [$block getInsts]] \
-  [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / [llength [$block getInsts]]}] [dict get $counts other]]
+puts $size_report [format "cells %d, LVT %d, SLVT %d (%.1f%%), taps %d, macros %d, fill %d" $cells \
+  [dict get $counts L] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}] \
+  [dict get $counts taps] [dict get $counts macros] [dict get $counts fill]]
 puts $size_report [format "utilization %.1f%% of the core, cells, taps and macros" \
   [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]]
 close $size_report

@@ -336,8 +336,9 @@ def check_scan(placed, settings, outputs, faults):
                 net_loads.setdefault(net, []).append((component, pin))
 
     def is_buffer(component):
+        """Repeaters, and the gate of a chain's output, which passes A while scan_en is 1."""
         master = components[component]["master"]
-        return master.startswith(("BUF", "INV", "HB"))
+        return master.startswith(("BUF", "INV", "HB")) or component.startswith("scan_out_gate_")
 
     def clock_of(component):
         net = pin_net.get((component, "CLK"))

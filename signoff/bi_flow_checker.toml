@@ -163,50 +163,130 @@ reason = "header bits 79 to 69 are reserved in every lane format and no rule rea
 
 [power]
 workload = "test=workload"
-# Bumps about 54 um apart on each rail, staggered between the rails, each fed over 12 um of its M9 strap.
+# Feed points of the chip above: for each rail every fourth M9 strap (43.2 um apart) at four heights
+# 32 um apart, each fed over 12 um of the strap as a bump would be. That leaves about a third of the
+# 3% for the drop of the levels above.
 sources.VDD = [
-  ["M9", 19.08, 26.00],
-  ["M9", 19.08, 32.00],
-  ["M9", 19.08, 38.00],
-  ["M9", 19.08, 90.00],
-  ["M9", 19.08, 96.00],
-  ["M9", 19.08, 102.00],
-  ["M9", 73.08, 26.00],
-  ["M9", 73.08, 32.00],
-  ["M9", 73.08, 38.00],
-  ["M9", 73.08, 90.00],
-  ["M9", 73.08, 96.00],
-  ["M9", 73.08, 102.00],
-  ["M9", 127.08, 26.00],
-  ["M9", 127.08, 32.00],
-  ["M9", 127.08, 38.00],
-  ["M9", 127.08, 90.00],
-  ["M9", 127.08, 96.00],
-  ["M9", 127.08, 102.00],
-  ["M9", 181.08, 26.00],
-  ["M9", 181.08, 32.00],
-  ["M9", 181.08, 38.00],
-  ["M9", 181.08, 90.00],
-  ["M9", 181.08, 96.00],
-  ["M9", 181.08, 102.00],
+  ["M9", 8.28, 10.00],
+  ["M9", 8.28, 16.00],
+  ["M9", 8.28, 22.00],
+  ["M9", 8.28, 42.00],
+  ["M9", 8.28, 48.00],
+  ["M9", 8.28, 54.00],
+  ["M9", 8.28, 74.00],
+  ["M9", 8.28, 80.00],
+  ["M9", 8.28, 86.00],
+  ["M9", 8.28, 106.00],
+  ["M9", 8.28, 112.00],
+  ["M9", 8.28, 118.00],
+  ["M9", 51.48, 10.00],
+  ["M9", 51.48, 16.00],
+  ["M9", 51.48, 22.00],
+  ["M9", 51.48, 42.00],
+  ["M9", 51.48, 48.00],
+  ["M9", 51.48, 54.00],
+  ["M9", 51.48, 74.00],
+  ["M9", 51.48, 80.00],
+  ["M9", 51.48, 86.00],
+  ["M9", 51.48, 106.00],
+  ["M9", 51.48, 112.00],
+  ["M9", 51.48, 118.00],
+  ["M9", 94.68, 10.00],
+  ["M9", 94.68, 16.00],
+  ["M9", 94.68, 22.00],
+  ["M9", 94.68, 42.00],
+  ["M9", 94.68, 48.00],
+  ["M9", 94.68, 54.00],
+  ["M9", 94.68, 74.00],
+  ["M9", 94.68, 80.00],
+  ["M9", 94.68, 86.00],
+  ["M9", 94.68, 106.00],
+  ["M9", 94.68, 112.00],
+  ["M9", 94.68, 118.00],
+  ["M9", 137.88, 10.00],
+  ["M9", 137.88, 16.00],
+  ["M9", 137.88, 22.00],
+  ["M9", 137.88, 42.00],
+  ["M9", 137.88, 48.00],
+  ["M9", 137.88, 54.00],
+  ["M9", 137.88, 74.00],
+  ["M9", 137.88, 80.00],
+  ["M9", 137.88, 86.00],
+  ["M9", 137.88, 106.00],
+  ["M9", 137.88, 112.00],
+  ["M9", 137.88, 118.00],
+  ["M9", 181.08, 10.00],
+  ["M9", 181.08, 16.00],
+  ["M9", 181.08, 22.00],
+  ["M9", 181.08, 42.00],
+  ["M9", 181.08, 48.00],
+  ["M9", 181.08, 54.00],
+  ["M9", 181.08, 74.00],
+  ["M9", 181.08, 80.00],
+  ["M9", 181.08, 86.00],
+  ["M9", 181.08, 106.00],
+  ["M9", 181.08, 112.00],
+  ["M9", 181.08, 118.00],
 ]
 sources.VSS = [
-  ["M9", 48.28, 26.00],
-  ["M9", 48.28, 32.00],
-  ["M9", 48.28, 38.00],
-  ["M9", 48.28, 90.00],
-  ["M9", 48.28, 96.00],
-  ["M9", 48.28, 102.00],
-  ["M9", 102.28, 26.00],
-  ["M9", 102.28, 32.00],
-  ["M9", 102.28, 38.00],
-  ["M9", 102.28, 90.00],
-  ["M9", 102.28, 96.00],
-  ["M9", 102.28, 102.00],
-  ["M9", 156.28, 26.00],
-  ["M9", 156.28, 32.00],
-  ["M9", 156.28, 38.00],
-  ["M9", 156.28, 90.00],
-  ["M9", 156.28, 96.00],
-  ["M9", 156.28, 102.00],
+  ["M9", 26.68, 10.00],
+  ["M9", 26.68, 16.00],
+  ["M9", 26.68, 22.00],
+  ["M9", 26.68, 42.00],
+  ["M9", 26.68, 48.00],
+  ["M9", 26.68, 54.00],
+  ["M9", 26.68, 74.00],
+  ["M9", 26.68, 80.00],
+  ["M9", 26.68, 86.00],
+  ["M9", 26.68, 106.00],
+  ["M9", 26.68, 112.00],
+  ["M9", 26.68, 118.00],
+  ["M9", 69.88, 10.00],
+  ["M9", 69.88, 16.00],
+  ["M9", 69.88, 22.00],
+  ["M9", 69.88, 42.00],
+  ["M9", 69.88, 48.00],
+  ["M9", 69.88, 54.00],
+  ["M9", 69.88, 74.00],
+  ["M9", 69.88, 80.00],
+  ["M9", 69.88, 86.00],
+  ["M9", 69.88, 106.00],
+  ["M9", 69.88, 112.00],
+  ["M9", 69.88, 118.00],
+  ["M9", 113.08, 10.00],
+  ["M9", 113.08, 16.00],
+  ["M9", 113.08, 22.00],
+  ["M9", 113.08, 42.00],
+  ["M9", 113.08, 48.00],
+  ["M9", 113.08, 54.00],
+  ["M9", 113.08, 74.00],
+  ["M9", 113.08, 80.00],
+  ["M9", 113.08, 86.00],
+  ["M9", 113.08, 106.00],
+  ["M9", 113.08, 112.00],
+  ["M9", 113.08, 118.00],
+  ["M9", 156.28, 10.00],
+  ["M9", 156.28, 16.00],
+  ["M9", 156.28, 22.00],
+  ["M9", 156.28, 42.00],
+  ["M9", 156.28, 48.00],
+  ["M9", 156.28, 54.00],
+  ["M9", 156.28, 74.00],
+  ["M9", 156.28, 80.00],
+  ["M9", 156.28, 86.00],
+  ["M9", 156.28, 106.00],
+  ["M9", 156.28, 112.00],
+  ["M9", 156.28, 118.00],
+  ["M9", 188.68, 10.00],
+  ["M9", 188.68, 16.00],
+  ["M9", 188.68, 22.00],
+  ["M9", 188.68, 42.00],
+  ["M9", 188.68, 48.00],
+  ["M9", 188.68, 54.00],
+  ["M9", 188.68, 74.00],
+  ["M9", 188.68, 80.00],
+  ["M9", 188.68, 86.00],
+  ["M9", 188.68, 106.00],
+  ["M9", 188.68, 112.00],
+  ["M9", 188.68, 118.00],
 ]

@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
+synthesis depth 2 (trial),2026-12-22,,synthesis,,,,,,12229,63948,depth4_placement.rst
+synthesis depth 4 (trial),2026-12-22,,synthesis,,,,,,13696,74488,depth4_placement.rst
+placement depth 4,2026-12-22,de77532,placement,66.3,0,-16.4,,,13740,85933,depth4_placement.rst
+global route probe depth 4,2026-12-22,de77532,global route,51.7,0,,17,,,85933,depth4_placement.rst
+placement depth 2,2026-12-22,de77532 and uncommitted flow,placement,70.9,0,-16.5,,,10374,68122,clock_tree_hold.rst
+clock tree depth 2 run 6,2026-12-22,de77532 and uncommitted flow,clock tree,75.3,0,5.0,,,,71329,clock_tree_hold.rst
+first route depth 2,2026-12-22,de77532 and uncommitted flow,routed and filled,50.2,0,6.9,0,0,,72815,first_route.rst
