@@ -27,3 +27,11 @@ define PROVE_EQUIVALENCE
 	cp tools/equivalence.yaml $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 endef
+
+# four-state simulation of the routed netlist with the kit's cell models, for the project's own checks
+NETLIST_SIMULATION = poppy sim -nospecify --threads $(THREADS) -I $(BUILD)/checks $(BUILD)/checks/cells.v \
+  models/fakeregfile_128x64.v models/fakeregfile_64x64.v $(ROUTED_NETLIST)
+SIMULATE_SCAN_SHIFT = $(NETLIST_SIMULATION) scripts/scan_shift_tb.sv --top scan_shift_tb \
+  > $(BUILD)/checks/scan_shift.log 2>&1; status=$$?; grep "^scan chain\|rror" $(BUILD)/checks/scan_shift.log; exit $$status
+SIMULATE_RESET_X = $(NETLIST_SIMULATION) scripts/reset_x_tb.sv --top reset_x_tb \
+  > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; grep "^reset\|rror" $(BUILD)/checks/reset_x.log; exit $$status
