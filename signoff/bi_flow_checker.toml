@@ -23,7 +23,7 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0, "ICGx1_ASAP7_75t_L/SE" = 0 }
+hold = { scan_en = 0, "ICGx*_ASAP7_75t_L/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow; synthesis leaves the scan outputs tied low; every clock gate's test enable is scan_en"
