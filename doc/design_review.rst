@@ -104,9 +104,10 @@ plusargs (see the verification plan).
      - Each bank queue keeps its headers sorted by timestamp.
      - ``test=order``
    * - C1
-     - With an empty queue a completion goes straight to lookup, and a
-       BIConflict stamped one earlier that arrives a cycle later is checked
-       after it, raising a false rule 4 violation.
+     - With an empty queue a header goes straight to lookup. A BIConflictAck
+       checked ahead of a BIConflict stamped one cycle earlier, which arrives a
+       cycle later, raises a false rule 5 violation, and the host's BIRsp a
+       false rule 6 violation.
      - high
      - Every header waits one full cycle in the queue before it issues, which
        spends the spare seventh cycle. One cycle is the largest skew between

@@ -40,8 +40,9 @@ Connections
 
 The upstream pipelines of the two directions may differ in length by at most
 one cycle. Headers that arrive further apart than that are still checked, but
-in arrival order rather than timestamp order, and a completion that overtakes
-its BIConflict by more than a cycle can raise a false rule 4 violation.
+in arrival order rather than timestamp order. A BIConflictAck that overtakes
+its BIConflict by more than a cycle then raises a false rule 5 violation, and
+the host's BIRsp a false rule 6 violation.
 
 The ring master recognizes answers by their command code (8 and above). A
 station passes every other slot on unchanged, so answers and requests for

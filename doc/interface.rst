@@ -287,8 +287,11 @@ read.
 
 The rules assume a device that serves a read which reaches it while its own
 BISnp to that line is open before it sends BIConflictAck (rule 7 flags one
-that does not), and that a BISnp never overtakes, on the link, a MemData for
-the same line that the device sent before it.
+that does not). A BISnp may reach the host ahead of an earlier MemData for the
+same line, because rule 4 accepts the BIConflict that follows. If the device
+serves such a read at once and its MemData reaches the host ahead of the BISnp,
+the host may answer with no BIConflict, and rule 6 flags that BIRsp under the
+base rule.
 
 A header raises at most one record. Where two rules could fail the lower
 number is reported (rule 3 before rule 6). When a rule fails on a flow whose

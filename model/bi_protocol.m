@@ -9,16 +9,17 @@ const
   -- The two codes are what the new rule writes for a BISnp that finds no
   -- read and when an undecided read completes. SERVE_IN_SNOOP lets the
   -- device serve a read while its own BISnp is open: never (0), always (1),
-  -- or for a BISnp checked under the new rule (2). LINK_ORDER says what may
-  -- overtake what at the host among S2M messages to one address: nothing
-  -- (0), MemData an earlier BISnp (1), also a BISnp an earlier MemData when
-  -- the BISnp was checked under the new rule (2), or both always (3).
+  -- or for a BISnp checked under the new rule (2). A BISnp may always reach
+  -- the host ahead of an earlier MemData to its line, and DATA_PASSES_SNOOP
+  -- says whether a MemData may pass an earlier BISnp. RULE_FOUR_NO_READ puts
+  -- back a clause that rule 4 once had (a conflict with the handshake at none
+  -- and no read pending), to show what it flags.
   RULE_BIT_MODE: 0;
   ECO_NO_READ_CODE: 5;
   ECO_READ_DONE_CODE: 5;
   SERVE_IN_SNOOP: 0;
-  LINK_ORDER: 1;
-  RULE_FOUR_NO_READ: 1;
+  DATA_PASSES_SNOOP: 1;
+  RULE_FOUR_NO_READ: 0;
   EARLY_ACK: 0;
   CHECKER_FAULT: 0;
 
@@ -92,7 +93,6 @@ type
     snoop_open: boolean;
     conflict: 0..2;
     snoop_met_read: boolean;
-    read_in_snoop: boolean;
     snoop_eco: boolean;
     data_behind_snoop: boolean;
     snoop_behind_data: boolean;
@@ -166,6 +166,8 @@ begin
       e.handshake := NONE;
     end;
 
+  -- Rule 4 is the same under both rules, so a BIConflict is taken in codes
+  -- 0, 1, 4 and 5 alike while a BISnp is open.
   case BI_CONFLICT:
     if !e.snoop_open | e.handshake = CONFLICT | e.handshake = ACKED
        | (RULE_FOUR_NO_READ = 1 & e.handshake = NONE & e.reads = 0) then
@@ -207,9 +209,6 @@ begin
 
   case BI_CONFLICT:
     if !link[a].snoop_open | link[a].conflict != 0 then return 4; end;
-    if RULE_FOUR_NO_READ = 1 & !link[a].snoop_eco & !link[a].read_in_snoop then
-      return 4;
-    end;
 
   case BI_CONFLICT_ACK:
     if link[a].conflict != 1 then return 5; end;
@@ -239,9 +238,6 @@ begin
   switch opcode
   case MEM_RD:
     link[a].reads := link[a].reads + 1;
-    if link[a].snoop_open then
-      link[a].read_in_snoop := true;
-    end;
 
   case MEM_WR, MEM_CLN_EVCT:
     link[a].writes := link[a].writes + 1;
@@ -258,7 +254,6 @@ begin
     link[a].snoop_open := true;
     link[a].conflict := 0;
     link[a].snoop_met_read := link[a].reads > 0;
-    link[a].read_in_snoop := link[a].reads > 0;
     link[a].snoop_eco := rule_bit;
     link[a].snoop_behind_data := carries(DRS, MEM_DATA, a);
 
@@ -266,7 +261,6 @@ begin
     link[a].snoop_open := false;
     link[a].conflict := 0;
     link[a].snoop_met_read := false;
-    link[a].read_in_snoop := false;
 
   case BI_CONFLICT:
     link[a].conflict := 1;
@@ -327,16 +321,6 @@ begin
   end;
   channels[c].count := channels[c].count - 1;
   undefine channels[c].slots[channels[c].count];
-end;
-
-function data_may_pass_snoop(a: address_t): boolean;
-begin
-  return LINK_ORDER >= 1;
-end;
-
-function snoop_may_pass_data(a: address_t): boolean;
-begin
-  return LINK_ORDER = 3 | (LINK_ORDER = 2 & link[a].snoop_eco);
 end;
 
 function may_serve_in_snoop(a: address_t): boolean;
@@ -506,11 +490,12 @@ end;
 ruleset a: address_t do
   rule "host takes MemData"
     heads(DRS, MEM_DATA, a)
-    & (!link[a].data_behind_snoop | data_may_pass_snoop(a))
+    & (!link[a].data_behind_snoop | DATA_PASSES_SNOOP = 1)
   ==>
   begin
     assert host[a].read_pending "MemData without a read";
-    cover "MemData passed its BISnp" RULE_BIT_MODE != 2 | link[a].data_behind_snoop;
+    cover "MemData passed its BISnp"
+      DATA_PASSES_SNOOP = 0 | SERVE_IN_SNOOP = 0 | link[a].data_behind_snoop;
     host[a].line := EXCLUSIVE;
     host[a].data := channels[DRS].slots[0].data;
     host[a].read_pending := false;
@@ -522,12 +507,11 @@ ruleset a: address_t do
 
   rule "host takes BISnp"
     heads(BISNP, BISNP_INV, a)
-    & (!link[a].snoop_behind_data | snoop_may_pass_data(a))
   ==>
   begin
     pop(BISNP);
     assert host[a].snoop = IDLE "second BISnp at the host";
-    cover "BISnp passed MemData" RULE_BIT_MODE != 2 | link[a].snoop_behind_data;
+    cover "BISnp passed MemData" link[a].snoop_behind_data;
     link[a].data_behind_snoop := false;
     link[a].snoop_behind_data := false;
     if host[a].read_pending then
@@ -617,7 +601,6 @@ begin
     link[a].snoop_open := false;
     link[a].conflict := 0;
     link[a].snoop_met_read := false;
-    link[a].read_in_snoop := false;
     link[a].snoop_eco := false;
     link[a].data_behind_snoop := false;
     link[a].snoop_behind_data := false;
