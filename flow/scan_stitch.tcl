@@ -93,6 +93,7 @@ proc remove_unread {net} {
 # and is never unknown after reset, whatever that flop holds.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set gate_master [[ord::get_db] findMaster $scan_out_gate]
+set buffer_master [[ord::get_db] findMaster $port_buffer]
 dict for {chain flops} $chains {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set link [$port getNet]
@@ -116,13 +117,23 @@ dict for {chain flops} $chains {
   [$gate findITerm B] connect $scan_enable
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
-  set output [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm Y] connect $output
-  $port connect $output
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
   set box [[lindex $flops end] getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   $gate setPlacementStatus PLACED
   $gate setDoNotTouch 1
+
+  # The port buffering of the placement skips a port behind a cell it must not touch, so the
+  # port gets its own buffer here, by the pin.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set output [odb::dbNet_create $block "scan_out_driven_$chain"]
+  [$buffer findITerm Y] connect $output
+  $port connect $output
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
   remove_unread $tied
   puts "scan chain $chain: [llength $flops] flops"
 }
