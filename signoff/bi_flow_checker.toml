@@ -290,3 +290,16 @@ sources.VSS = [
   ["M9", 188.68, 112.00],
   ["M9", 188.68, 118.00],
 ]
+
+# Outline at the RTL freeze: 56% starting utilization of the scan-inserted cells and macros, 3:2
+[[goal]]
+figure = "die_width_um"
+max = 190.674
+
+[[goal]]
+figure = "die_height_um"
+max = 127.71
+
+[[goal]]
+figure = "die_area_um2"
+max = 24351.0
