@@ -10,7 +10,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS :=
 # the netlist that the own simulations read; a test of the checks names another
 ROUTED_NETLIST := $(BUILD)/routed.v
-export BUILD THREADS
+# the installed flow, which holds the ASAP7 platform
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD THREADS FLOW_HOME
 
 include tools/tools.mk
 
@@ -68,7 +70,7 @@ equivalence: $(BUILD)/placed.odb
 	$(PROVE_EQUIVALENCE)
 
 early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
 
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
@@ -116,14 +118,17 @@ signoff: $(BUILD)/$(TOP).gds doc/layout.png
 	$(MAKE) check-targets || status=1; \
 	exit $$status
 
-# RTL tests: lint, then the sign-off command's function checks on the RTL and the bench
+# RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
 .PHONY: lint test model ci
 
 lint:
 	verilator --lint-only -Wall --top-module $(TOP) lint/verilator.vlt $(RTL) models/*.v tb/models/ICGx1_ASAP7_75t_L.v
 
+# The function checks need no fixed thread count, so they take every core.
+TEST_THREADS := $(shell nproc)
+
 test: lint
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_THREADS) --out build/signoff/test
 
 # protocol and bank pipeline models, outside CI (needs the rumur package)
 model:
