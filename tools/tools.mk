@@ -35,3 +35,8 @@ SIMULATE_SCAN_SHIFT = $(NETLIST_SIMULATION) scripts/scan_shift_tb.sv --top scan_
   > $(BUILD)/checks/scan_shift.log 2>&1; status=$$?; grep "^scan chain\|rror" $(BUILD)/checks/scan_shift.log; exit $$status
 SIMULATE_RESET_X = $(NETLIST_SIMULATION) scripts/reset_x_tb.sv --top reset_x_tb \
   > $(BUILD)/checks/reset_x.log 2>&1; status=$$?; grep "^reset\|rror" $(BUILD)/checks/reset_x.log; exit $$status
+
+# the testbench in four states on the RTL, one run per line of the design description's plusargs
+BENCH_SOURCES := models/fakeregfile_128x64.v models/fakeregfile_64x64.v tb/models/ICGx1_ASAP7_75t_L.v \
+  tb/bfc_bench_pkg.sv tb/bfc_reference_model.sv tb/bfc_scoreboard.sv tb/bfc_traffic.sv tb/bi_flow_checker_tb.sv
+FOUR_STATE_BENCH = poppy sim --threads 1 --timescale 1ns/1ps -I tb $(RTL) $(BENCH_SOURCES) --top bi_flow_checker_tb
