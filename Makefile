@@ -119,7 +119,7 @@ signoff: $(BUILD)/$(TOP).gds doc/layout.png
 	exit $$status
 
 # RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
-.PHONY: lint test model ci
+.PHONY: lint test model ci bench-four-state
 
 lint:
 	verilator --lint-only -Wall --top-module $(TOP) lint/verilator.vlt $(RTL) models/*.v tb/models/ICGx1_ASAP7_75t_L.v
@@ -129,6 +129,20 @@ TEST_THREADS := $(shell nproc)
 
 test: lint
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_THREADS) --out build/signoff/test
+
+# Every bench run in four states, outside CI: the sign-off command runs the bench in two. A run
+# passes on a zero exit and BENCH PASS as its last line.
+bench-four-state:
+	mkdir -p build/bench
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/bench/runs.txt
+	status=0; \
+	while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed -e 's/+test=//' -e 's/ +seed=/_/'); \
+	  $(FOUR_STATE_BENCH) $$arguments > build/bench/$$name.log 2>&1 || status=1; \
+	  tail -n 1 build/bench/$$name.log | grep -q '^BENCH PASS' || status=1; \
+	  echo "$$name: $$(tail -n 1 build/bench/$$name.log)"; \
+	done < build/bench/runs.txt; \
+	exit $$status
 
 # protocol and bank pipeline models, outside CI (needs the rumur package)
 model:
