@@ -68,6 +68,7 @@ scan-inserted area, and which the sign-off configuration holds as goals.
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off run, and the project's own checks |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage each, with its database and DEF in `build/flow` |
 | `make own-checks` | the project's own checks of the routed design: scan shift, reset from X, targets |
+| `make bench-four-state` | every bench run in four states on the RTL, outside CI (the sign-off command runs the bench in two) |
 | `make model` | the Murphi models of the protocol and the bank pipeline (Debian package `rumur`; outside CI) |
 
 `.ci/run` is what CI runs on a clean checkout. It calls `make ci`.
