@@ -137,7 +137,13 @@ generator keeps to the rest, so both can run together.
        contended queue (no record in either). Same-cycle order by timestamp,
        lane order on equal stamps, a two-cycle skew checked in arrival order,
        the timestamp wrap, back-to-back headers to one address and to two in
-       turn, and 400 cycles of random headers on six addresses in two banks.
+       turn. In every bank, every case of insertion into the sorted queue: an
+       arrival on each lane older than the first or only the second waiting
+       header, and each pair of lanes with stamps half the range apart, where
+       the later lane is older than a waiting header that the earlier one
+       stays behind although neither is older than the other, and the same
+       with three arrivals to an empty queue (30 drops per bank). Then 400
+       cycles of random headers on six addresses in two banks.
      - R11, C1
    * - ``+test=untracked``
      - A MemData dropped by a full queue, then a legal BISnp and BIRspI. A table
@@ -158,7 +164,12 @@ generator keeps to the rest, so both can run together.
        two per cycle on every other line or four lines apart and four per cycle
        on consecutive lines must drop nothing; two per cycle three lines apart
        is reported; three and four words per cycle must drop, and the drops
-       are counted against the overflow records.
+       are counted against the overflow records. With the rules off and a
+       capacity of 1, 166 bursts of up to eight words in up to three cycles
+       through the merge buffer, in which any lane leads a new word and words
+       are joined again in the next cycle. Only the sets granted twice may give
+       a capacity record. Sixteen of the bursts aim the second grant at each
+       of the eight entries and both sets of a word in turn.
      - R2, R3, R4, R5, C5
    * - ``+test=ring``
      - Ring-domain registers with their reset values and the reserved bit,
@@ -189,7 +200,11 @@ generator keeps to the rest, so both can run together.
        single-cycle pulses and in single-cycle dips, with no record lost,
        repeated or reordered. Then the port is held for 400 cycles while one bank
        raises a record every other cycle, and the records-lost record and
-       counter are checked.
+       counter are checked. Banks 0 to 3, then 4 to 7, raise a record in every
+       cycle with the port open for 150 cycles: each must be served in turn,
+       with at most eight records of other sources between two of its own.
+       Last, a core reset while every bank loses records at the held port, and
+       losses again after it, whose counts must start from zero.
      - R6
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Four phases of generated traffic with faults, bursts to one bank, device
@@ -236,9 +251,19 @@ The bench takes these readings where the interface specification is silent:
   error in its own slot or later.
 - A core-domain request is answered within 12 ring cycles when empty slots
   pass. The specification gives no bound.
+- The round robin into the FIFO serves every source that keeps its buffer
+  full within nine records, one per source. Full buffers go first, so the
+  bench checks the turn only while the sources concerned keep their buffers
+  full.
 
 Not covered
 -----------
+
+The queue-order assertion of the bank waits for a known reset, which a
+four-state simulator sees. In a two-state run from random initial values
+(Verilator with ``+verilator+rand+reset+2``) it fires at the first edge of
+``workload`` and ``order``, before reset has acted. The sign-off command's
+bench runs on the RTL do not start that way, and pass.
 
 The bench does not cover scan and test mode, queue depths other than the
 design's default, the ECO's rule bit (R9, for the ECO bench), the wrap of the

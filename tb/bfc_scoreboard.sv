@@ -20,6 +20,10 @@ package bfc_scoreboard_pkg;
     longint by_kind[16];
     longint first_overflow;
 
+    // sources of the records taken, in port order, while a test asks for them
+    bit keep_sources;
+    int sources[$];
+
     // port latency of every bank record: shown cycle - pins cycle - 3
     int latency[$];
     logic [45:0] latency_address[$];
@@ -30,6 +34,7 @@ package bfc_scoreboard_pkg;
       messages = 0;
       losses_allowed = 0;
       snoop_drops_allowed = 0;
+      keep_sources = 0;
       core_reset();
     endfunction
 
@@ -61,6 +66,8 @@ package bfc_scoreboard_pkg;
       taken++;
       kind = record_kind(record);
       source = record_source(record);
+      if (keep_sources)
+        sources.push_back(int'(source));
       if ($isunknown(record)) begin
         fail($sformatf("cycle %0d: record with unknown bits %h", cycle, record));
         return;

@@ -171,6 +171,59 @@
     $display("FIGURE verdict_latency_cycles %0d", worst);
   endtask
 
+  // One case of insertion into the sorted queue of a bank, as two cycles of
+  // BIRspS headers that each raise a record, so the order and the drops show.
+  // Cases 0 to 3: one arrival on lane 0 to 3, older than the waiting head.
+  // Cases 4 to 7: one arrival older than the second waiting header only.
+  // Cases 8 to 19: two arrivals (lanes o < l) stamped half the range apart, so
+  // that l is older than a waiting header that o stays behind, while neither
+  // of o and l is older than the other. Only the insertion one at a time in
+  // lane order decides that l ends up ahead of o.
+  // Cases 20 to 27: three arrivals to an empty queue, in the same way, where
+  // the header that l is older than is a third arrival, before o in lane
+  // order (20 to 23) or between o and l (24 to 27).
+  function automatic void queue_case(int bank, int which, int delay, int serial);
+    int pairs[6][2];
+    int triples[4][3];
+    int early;
+    int late;
+    int place;
+    logic [15:0] base;
+    pairs = '{'{0, 1}, '{0, 2}, '{0, 3}, '{1, 2}, '{1, 3}, '{2, 3}};
+    triples = '{'{0, 1, 2}, '{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}};
+    base = 16'(core_cycle + delay);
+    if (which >= 20) begin
+      send_stamped(delay, triples[which % 4][0], BIRSP_S, slot_address(bank, 100 + serial % 28, 1000 + 4 * serial),
+                   which < 24 ? base + 16'h4000 : base + 16'h8000);
+      send_stamped(delay, triples[which % 4][1], BIRSP_S, slot_address(bank, 100 + (serial + 7) % 28, 1001 + 4 * serial),
+                   which < 24 ? base + 16'h8000 : base + 16'h4000);
+      send_stamped(delay, triples[which % 4][2], BIRSP_S, slot_address(bank, 100 + (serial + 14) % 28, 1002 + 4 * serial), base);
+      return;
+    end
+    if (which < 4) begin
+      send_stamped(delay, HOST0, BIRSP_S, slot_address(bank, 100 + serial % 28, 1000 + 4 * serial), base + 16'h4000);
+      send_stamped(delay + 1, which, BIRSP_S, slot_address(bank, 100 + (serial + 7) % 28, 1001 + 4 * serial), base);
+      return;
+    end
+    if (which < 8) begin
+      send_stamped(delay, HOST0, BIRSP_S, slot_address(bank, 100 + serial % 28, 1000 + 4 * serial), base);
+      send_stamped(delay, HOST1, BIRSP_S, slot_address(bank, 100 + (serial + 7) % 28, 1001 + 4 * serial), base + 16'h4000);
+      send_stamped(delay + 1, which - 4, BIRSP_S, slot_address(bank, 100 + (serial + 14) % 28, 1002 + 4 * serial), base);
+      return;
+    end
+    place = (which - 8) / 6;
+    early = pairs[(which - 8) % 6][0];
+    late = pairs[(which - 8) % 6][1];
+    if (place == 0) begin
+      send_stamped(delay, HOST0, BIRSP_S, slot_address(bank, 100 + serial % 28, 1000 + 4 * serial), base + 16'h4000);
+    end else begin
+      send_stamped(delay, HOST0, BIRSP_S, slot_address(bank, 100 + serial % 28, 1000 + 4 * serial), base);
+      send_stamped(delay, HOST1, BIRSP_S, slot_address(bank, 100 + (serial + 7) % 28, 1001 + 4 * serial), base + 16'h4000);
+    end
+    send_stamped(delay + 1, early, BIRSP_S, slot_address(bank, 100 + (serial + 14) % 28, 1002 + 4 * serial), base + 16'h8000);
+    send_stamped(delay + 1, late, BIRSP_S, slot_address(bank, 100 + (serial + 21) % 28, 1003 + 4 * serial), base);
+  endfunction
+
   //--------------------------------------------------------------------------
   // order: timestamp order across the directions (R11, C1), ties, wrap, forwarding
   //--------------------------------------------------------------------------
@@ -184,6 +237,8 @@
     int mark;
     int code;
     int lane;
+    int serial;
+    longint drops[8];
     logic [45:0] target;
     clear_marks();
 
@@ -284,6 +339,25 @@
     end
     wait_cycles(100);
     expect_logged(mark, KIND_VIOLATION, 1, 15, 15, "back-to-back headers to one bank");
+
+    // Every insertion case in every bank, five cycles apart so that no record is
+    // lost. Each bank drops 30 headers: one in each case with a second waiting
+    // header or three arrivals, and the younger arrival of each pair.
+    mark = model.log.size();
+    for (int bank = 0; bank < 8; bank++)
+      drops[bank] = model.bank_counter(bank, 2);
+    serial = 0;
+    for (int which = 0; which < 28; which++)
+      for (int bank = 0; bank < 8; bank++) begin
+        queue_case(bank, which, 2 + 5 * serial, serial);
+        serial++;
+      end
+    wait_cycles(5 * serial + 60);
+    for (int bank = 0; bank < 8; bank++)
+      if (model.bank_counter(bank, 2) - drops[bank] != 30)
+        bench_fail($sformatf("insertion cases: the model drops %0d headers in bank %0d, the test intends 30",
+                             model.bank_counter(bank, 2) - drops[bank], bank));
+    expect_logged(mark, KIND_QUEUE_OVERFLOW, -1, 192, 192, "insertion cases");
 
     // Random headers to six addresses in two banks, two of them on one slot,
     // with the device lanes up to a cycle late: sorting, forwarding, drops.
@@ -472,6 +546,131 @@
     program_settings(station_rule_enable, station_capacity, RESET_UNTRACKED_LIFETIME);
   endtask
 
+  // a word for a merge burst that the burst does not use yet
+  function automatic int unused_word(int words[$]);
+    int word;
+    bit taken;
+    word = random.between(128, 199);
+    for (int step = 0; step < 72; step++) begin
+      taken = 0;
+      foreach (words[i])
+        if (words[i] == word)
+          taken = 1;
+      if (!taken)
+        return word;
+      word = word == 199 ? 128 : word + 1;
+    end
+    return word;
+  endfunction
+
+  // One burst of grants through the snoop-filter merge buffer, then the same
+  // lines given up again with BIRspI. A burst holds one to three cycles of
+  // grants and at most eight words, so the buffer never fills. A lane either
+  // leads a new word or joins a word that was new in the cycle before, which
+  // adds changes to an entry that is still waiting. Up to two sets, of words
+  // on different tables, get a second grant, and with the capacity at 1 each
+  // gives one capacity record, merged or not. Each header of a cycle goes to
+  // its own bank, so no queue drops.
+  //
+  // With a target of 0 to 15, the burst instead aims a second grant at entry
+  // target / 2 and set half target % 2 of the buffer, which fills from entry 0
+  // in lane order: the target word is new after target / 2 others, and a lane
+  // joins its set in the next cycle.
+  task automatic merge_burst(int target, output int doubled);
+    int words[$];
+    int fresh[$];
+    int previous[$];
+    int grants[int];
+    int given[$];
+    int plan_cycle[$];
+    int plan_lane[$];
+    int plan_set[$];
+    int cycles;
+    int word;
+    int set;
+    int lane;
+    int delay;
+    int double_table;
+    int ahead;
+    doubled = 0;
+    double_table = -1;
+
+    if (target >= 0) begin
+      ahead = target / 2;
+      for (int i = 0; i <= ahead; i++) begin
+        word = unused_word(words);
+        words.push_back(word);
+        set = i == ahead ? 2 * word + target % 2 : 2 * word + random.below(2);
+        plan_cycle.push_back(i / 4);
+        plan_lane.push_back(i % 4);
+        plan_set.push_back(set);
+      end
+      plan_cycle.push_back(ahead / 4 + 1);
+      plan_lane.push_back(0);
+      plan_set.push_back(set);
+      doubled = 1;
+    end else begin
+      cycles = random.between(1, 3);
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        previous = fresh;
+        fresh.delete();
+        for (lane = 0; lane < 4; lane++) begin
+          if (!random.chance(85))
+            continue;
+          if (previous.size() > 0 && random.chance(50)) begin
+            word = previous[random.below(previous.size())];
+            set = 2 * word + random.below(2);
+            if (grants.exists(set) && (grants[set] >= 2 || doubled >= 2 || double_table == int'(^8'(word))))
+              set = set ^ 1;
+            if (grants.exists(set) && (grants[set] >= 2 || doubled >= 2 || double_table == int'(^8'(word))))
+              continue;
+          end else begin
+            if (words.size() >= 8)
+              continue;
+            word = unused_word(words);
+            words.push_back(word);
+            fresh.push_back(word);
+            set = 2 * word + random.below(2);
+          end
+          if (grants.exists(set)) begin
+            grants[set]++;
+            doubled++;
+            double_table = int'(^8'(word));
+          end else begin
+            grants[set] = 1;
+          end
+          plan_cycle.push_back(cycle);
+          plan_lane.push_back(lane);
+          plan_set.push_back(set);
+        end
+      end
+    end
+
+    delay = 0;
+    foreach (plan_set[i]) begin
+      send(2 + plan_cycle[i], plan_lane[i], MEM_DATA, set_bank_address(plan_set[i], (2 * plan_lane[i] + plan_cycle[i]) % 8));
+      given.push_back(plan_set[i]);
+      if (plan_cycle[i] > delay)
+        delay = plan_cycle[i];
+    end
+    wait_cycles(delay + 24);
+
+    // The same lines given up, one word in a cycle. A word's changes spread over
+    // cycles could find its entry leaving and take a second one, and so fill
+    // the buffer with fewer than eight words.
+    delay = 2;
+    foreach (words[i]) begin
+      lane = 0;
+      foreach (given[j])
+        if (given[j] / 2 == words[i]) begin
+          send(delay, lane, BIRSP_I, set_bank_address(given[j], (2 * lane + delay) % 8));
+          lane++;
+        end
+      delay++;
+    end
+    wait_cycles(delay + 20);
+  endtask
+
   //--------------------------------------------------------------------------
   // snoop: R3, R4, C5 probes, R5 capacity under traffic, R2 strided reads
   //--------------------------------------------------------------------------
@@ -486,6 +685,9 @@
     logic [31:0] drops_before;
     logic [31:0] drops_after;
     logic [31:0] value;
+    logic [7:0] enables;
+    int doubles;
+    int doubled;
 
     // the two sets of one word granted in the first two cycles after a core reset
     core_reset_request = 20;
@@ -580,6 +782,24 @@
       end
     wait_cycles(70);
     probe(430);
+
+    // Merge-buffer bursts with the rules off, so that only the snoop filter
+    // raises records, and a capacity of 1, so that a wrong peak shows.
+    enables = station_rule_enable;
+    program_settings(8'h00, 16'd1, station_lifetime);
+    for (int set = 256; set < 400; set++)
+      if (model.set_count[set] != 0)
+        bench_fail($sformatf("set %0d is not empty before the merge-buffer bursts", set));
+    mark = model.log.size();
+    doubles = 0;
+    for (int burst = 0; burst < 166; burst++) begin
+      merge_burst(burst < 16 ? burst : -1, doubled);
+      doubles += doubled;
+    end
+    drain();
+    expect_logged(mark, KIND_SNOOP_CAPACITY, 8, doubles, doubles, "merge-buffer bursts");
+    expect_logged(mark, -1, -1, doubles, doubles, "merge-buffer bursts");
+    program_settings(enables, RESET_SNOOP_CAPACITY, station_lifetime);
 
     // capacity rewritten under traffic, 0x0100 to 0x00FF and back: no capacity record
     program_settings(station_rule_enable, 16'h0100, station_lifetime);
@@ -946,7 +1166,64 @@
     for (int i = 0; i < 5; i++)
       send(1 + 4 * i, HOST1, BIRSP_S, slot_address(5, 64 + i, 400 + i));
     wait_cycles(60);
+
+    // Four banks raise a record in every cycle with the port open. The round
+    // robin serves them in turn, so between two records of one of them at most
+    // eight records of other sources pass. The rest are lost and counted.
+    for (int group = 0; group < 2; group++) begin
+      scoreboard.sources.delete();
+      scoreboard.keep_sources = 1;
+      for (int i = 0; i < 150; i++)
+        for (int lane = 0; lane < 4; lane++)
+          send(1 + i, lane, BIRSP_S, slot_address(4 * group + lane, 64 + i % 64, 600 + i));
+      wait_cycles(160);
+      drain();
+      scoreboard.keep_sources = 0;
+      for (int bank = 4 * group; bank < 4 * group + 4; bank++)
+        check_turns(bank);
+    end
+
+    // A core reset while every bank loses records at the held port, then more
+    // losses after it: the lost counts start again from zero.
+    ready_mode = 4;
+    for (int i = 0; i < 60; i++)
+      for (int lane = 0; lane < 4; lane++)
+        send(1 + i, lane, BIRSP_S, slot_address((2 * i + lane) % 8, 64 + i % 64, 800 + i));
+    wait_cycles(62);
+    core_reset_request = 8;
+    wait_cycles(1);
+    while (core_cycle < core_reset_end + 2)
+      wait_cycles(1);
+    for (int i = 0; i < 60; i++)
+      for (int lane = 0; lane < 4; lane++)
+        send(1 + i, lane, BIRSP_S, slot_address((2 * i + lane + 1) % 8, 64 + i % 64, 900 + i));
+    wait_cycles(80);
+    ready_mode = 0;
+    drain();
+    note($sformatf("%0d records lost after the core reset", scoreboard.lost));
+    if (scoreboard.lost == 0)
+      bench_fail("no records lost at the held port after the core reset");
   endtask
+
+  // the longest run of other sources' records between two records of a bank
+  function automatic void check_turns(int bank);
+    int last;
+    int longest;
+    int count;
+    last = -1;
+    longest = 0;
+    count = 0;
+    foreach (scoreboard.sources[i])
+      if (scoreboard.sources[i] == bank) begin
+        if (last >= 0 && i - last - 1 > longest)
+          longest = i - last - 1;
+        last = i;
+        count++;
+      end
+    note($sformatf("bank %0d: %0d records taken, at most %0d others between two of them", bank, count, longest));
+    if (count < 10 || longest > 8)
+      bench_fail($sformatf("bank %0d was not served in turn: %0d records, up to %0d of other sources between two", bank, count, longest));
+  endfunction
 
   //--------------------------------------------------------------------------
   // random: generated traffic with faults, bursts, skew and random ready

@@ -825,6 +825,17 @@ module bi_flow_checker_tb;
     return '0;
   endfunction
 
+  // A line of a set whose slot is in a given bank, in the directed half of the table.
+  function automatic logic [45:0] set_bank_address(int set, int bank);
+    logic [45:0] address;
+    for (int upper = 0; upper < 4096; upper++) begin
+      address = {37'(upper + 256), 9'(set)};
+      if (index_of(address) >= 64 && bank_of(address) == bank)
+        return address;
+    end
+    return '0;
+  endfunction
+
   // every predicted record delivered and the pipelines empty
   // A record still missing after the limit is reported once and then forgotten,
   // so that it does not shift the comparison of the records behind it.
