@@ -509,7 +509,10 @@ Event stream
 Each bank and the snoop-filter model has a two-entry buffer in front of the
 reporter's FIFO. A record enters its buffer in the cycle it is raised, so
 records raised in one cycle by different sources never delay each other. A
-round robin moves them on into a FIFO of 64 records. A buffer that is full
+round robin moves them on into a FIFO of 64 records. It serves the full
+buffers first, because a full buffer loses its next record, and the others
+only when no buffer is full. A buffer that holds one record can therefore wait
+for as long as other buffers stay full. A buffer that is full
 drops a new record and counts it. As soon as the buffer has room again a
 records-lost record (kind 10) with that count enters it, ahead of any new
 record, and a record that arrives in that same cycle is dropped and counted in
