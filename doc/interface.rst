@@ -673,7 +673,9 @@ Resets
 asserted in any cycle and for any length of time. Each takes effect at once.
 It is released through two synchronizer stages and one stage of
 distribution, so the first header (or ring slot) that is served is the one
-sampled at the fourth rising edge of its own clock after the release.
+sampled at the fourth rising edge of its own clock after the release. No
+port takes a header or a ring slot, and the event port offers no record, while
+the logic behind it is in reset.
 
 A core reset alone empties every queue, table, buffer and the FIFO, clears the
 counters, marks every slot untracked and every snoop-filter set as of unknown
