@@ -95,8 +95,20 @@ Test
 reset the block directly, and ``scan_en`` at 1 shifts the 16 chains. Chain 15
 holds the ring domain's flops and is clocked by ``ring_clk``. The others are
 clocked by ``core_clk``. Both clocks run at 10 ns in shift. ASAP7's scan flop
-has only an inverted output, so a chain may invert its data. The chain lengths
-and inversions are in the scan report of the layout run.
+has only an inverted output, so a chain may invert its data. In the
+signed-off layout chains 0 to 14 hold 914 or 915 flops each and chain 15
+holds 203. ``make scan-shift`` traces each chain's length and inversion from
+the routed netlist.
+
+The four flops of the two reset synchronizers are left out of the chains,
+because a scan load must not reset the block:
+
+- ``u_reset_sync_core.stage_1`` and ``u_reset_sync_core.stage_2``
+- ``u_reset_sync_ring.stage_1`` and ``u_reset_sync_ring.stage_2``
+
+Every chain ends on a flop of the block's logic, never on the first stage of
+a synchronizer, and reaches its ``scan_out`` pin through an AND with
+``scan_en``, so ``scan_out`` is 0 in operation.
 
 Power
 -----
