@@ -73,6 +73,11 @@ record, on a record still missing after the drain, on a record that leaves the
 port or changes before it is taken, and on ``event_valid`` at 1 from the fourth
 cycle of a core reset on.
 
+The runs that play the models' counterexamples also write out each record
+that the specification gives, and the model's prediction must equal that list
+in every field and in order, so that a fault that the model shares with the
+design still shows.
+
 The ring agent sends one slot per ring cycle and checks the slot that leaves in
 the next. Packets for other stations, and packets other than requests, must
 leave unchanged. Requests for ring-domain registers are answered in their own
@@ -126,7 +131,11 @@ generator keeps to the rest, so both can run together.
      - Four violations in one cycle to four idle banks (BIRspS, BIRspS, Cmp,
        MemData). Then one lone record for each rule, a table conflict and a
        saturated count, each of which must show at the port exactly 10 cycles
-       after its header. Gives ``verdict_latency_cycles``.
+       after its header. Then the protocol model's counterexamples, each on its
+       own slot: ``protocol_base_data_first`` (rule 6), ``protocol_early_ack``
+       (rule 7, and an unknown-history record for its BIRspI ahead of the
+       MemData), ``protocol_rule_four_no_read`` and the read served during the
+       BISnp (no record). Gives ``verdict_latency_cycles``.
      - R1
    * - ``+test=order``
      - A MemData stamped 101 and a BIConflict stamped 100 one cycle later, with
@@ -137,8 +146,10 @@ generator keeps to the rest, so both can run together.
        contended queue (no record in either). Same-cycle order by timestamp,
        lane order on equal stamps, a two-cycle skew checked in arrival order,
        the timestamp wrap, back-to-back headers to one address and to two in
-       turn. In every bank, every case of insertion into the sorted queue: an
-       arrival on each lane older than the first or only the second waiting
+       turn. The bank model's ``bank_no_wait`` (rule 0 for the older MemData,
+       and the read left pending) and ``bank_no_forward_two``. In every bank,
+       every case of insertion into the sorted queue: an arrival on each lane
+       older than the first or only the second waiting
        header, and each pair of lanes with stamps half the range apart, where
        the later lane is older than a waiting header that the earlier one
        stays behind although neither is older than the other, and the same
@@ -146,7 +157,10 @@ generator keeps to the rest, so both can run together.
        cycles of random headers on six addresses in two banks.
      - R11, C1
    * - ``+test=untracked``
-     - A MemData dropped by a full queue, then a legal BISnp and BIRspI. A table
+     - The bank model's ``bank_clear_wins`` and ``bank_clear_at_write``, at the
+       reset rule enables and lifetime, on slots checked to hold no entry and
+       no mark, and for a queue depth of 2. A MemData dropped by a full queue,
+       then a legal BISnp and BIRspI. A table
        conflict followed by the completions of both flows. Saturated read and
        write counts. Drops behind a read to the same slot in each pipeline
        stage, and drops at every edge while violations to other slots issue

@@ -168,7 +168,87 @@
       if (value > worst)
         worst = value;
     end
+    protocol_traces(worst);
     $display("FIGURE verdict_latency_cycles %0d", worst);
+  endtask
+
+  // The counterexamples of the protocol model, each on its own slot of bank 1
+  // with its headers ten cycles apart: rule 6 on a BIRsp after the read's data
+  // (protocol_base_data_first), rule 7 on an ack ahead of the data
+  // (protocol_early_ack), and two late BIConflicts that rule 4 accepts
+  // (protocol_rule_four_no_read, and a read served during the BISnp).
+  task automatic protocol_traces(inout int worst);
+    logic [45:0] address;
+    logic [127:0] records[$];
+    logic [127:0] snoop_records[$];
+    longint start;
+    int mark;
+    int value;
+    string what;
+    for (int trace = 0; trace < 4; trace++) begin
+      address = slot_address(1, 96 + trace, 1);
+      expect_clean_slot(address, "protocol trace");
+      records.delete();
+      snoop_records.delete();
+      start = core_cycle + 2;
+      mark = model.log.size();
+      case (trace)
+        0: begin
+          what = "protocol_base_data_first";
+          send(2, HOST0, MEM_RD, address);
+          send(12, DEVICE0, BISNP_INV, address);
+          send(22, DEVICE0, MEM_DATA, address);
+          send(32, HOST0, BIRSP_I, address);
+          records.push_back(bank_record(KIND_VIOLATION, 6, BIRSP_I, address, start + 30, entry_detail(0, 0, 1, 2, 1, 0)));
+        end
+        1: begin
+          what = "protocol_early_ack";
+          send(2, DEVICE0, BISNP_INV, address);
+          send(12, HOST0, MEM_RD, address);
+          send(22, HOST0, BI_CONFLICT, address);
+          send(32, DEVICE0, BI_CONFLICT_ACK, address);
+          send(42, HOST0, BIRSP_I, address);
+          send(52, DEVICE0, MEM_DATA, address);
+          records.push_back(bank_record(KIND_VIOLATION, 7, BI_CONFLICT_ACK, address, start + 30, entry_detail(1, 0, 1, 2, 2, 0)));
+
+          // The BIRspI takes a line off a set that the MemData has not yet
+          // granted, and the run never clears the history.
+          snoop_records.push_back(make_record(KIND_SNOOP_UNKNOWN, SOURCE_SNOOP_FILTER, 4'd0, 16'd0, 46'(set_of(address)), 3'd0, 4'd0, 47'd0));
+        end
+        2: begin
+          what = "protocol_rule_four_no_read";
+          send(2, HOST0, MEM_RD, address);
+          send(12, DEVICE0, MEM_DATA, address);
+          send(22, DEVICE0, BISNP_INV, address);
+          send(32, HOST0, BI_CONFLICT, address);
+          send(42, DEVICE0, BI_CONFLICT_ACK, address);
+          send(52, HOST0, BIRSP_I, address);
+        end
+        default: begin
+          what = "read served during the BISnp";
+          send(2, DEVICE0, BISNP_INV, address);
+          send(12, HOST0, MEM_RD, address);
+          send(22, DEVICE0, MEM_DATA, address);
+          send(32, HOST0, BI_CONFLICT, address);
+          send(42, DEVICE0, BI_CONFLICT_ACK, address);
+          send(52, HOST0, BIRSP_I, address);
+        end
+      endcase
+      wait_cycles(90);
+      expect_records(mark, 1, records, what);
+      expect_records(mark, 8, snoop_records, what);
+      expect_logged(mark, -1, -1, records.size() + snoop_records.size(), records.size() + snoop_records.size(), what);
+      if (model.flows[1][index_of(address)].valid)
+        bench_fail($sformatf("%s: the flow is still open after the trace", what));
+      if (records.size() > 0) begin
+        value = scoreboard.latency_of(address);
+        note($sformatf("%s: latency %0d", what, value));
+        if (value != 7)
+          bench_fail($sformatf("%s: header-to-record latency %0d, the specification gives 7", what, value));
+        if (value > worst)
+          worst = value;
+      end
+    end
   endtask
 
   // One case of insertion into the sorted queue of a bank, as two cycles of
@@ -340,6 +420,8 @@
     wait_cycles(100);
     expect_logged(mark, KIND_VIOLATION, 1, 15, 15, "back-to-back headers to one bank");
 
+    bank_order_traces();
+
     // Every insertion case in every bank, five cycles apart so that no record is
     // lost. Each bank drops 30 headers: one in each case with a second waiting
     // header or three arrivals, and the younger arrival of each pair.
@@ -398,6 +480,102 @@
                    model.logged(mark, KIND_QUEUE_OVERFLOW, -1)));
   endtask
 
+  // Two counterexamples of the bank model on idle slots of bank 1. A MemData
+  // stamped one before a MemRd that arrived a cycle earlier is checked first
+  // and raises rule 0, and the read stays pending (bank_no_wait). A MemData two
+  // cycles behind its MemRd completes it, so only a second MemData raises rule 0
+  // (bank_no_forward_two).
+  task automatic bank_order_traces();
+    logic [45:0] address;
+    logic [127:0] records[$];
+    longint start;
+    int mark;
+
+    address = slot_address(1, 96, 1);
+    expect_clean_slot(address, "bank_no_wait");
+    start = core_cycle + 2;
+    mark = model.log.size();
+    send(2, HOST0, MEM_RD, address);
+    send(3, DEVICE0, MEM_DATA, address, -2);
+    wait_cycles(40);
+    records.push_back(bank_record(KIND_VIOLATION, 0, MEM_DATA, address, start - 1, entry_detail(0, 0, 0, 0, 0, 0)));
+    expect_records(mark, 1, records, "bank_no_wait");
+    expect_logged(mark, -1, -1, 1, 1, "bank_no_wait");
+
+    // the pending read completes without a record
+    mark = model.log.size();
+    send(2, DEVICE0, MEM_DATA, address);
+    wait_cycles(40);
+    expect_logged(mark, -1, -1, 0, 0, "completion of the read left by bank_no_wait");
+
+    address = slot_address(1, 97, 1);
+    expect_clean_slot(address, "bank_no_forward_two");
+    start = core_cycle + 2;
+    mark = model.log.size();
+    records.delete();
+    send(2, HOST0, MEM_RD, address);
+    send(4, DEVICE0, MEM_DATA, address);
+    send(22, DEVICE0, MEM_DATA, address);
+    wait_cycles(60);
+    records.push_back(bank_record(KIND_VIOLATION, 0, MEM_DATA, address, start + 20, entry_detail(0, 0, 0, 0, 0, 0)));
+    expect_records(mark, 1, records, "bank_no_forward_two");
+    expect_logged(mark, -1, -1, 1, 1, "bank_no_forward_two");
+  endtask
+
+  // Two counterexamples of the bank model that lose an untracked mark. Both
+  // are written for a queue depth of 2, with the rules and the lifetime at
+  // their reset values, on slots of bank 1 that hold no entry and no mark.
+  // bank_clear_wins: the MemData dropped at cycle 2 marks the slot while the
+  // MemData of cycle 1 reads it. bank_clear_at_write: the MemData dropped at
+  // cycle 3 marks the slot while the MemRd of that cycle waits, and the mark
+  // must outlive the MemRd's write-back until the MemData of cycle 20.
+  task automatic bank_mark_traces();
+    logic [45:0] address;
+    logic [45:0] other;
+    logic [127:0] records[$];
+    longint start;
+    int mark;
+    if (QUEUE_DEPTH != 2)
+      bench_fail($sformatf("the mark traces are written for a queue depth of 2, the bench has %0d", QUEUE_DEPTH));
+    program_settings(RESET_RULE_ENABLE, station_capacity, RESET_UNTRACKED_LIFETIME);
+
+    address = slot_address(1, 96, 1);
+    expect_clean_slot(address, "bank_clear_wins");
+    start = core_cycle + 2;
+    mark = model.log.size();
+    send(2, DEVICE0, MEM_DATA, address);
+    send(3, DEVICE0, MEM_DATA, address);
+    send(4, HOST0, MEM_RD, address);
+    send(4, DEVICE0, MEM_DATA, address);
+    wait_cycles(40);
+    records.push_back(overflow_record(1, 1));
+    records.push_back(bank_record(KIND_VIOLATION, 0, MEM_DATA, address, start, entry_detail(0, 0, 0, 0, 0, 0)));
+    records.push_back(bank_record(KIND_UNTRACKED, 0, MEM_DATA, address, start + 1, entry_detail(0, 0, 0, 0, 0, 1)));
+    expect_records(mark, 1, records, "bank_clear_wins");
+    expect_logged(mark, -1, -1, 3, 3, "bank_clear_wins");
+
+    address = slot_address(1, 98, 1);
+    other = slot_address(1, 99, 1);
+    expect_clean_slot(address, "bank_clear_at_write");
+    expect_clean_slot(other, "bank_clear_at_write");
+    start = core_cycle + 2;
+    mark = model.log.size();
+    records.delete();
+    send(2, DEVICE0, MEM_DATA, address);
+    send(4, DEVICE0, MEM_DATA, other);
+    send(5, HOST0, MEM_RD, address);
+    send(5, DEVICE0, MEM_DATA, address);
+    send(12, DEVICE0, MEM_DATA, address);
+    send(22, DEVICE0, MEM_DATA, address);
+    wait_cycles(60);
+    records.push_back(bank_record(KIND_VIOLATION, 0, MEM_DATA, address, start, entry_detail(0, 0, 0, 0, 0, 0)));
+    records.push_back(overflow_record(1, 1));
+    records.push_back(bank_record(KIND_VIOLATION, 0, MEM_DATA, other, start + 2, entry_detail(0, 0, 0, 0, 0, 0)));
+    records.push_back(bank_record(KIND_UNTRACKED, 0, MEM_DATA, address, start + 20, entry_detail(0, 0, 0, 0, 0, 1)));
+    expect_records(mark, 1, records, "bank_clear_at_write");
+    expect_logged(mark, -1, -1, 4, 4, "bank_clear_at_write");
+  endtask
+
   //--------------------------------------------------------------------------
   // untracked: drops, conflicts and saturation (R7), and the mark's lifetime (C2)
   //--------------------------------------------------------------------------
@@ -412,6 +590,7 @@
     int found;
     int fill;
     clear_marks();
+    bank_mark_traces();
 
     // A MemData dropped by a full queue; the legal BIRspI that follows is
     // untracked. The MemData is the youngest header, on the last lane.

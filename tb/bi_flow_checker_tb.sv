@@ -873,6 +873,47 @@ module bi_flow_checker_tb;
       bench_fail($sformatf("%s: the model predicts %0d records for address %h, the test intends %0d to %0d", what, count, address, low, high));
   endfunction
 
+  // entry bits 48:36 as a record's detail
+  function automatic logic [12:0] entry_detail(int reads, int writes, bit snoop_open, int snoop_type, int handshake, bit untracked);
+    return {untracked, 3'(handshake), 2'(snoop_type), snoop_open, 3'(writes), 3'(reads)};
+  endfunction
+
+  function automatic logic [127:0] bank_record(logic [3:0] kind, int rule, int code, logic [45:0] address, longint stamp,
+                                               logic [12:0] detail);
+    return make_record(kind, 4'(bank_of(address)), 4'(rule), 16'(stamp), address, 3'(code >> 4), 4'(code), 47'(detail));
+  endfunction
+
+  function automatic logic [127:0] overflow_record(int bank, int count);
+    return make_record(KIND_QUEUE_OVERFLOW, 4'(bank), 4'd0, 16'd0, 46'd0, 3'd0, 4'd0, 47'(count));
+  endfunction
+
+  // The records of one source that the model predicts since a point in the
+  // log must be exactly those written out by the test, in order.
+  function automatic void expect_records(int from, int source, logic [127:0] expected[$], string what);
+    logic [127:0] predicted[$];
+    for (int i = from; i < model.log.size(); i++)
+      if (int'(record_source(model.log[i].record)) == source)
+        predicted.push_back(model.log[i].record);
+    if (predicted.size() != expected.size()) begin
+      bench_fail($sformatf("%s: the model predicts %0d records from source %0d, the test intends %0d",
+                           what, predicted.size(), source, expected.size()));
+      return;
+    end
+    foreach (expected[i])
+      if (predicted[i] !== expected[i])
+        bench_fail($sformatf("%s: record %0d\n    intended  %s\n    predicted %s", what, i, record_text(expected[i]), record_text(predicted[i])));
+  endfunction
+
+  // A trace starts on an idle bank, at slots with no entry and no mark.
+  function automatic void expect_clean_slot(logic [45:0] address, string what);
+    int bank;
+    int index;
+    bank = bank_of(address);
+    index = index_of(address);
+    if (model.queue[bank].size() != 0 || model.flows[bank][index].valid || model.waiting[bank][index])
+      bench_fail($sformatf("%s: bank %0d slot %0d is busy or marked before the trace", what, bank, index));
+  endfunction
+
   // Every run starts here: both resets are released and the settings settle.
   task automatic start_run();
     logic [31:0] value;
