@@ -9,3 +9,4 @@ first route depth 2,2026-12-22,de77532 and uncommitted flow,routed and filled,50
 route with wider M5 and M6 straps,2026-12-22,99660e4,signed off (run 2),46.3,0,6.7,0,0,10805,71788,signoff_2.rst
 route with scan_out buffers,2026-12-22,f40d974,signed off (run 3),54.2,0,6.5,0,0,10887,72255,signoff_2.rst
 route from a clean checkout,2026-12-22,77b9d12,signed off (run 4),54.2,0,6.5,0,0,10887,72255,signoff_3.rst
+route from a clean checkout,2026-12-22,43b26fc,signed off (run 5),54.2,0,6.5,0,0,10887,72255,signoff_4.rst

@@ -16,32 +16,32 @@ the north and south rows, the FIFO macros at the north centre and the
 snoop-filter macros at the south centre, with the clock nets.*
 
 **Status: signed off.** `make signoff` on a clean checkout of commit
-`77b9d12` rebuilt the block to GDS and ended in SIGNOFF PASS, and the
-project's own checks passed on that layout (`runs/signoff_3.rst`). Nothing
+`43b26fc` rebuilt the block to GDS and ended in SIGNOFF PASS, and the
+project's own checks passed on that layout (`runs/signoff_4.rst`). Nothing
 stands in a pending list.
 
 ## Targets and results
 
-The figures come from the fourth whole sign-off run (`runs/signoff_3.rst`,
-commit `77b9d12`), and the rows marked `make check-targets` from the own
+The figures come from the fifth whole sign-off run (`runs/signoff_4.rst`,
+commit `43b26fc`), and the rows marked `make check-targets` from the own
 checks on the same layout.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +70.9 ps | sign-off 4 |
-| hold, fast and slow corners | 10 ps uncertainty | +7.0 ps (FF), +16.6 ps (SS) | sign-off 4 |
-| ring clock and scan shift, setup | 100 MHz | +5.16 ns (`shift`, SS) | sign-off 4 |
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +70.9 ps | sign-off 5 |
+| hold, fast and slow corners | 10 ps uncertainty | +7.0 ps (FF), +16.6 ps (SS) | sign-off 5 |
+| ring clock and scan shift, setup | 100 MHz | +5.16 ns (`shift`, SS) | sign-off 5 |
 | loop setup slack, held for the ECO | at least 60 ps | +149.5 ps, worst bank (layout tool's routed timing) | `make check-targets` |
-| sustained rate | 4 headers per cycle | 4.00 (bench `+test=workload`) | sign-off 4 |
-| header to verdict, no contention | at most 7 cycles | 7 (bench `+test=latency`) | sign-off 4 |
-| cells | about 50,000, at most 100,000 | 63,182 synthesized, 72,255 placed | sign-off 4 |
+| sustained rate | 4 headers per cycle | 4.00 (bench `+test=workload`) | sign-off 5 |
+| header to verdict, no contention | at most 7 cycles | 7 (bench `+test=latency`) | sign-off 5 |
+| cells | about 50,000, at most 100,000 | 63,182 synthesized, 72,255 placed | sign-off 5 |
 | starting utilization | 56% | 56.0% | `make check-targets` |
 | SLVT share | at most 32% of cells | 1.0% | `make check-targets` |
 | port register skew, insertion delay | 30 ps, 400 ps | 7.8 ps slow and 8.5 ps fast, 329 ps slow (`core_clk`) | `make check-targets` |
-| static IR drop | 3% per rail, 2 mW per macro | 2.07% VDD, 2.11% VSS at 108.8 mW | sign-off 4 |
-| signal routing | M1 to M7 | M1 to M7, no router marker | sign-off 4 |
-| line and branch coverage | 90% each | 99.5%, 97.4% | sign-off 4 |
-| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | sign-off 4 |
+| static IR drop | 3% per rail, 2 mW per macro | 2.07% VDD, 2.11% VSS at 108.8 mW | sign-off 5 |
+| signal routing | M1 to M7 | M1 to M7, no router marker | sign-off 5 |
+| line and branch coverage | 90% each | 99.5%, 97.4% | sign-off 5 |
+| mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 20 of 20 | sign-off 5 |
 
 Every slack through a register-file macro rests on the kit's typical-only
 view of the macro and is an estimate, and so are power and IR drop, which add
