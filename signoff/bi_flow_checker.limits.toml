@@ -83,3 +83,8 @@ min = 4.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 7
+
+# outline at the RTL freeze: 56% starting utilization of the scan-inserted cells and macros, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 24351.0
