@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and worked from the requirements and the plan alone. A second reading of the
-plan added cases C1 to C5. Each row gives the failing case, its severity, what
-was changed, and the test or run that covers it. Bench runs are named by their
-plusargs (see the verification plan).
+The plan was reviewed before design work, from the requirements and the plan
+alone. A second review of the plan added cases C1 to C5. Each row gives the
+failing case, its severity, what was changed, and the test or run that covers
+it. Bench runs are named by their plusargs (see the verification plan).
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +84,15 @@ plusargs (see the verification plan).
        limit, and a ring reset could leave a flow in a handshake code that the
        base rule never produces.
      - medium
-     - The ECO is budgeted at about 100 gates in total. The rule is chosen
-       per flow when the BISnp arrives and recorded in the handshake code.
-     - the ECO's frozen check, and an ECO bench run that flips the rule bit
-       and resets the ring with BISnps open
+     - The ECO is budgeted at about 12 gates per bank, about 100 in total,
+       plus one ring flop and a two-flop synchronizer. The rule is chosen per
+       flow when the BISnp is applied to its entry and recorded in the
+       handshake code (code 4 for the new rule), so a flow ends under the rule
+       it started with.
+     - the ECO's frozen check; ECO bench runs ``test=rule_select``,
+       ``test=rule_select_skew``, ``test=rule_select_change`` (the bit
+       changed with BISnps open) and ``test=rule_select_reset`` (ring and
+       core resets with BISnps open)
    * - R10
      - A counter's value comes back from the core after its slot has been
        used by a forwarded packet, and the ring has no ready.

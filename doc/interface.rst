@@ -10,6 +10,10 @@ This document states everything that can be seen at the ports and registers.
 The encodings are also written out in the RTL package ``bfc_pkg``, which the
 testbench shares.
 
+The block ships in two revisions. The ECO revision adds a second rule for a
+BISnp that meets a pending host read, chosen by a register bit (see "Rule
+select"). Everything else is the same in both.
+
 Ports
 -----
 
@@ -226,8 +230,9 @@ pending on its address or while it carries an untracked mark. Its fields:
 
 Handshake states: 0 none, 1 expected (a BISnp met a pending host read, so the
 host owes a BIConflict before its BIRsp), 2 conflict (BIConflict seen,
-BIConflictAck owed), 3 acked (BIConflictAck seen, BIRsp owed). Codes 4 to 7
-are spare and never produced by this revision.
+BIConflictAck owed), 3 acked (BIConflictAck seen, BIRsp owed), 4 expected
+until the read completes. Code 4 is produced only by the ECO revision under
+the new rule (see "Rule select"). Codes 5 to 7 are spare and never produced.
 
 Rules
 ~~~~~
@@ -291,7 +296,7 @@ that does not). A BISnp may reach the host ahead of an earlier MemData for the
 same line, because rule 4 accepts the BIConflict that follows. If the device
 serves such a read at once and its MemData reaches the host ahead of the BISnp,
 the host may answer with no BIConflict, and rule 6 flags that BIRsp under the
-base rule.
+base rule. The new rule of the ECO revision accepts it.
 
 A header raises at most one record. Where two rules could fail the lower
 number is reported (rule 3 before rule 6). When a rule fails on a flow whose
@@ -307,6 +312,105 @@ Example: a host MemRd to A, then a BISnpInv to A, gives reads = 1 and
 handshake = expected. A BIRspI to A at that point fails rule 6. Had the host
 sent BIConflict first, the device's BIConflictAck would fail rule 7 while the
 read is still pending, and pass once its MemData has come.
+
+Rule select
+~~~~~~~~~~~
+
+The ECO revision changes how a BISnp that meets a pending host read is
+checked. Under the base rule the host must send a BIConflict before its
+BIRsp. Under the new rule the BISnp becomes a conflict only if the host's
+BIConflict comes before that read's completion (its MemData). If the MemData
+is seen first, the BISnp is ordered after the read, and the host may answer
+with a BIRsp alone. Bit 8 of ``RULE_ENABLE``, named
+``RULE_SELECT``, chooses the rule: 0 for the base rule, 1 for the new rule. It
+resets to 0. In the base revision the bit is reserved and reads 0, and only
+the base rule exists.
+
+The new rule uses handshake code 4, expected until the read completes. The
+table lists the classes that differ from the base rule. Every other class, and
+every rule not named, is as in "Rules".
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rule that fails, and when
+     - next state
+   * - snoop
+     - 2 second snoop: snoop open = 1
+     - on failure unchanged, else snoop open = 1, snoop type = opcode,
+       handshake = 4 if reads > 0, else none
+   * - read
+     - none
+     - reads + 1, handshake unchanged (a BISnp in code 4 now waits for every
+       pending read)
+   * - read done
+     - 0 data without read: reads = 0
+     - reads - 1 unless 0, and handshake = none if the handshake was 4 and
+       reads reaches 0
+   * - snoop response
+     - 3 as before; 6 response before handshake: handshake is expected,
+       conflict or 4
+     - as before
+   * - conflict
+     - 4 as before
+     - on failure unchanged, else handshake = conflict (also from 4)
+   * - conflict ack
+     - 5 unexpected ack: handshake is not conflict (4 fails it, as 1 does);
+       7 as before
+     - as before
+
+The rule is chosen per flow. A BISnp takes the value of ``RULE_SELECT`` that
+its bank sees when the BISnp is applied to its entry, at its update edge (the
+fifth of the edges counted under "Verdict latency" when the queue is empty).
+An entry in code 4 follows the new rule to its end, and an entry in code 1
+follows the base rule, whatever the bit does meanwhile. A change of the bit therefore affects only
+BISnps applied after it. An entry in code 4 is not free, and a record reports
+code 4 in its entry detail like any other state.
+
+``RULE_SELECT`` is held in a ring-domain flop, loaded at the ring edge that
+answers the write. It does not travel with the settings transfer, and
+``STATUS`` does not show it. It reaches the banks through a two-flop
+synchronizer of its own. Counting core edges from that ring edge, a BISnp
+applied at the first core edge or earlier takes the old value, one applied at
+the second or third may take either, and one applied from the fourth on takes
+the new value. The rule enables of the same write reach the core with the
+settings transfer, and the order in which the two take effect is free.
+Software can tell the revisions apart by writing the bit and reading it back.
+
+A ring reset returns ``RULE_SELECT`` to 0 on the ring side at once, and the 0
+reaches the banks through the synchronizer in the same way as a written value.
+BISnps applied from then on take the base rule. Flows already in code 4 keep
+the new rule until they end. A core reset leaves the ring flop alone. It
+clears the synchronizer, which holds the ring's bit again from the second
+core edge after the release, before the first header is served. Open flows
+under either rule are forgotten as under "Untracked flows", and their later
+headers raise untracked-flow records where a rule fails.
+
+For a host that sends a BIConflict both rules end alike. The BIConflict (host
+lane) and the read's MemData (device lane) may reach the checker up to one
+cycle apart in either order, and they are checked in timestamp order. Under
+the new rule:
+
+- BIConflict older: the entry goes from code 4 to conflict. The MemData then
+  brings reads to 0, and a BIConflictAck after it passes rule 7.
+- MemData older: the MemData clears code 4 to none. The BIConflict then finds a
+  BISnp open and no handshake started, is accepted, and sets conflict.
+- Equal timestamps: lane order puts the host lane first, so the BIConflict
+  counts as older.
+
+No record is raised in any of these orders, under either rule. The rules
+differ only for a host that sends no BIConflict because its read completed
+before it saw the BISnp.
+
+Example: a host MemRd to A, a BISnpInv to A, the MemData for A, and then a
+BIRspI to A with no BIConflict. The BISnpInv finds reads = 1. Under the base
+rule it sets handshake = expected, which the MemData leaves in place, and the
+BIRspI fails rule 6. Under the new rule it sets code 4, the MemData brings
+reads to 0 and the handshake to none, and the BIRspI raises no record. Had the
+BIRspI come before the MemData, it would fail rule 6 under the new rule too.
+Its violation record then shows the entry with reads = 1, snoop open,
+snoop type 2 and handshake 4 (detail 0x941).
 
 Table conflicts and counts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +684,9 @@ ring carry ``ring_station_id``.
      - ring
      - read, write
      - 0xFF
-     - bit n enables rule n; bit 8 reserved (reads 0); others 0
+     - bit n enables rule n (0 to 7); bit 8 is ``RULE_SELECT`` in the ECO
+       revision (reset 0) and reserved, reading 0, in the base revision;
+       others 0
    * - 0x01
      - ``SNOOP_CAPACITY``
      - ring
@@ -686,7 +792,8 @@ normally. The
 ring keeps working, and answers core-domain requests with error.
 
 A ring reset alone returns the settings registers to their reset values,
-which then reach the core, and drops an outstanding core-domain request
+which then reach the core, returns ``RULE_SELECT`` to 0 (see "Rule select"),
+and drops an outstanding core-domain request
 unanswered. While it lasts ``ring_out_valid`` is 0 and ring slots are
 ignored. A request sampled at the fourth ring edge after the release is
 served normally.
@@ -719,3 +826,15 @@ Where requests meet
      - busy, at once
    * - a core-domain answer and a request for this station in the same slot
      - the request is served in its slot; the answer waits for an empty one
+   * - a BIConflict and the MemData of the read that its BISnp met, at most
+       one cycle apart
+     - checked in timestamp order, the BIConflict first on equal timestamps;
+       no record in either order under either rule
+   * - under the new rule, a BIRsp with no BIConflict and the MemData of the
+       read that its BISnp met, at most one cycle apart
+     - checked in timestamp order, the BIRsp first on equal timestamps; rule 6
+       when the BIRsp comes first, no record when the MemData does
+   * - a change of ``RULE_SELECT`` (a write or a ring reset) while BISnps are
+       open
+     - each open flow keeps the rule of its BISnp; a BISnp applied at the
+       second or third core edge after the ring edge may take either rule

@@ -42,8 +42,10 @@ flops closes at 1 GHz. Only control state is reset.
 Two signals cross between the domains, and both use four-phase handshakes
 with the data held stable while the request is up: the settings bundle from
 the ring to the core, and core-domain register accesses. A third, the core's
-reset state, crosses as a level through a two-flop synchronizer. Every other
-path between the clocks is a bounded maximum delay in the constraints.
+reset state, crosses as a level through a two-flop synchronizer. In the ECO
+revision a fourth, the rule select bit, crosses the same way through a
+synchronizer of its own. Every other path between the clocks is a bounded
+maximum delay in the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -259,14 +261,39 @@ reset synchronizer flops are not scanned, and no chain ends on a
 synchronizer's first stage. ASAP7's scan flop has only an inverted output, so
 the chains invert along the way.
 
-Preparing for the ECO
----------------------
+The ECO
+-------
 
-The planned ECO changes one rule in every bank: a BISnp that meets a pending
-host read becomes a conflict only if the host's BIConflict comes before that
-read's completion. A ring bit selects the rule and resets to the base rule.
-The base design prepares for it in four ways. ``RULE_ENABLE`` keeps bit 8
-reserved. The handshake state has spare codes (4 to 7), so the entry format
-does not change. The snoop class decodes "reads pending" once, and the new
-rule adds a select on that decode. The loop keeps at least 60 ps of setup
-slack for the two added gate levels.
+The ECO changes one rule in every bank: a BISnp that meets a pending host
+read becomes a conflict only if the host's BIConflict comes before that
+read's completion, and is otherwise ordered after the read. A ring bit
+selects the rule and resets to the base rule. Both revisions ship. The base
+revision is the frozen RTL as it stands, and the ECO revision is that RTL with
+a patch kept in ``eco/``, which make applies to a copy. The interface
+specification gives the rule under "Rule select".
+
+The base design was prepared for it. ``RULE_ENABLE`` keeps bit 8 reserved,
+and the ECO revision turns it into ``RULE_SELECT``. The handshake field has
+spare codes, so the new rule's state, code 4 (expected until the read
+completes), fits the entry format as it is. Codes 5 to 7 stay spare.
+
+The select lives in one new ring-domain flop. It does not join the settings
+bundle, because a single bit can cross as a level and need not wait for a
+transfer. A two-flop synchronizer behind a ``bfc_sync`` wrapper brings it into
+the core, and its output is buffered to the eight banks. The core reset
+clears the synchronizer, and it holds the ring's bit again two core edges
+after the release, before the first header is served at the fourth. Each
+bank reads the select only when it applies a BISnp, and writes its choice
+into the entry as code 1 or code 4, so a flow ends under the rule that it
+started with and a ring reset cannot leave a flow in a code that its rule
+does not handle.
+
+In each bank the change is about 12 gates in the loop: a select on the
+existing "reads pending" decode of the snoop class, the code-4 decode in
+rules 5 and 6, and the clear of code 4 when the last read completes. That is
+about 100 gates over the eight banks, plus the ring flop, the two
+synchronizer flops and the buffers to the banks, well inside the 400 cells
+that the ECO may add, resize or move. The new flops join existing clock
+leaves and scan chains. The loop gains two gate levels, for which it keeps
+at least 60 ps of setup slack. Macros, pins, power grid and clock tree stay as
+frozen.

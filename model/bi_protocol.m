@@ -7,7 +7,9 @@ const
   -- Variant settings, rewritten by run.sh. The rule bit is held at the base
   -- rule (0), at the new rule (1), or changed by the ring at any time (2).
   -- The two codes are what the new rule writes for a BISnp that finds no
-  -- read and when an undecided read completes. SERVE_IN_SNOOP lets the
+  -- read and when the read of a code 4 entry completes. Both are 0 as
+  -- specified, and the variants try 5 (a code of its own) and 4 (the
+  -- completion leaves the code as it is). SERVE_IN_SNOOP lets the
   -- device serve a read while its own BISnp is open: never (0), always (1),
   -- or for a BISnp checked under the new rule (2). A BISnp may always reach
   -- the host ahead of an earlier MemData to its line, and DATA_PASSES_SNOOP
@@ -15,8 +17,8 @@ const
   -- back a clause that rule 4 once had (a conflict with the handshake at none
   -- and no read pending), to show what it flags.
   RULE_BIT_MODE: 0;
-  ECO_NO_READ_CODE: 5;
-  ECO_READ_DONE_CODE: 5;
+  ECO_NO_READ_CODE: 0;
+  ECO_READ_DONE_CODE: 0;
   SERVE_IN_SNOOP: 0;
   DATA_PASSES_SNOOP: 1;
   RULE_FOUR_NO_READ: 0;
@@ -28,7 +30,7 @@ const
   EXPECTED: 1;
   CONFLICT: 2;
   ACKED: 3;
-  UNDECIDED: 4;
+  EXPECTED_UNTIL_READ: 4;
   AFTER_READ: 5;
 
   NO_RULE: 8;
@@ -125,8 +127,9 @@ begin
     if e.reads = 0 then
       verdict := 0;
     else
+      cover "read done in code 4" RULE_BIT_MODE = 0 | e.handshake = EXPECTED_UNTIL_READ;
       e.reads := e.reads - 1;
-      if e.reads = 0 & e.handshake = UNDECIDED then
+      if e.reads = 0 & e.handshake = EXPECTED_UNTIL_READ then
         e.handshake := ECO_READ_DONE_CODE;
       end;
     end;
@@ -145,7 +148,7 @@ begin
       e.snoop_open := true;
       if rule_bit then
         if e.reads > 0 then
-          e.handshake := UNDECIDED;
+          e.handshake := EXPECTED_UNTIL_READ;
         else
           e.handshake := ECO_NO_READ_CODE;
         end;
@@ -159,7 +162,7 @@ begin
       verdict := 3;
     else
       if e.handshake = EXPECTED | e.handshake = CONFLICT
-         | e.handshake = UNDECIDED then
+         | e.handshake = EXPECTED_UNTIL_READ then
         verdict := 6;
       end;
       e.snoop_open := false;
@@ -644,7 +647,7 @@ cover "host modified the line"
 
 cover "BISnp met a pending read"
   exists a: address_t do
-    table[a].handshake = EXPECTED | table[a].handshake = UNDECIDED
+    table[a].handshake = EXPECTED | table[a].handshake = EXPECTED_UNTIL_READ
   end;
 
 cover "base code under the new rule"
@@ -654,7 +657,7 @@ cover "base code under the new rule"
 cover "new code under the base rule"
   RULE_BIT_MODE != 2
   | exists a: address_t do
-      (table[a].handshake = UNDECIDED | table[a].handshake = AFTER_READ) & !rule_bit
+      (table[a].handshake = EXPECTED_UNTIL_READ | table[a].handshake = AFTER_READ) & !rule_bit
     end;
 
 liveness "every flow can finish"
