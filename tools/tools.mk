@@ -9,8 +9,12 @@ SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl $(BUIL
 # layout: one Tcl script of the flow, with its log
 LAYOUT = laypnr -exit
 
-# equivalence of the placed netlist with the RTL, with scan held off and scan_out left out of both
+# equivalence of a layout's netlist with the RTL, with scan held off and scan_out left out of both;
+# the placed base design unless the caller names another database, RTL and synthesis
 EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
+EQUIVALENCE_DB = $(BUILD)/placed.odb
+EQUIVALENCE_RTL = $(RTL)
+EQUIVALENCE_STAGES = $(BUILD)/synth/stages
 EQUIVALENCE_LIBS := INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_SLVT SIMPLE_SLVT AO_SLVT OA_SLVT
 
 define PROVE_EQUIVALENCE
@@ -18,15 +22,19 @@ define PROVE_EQUIVALENCE
 	mkdir -p $(EQUIVALENCE_DIR)/in/lib
 	gatesyn ref --top $(TOP) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  --lib $(LIB_DIR)/fakeregfile_128x64.lib --lib $(LIB_DIR)/fakeregfile_64x64.lib --remove-port scan_out \
-	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v laypnr -exit tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
-	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v laypnr -exit tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
 	for group in $(EQUIVALENCE_LIBS); do zcat $(LIB_DIR)/asap7sc7p5t_$${group%_*}_$${group#*_}_SS_nldm_2*.lib.gz > $(EQUIVALENCE_DIR)/in/lib/$$group.lib; done
 	cp $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIVALENCE_DIR)/in/lib/SEQ_LVT.lib
 	cp $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib $(EQUIVALENCE_DIR)/in/lib
 	cp tools/equivalence.yaml $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 || (tail -20 run.log; exit 1)
 endef
+
+# logic ECO: the base routed design takes on the changed netlist in the layout tool, for the gate-level
+# patch; ECO_BASE, ECO_TARGET and ECO_PATCHED name the base folder and the two netlists
+ECO_NETLIST = laypnr -exit tools/eco_netlist.tcl
 
 # four-state simulation of the routed netlist with the kit's cell models, for the project's own checks
 NETLIST_SIMULATION = poppy sim -nospecify --threads $(THREADS) -I $(BUILD)/checks $(BUILD)/checks/cells.v \
