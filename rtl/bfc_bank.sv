@@ -88,6 +88,7 @@ module bfc_bank #(
   bfc_bank_slots u_slots (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .read_enable(issue),
     .read_index(head_index),
     .slot_valid(slot_valid),
@@ -298,8 +299,18 @@ module bfc_bank #(
                       || (!lookup_select_update && lookup_select_write && !lookup_select_memory)
                       || (!lookup_select_update && !lookup_select_write && lookup_select_memory);
 
-  // The reset register is unknown before the first edge in a four-state
-  // simulation, so the checks start once it reads 0.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !lookup_valid || select_single);
+`ifndef SYNTHESIS
+  // armed once reset has been seen at 1, as in the queue
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      checks_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !lookup_valid || select_single);
+`endif
 
 endmodule

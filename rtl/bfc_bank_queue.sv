@@ -250,11 +250,23 @@ module bfc_bank_queue #(
   end
 
   // invariants
-  // The reset register is unknown before the first edge in a four-state
-  // simulation, so the checks start once it reads 0.
-  for (genvar place = 1; place < QUEUE_DEPTH; place++) begin : gen_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !entry_valid[place] || entry_valid[place - 1]);
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !entry_valid[place] || !older(entry[place].timestamp, entry[place - 1].timestamp));
+`ifndef SYNTHESIS
+  // The checks are armed once reset has been seen at 1 and then run while it
+  // reads 0. A simulation from random values can start with the reset
+  // register at 0 and the queue unsorted, before any reset has acted.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1)
+      checks_armed <= 1'b1;
   end
+
+  for (genvar place = 1; place < QUEUE_DEPTH; place++) begin : gen_check
+    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !entry_valid[place] || entry_valid[place - 1]);
+    assert property (@(posedge clk) disable iff (!checks_armed || reset !== 1'b0) !entry_valid[place] || !older(entry[place].timestamp, entry[place - 1].timestamp));
+  end
+`endif
 
 endmodule

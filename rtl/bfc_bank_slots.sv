@@ -2,6 +2,7 @@
 module bfc_bank_slots (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
   input  logic            read_enable,
   input  logic [6:0]      read_index,
   output logic            slot_valid,
@@ -29,15 +30,8 @@ module bfc_bank_slots (
   assign slot_valid = valid[read_index];
   assign slot_mark = mark[read_index] || dropped;
 
-  // valid bits follow the table write
-  always_ff @(posedge clk) begin
-    if (reset)
-      valid <= '0;
-    else if (write_enable)
-      valid[write_index] <= write_valid;
-  end
-
-  // marks, taken away by the table read that folds them in
+  // Flags change one slot at a time, so each group of 16 slots has its own
+  // clock gates. Every enable is decoded from registers, off the loop.
   logic [127:0] mark_set;
   logic [127:0] mark_clear;
 
@@ -48,11 +42,54 @@ module bfc_bank_slots (
     mark_clear = {127'b0, read_enable} << read_index;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      mark <= '1;
-    else
-      mark <= (mark | mark_set) & ~mark_clear;
+  for (genvar group = 0; group < 8; group++) begin : gen_group
+    logic        valid_load;
+    logic        mark_load;
+    logic        valid_clk;
+    logic        mark_clk;
+    logic [15:0] group_valid;
+    logic [15:0] group_mark;
+
+    assign valid_load = reset || (write_enable && write_index[6:4] == 3'(group));
+
+    always_comb begin
+      mark_load = reset || (read_enable && read_index[6:4] == 3'(group));
+      for (int port = 0; port < 4; port++)
+        mark_load = mark_load || (mark_enable[port] && mark_index[port][6:4] == 3'(group));
+    end
+
+    bfc_clock_gate u_gate_valid (
+      .clk(clk),
+      .enable(valid_load),
+      .scan_en(scan_en),
+      .gated_clk(valid_clk)
+    );
+
+    bfc_clock_gate u_gate_mark (
+      .clk(clk),
+      .enable(mark_load),
+      .scan_en(scan_en),
+      .gated_clk(mark_clk)
+    );
+
+    // valid bits follow the table write; out of reset the gate opens only for a write here
+    always_ff @(posedge valid_clk) begin
+      if (reset)
+        group_valid <= '0;
+      else
+        group_valid[write_index[3:0]] <= write_valid;
+    end
+
+    // marks, taken away by the table read that folds them in
+    always_ff @(posedge mark_clk) begin
+      if (reset)
+        group_mark <= '1;
+      else
+        group_mark <= (group_mark | mark_set[16 * group +: 16]) & ~mark_clear[16 * group +: 16];
+    end
+
+    assign valid[16 * group +: 16] = group_valid;
+    assign mark[16 * group +: 16] = group_mark;
   end
 
 endmodule

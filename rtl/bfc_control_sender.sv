@@ -7,6 +7,7 @@
 module bfc_control_sender (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic                write_valid,
   input  logic [1:0]          write_address,
   input  logic [15:0]         write_data,
@@ -41,12 +42,21 @@ module bfc_control_sender (
   assign start = !settings_request && !acknowledge_sync && (changed || !loaded_sync);
 
   // registers
-  always_ff @(posedge clk) begin
+  logic current_clk;
+
+  bfc_clock_gate u_gate_current (
+    .clk(clk),
+    .enable(reset || write_valid),
+    .scan_en(scan_en),
+    .gated_clk(current_clk)
+  );
+
+  always_ff @(posedge current_clk) begin
     if (reset) begin
       current.rule_enable <= RULE_ENABLE_RESET;
       current.snoop_capacity <= SNOOP_CAPACITY_RESET;
       current.untracked_lifetime <= UNTRACKED_LIFETIME_RESET;
-    end else if (write_valid) begin
+    end else begin
       if (write_address == REGISTER_RULE_ENABLE[1:0])
         current.rule_enable <= write_data[7:0];
       if (write_address == REGISTER_SNOOP_CAPACITY[1:0])
@@ -77,9 +87,17 @@ module bfc_control_sender (
   end
 
   // bundle held for the core
-  always_ff @(posedge clk) begin
-    if (start)
-      settings <= current;
+  logic settings_clk;
+
+  bfc_clock_gate u_gate_settings (
+    .clk(clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    settings <= current;
   end
 
   assign pending = changed || settings_request || !loaded_sync;

@@ -2,6 +2,7 @@
 module bfc_control_shadow (
   input  logic                clk,
   input  logic                reset_in,
+  input  logic                scan_en,
   input  logic                settings_request,
   input  bfc_pkg::control_t   settings,
   output logic                settings_acknowledge,
@@ -27,12 +28,24 @@ module bfc_control_shadow (
   );
 
   // The bundle is stable while the request is up, so every field loads in one edge.
-  always_ff @(posedge clk) begin
+  logic load;
+  logic settings_clk;
+
+  assign load = request_sync && !settings_acknowledge;
+
+  bfc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(reset || load),
+    .scan_en(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset) begin
       rule_enable <= RULE_ENABLE_RESET;
       snoop_capacity <= SNOOP_CAPACITY_RESET;
       untracked_lifetime <= UNTRACKED_LIFETIME_RESET;
-    end else if (request_sync && !settings_acknowledge) begin
+    end else begin
       rule_enable <= settings.rule_enable;
       snoop_capacity <= settings.snoop_capacity;
       untracked_lifetime <= settings.untracked_lifetime;

@@ -6,6 +6,7 @@
 module bfc_core_access (
   input  logic        clk,
   input  logic        reset_in,
+  input  logic        scan_en,
   input  logic        access_request,
   input  logic [7:0]  access_address,
   input  logic [8:0]  access_set,
@@ -97,11 +98,21 @@ module bfc_core_access (
   end
 
   // request capture
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && request_sync) begin
-      counter_address <= access_address;
-      probe_set <= access_set;
-    end
+  logic capture;
+  logic capture_clk;
+
+  assign capture = state == STATE_IDLE && request_sync;
+
+  bfc_clock_gate u_gate_capture (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    counter_address <= access_address;
+    probe_set <= access_set;
   end
 
   // snoop-filter pulses
@@ -116,10 +127,19 @@ module bfc_core_access (
   end
 
   // answer held with the acknowledge
-  always_ff @(posedge clk) begin
+  logic answer_clk;
+
+  bfc_clock_gate u_gate_answer (
+    .clk(clk),
+    .enable(state == STATE_READ || (state == STATE_PROBE && probe_done)),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     if (state == STATE_READ)
       access_value <= counter_value;
-    else if (state == STATE_PROBE && probe_done)
+    else
       access_value <= probe_value;
   end
 

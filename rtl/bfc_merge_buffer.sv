@@ -9,6 +9,7 @@
 module bfc_merge_buffer (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic [3:0]          lane_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   // only channel, opcode and the set bits of the address are used
@@ -353,19 +354,65 @@ module bfc_merge_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_pending[entry] <= incoming_change[entry];
+  // An entry's registers change only when it is taken or joined, and in the
+  // next cycle, when the pending changes fold into the base. A pending half
+  // without a change is all zero, so its change bit tells whether a fold is
+  // due. The gate is open in reset, which flushes the pending changes as before.
+  //
+  // The exact allocation comes late, after the matches and the ranks, so the
+  // gate opens instead for every free entry whose rank is below the number of
+  // leaders and waiting probe, which covers every allocation.
+  logic [2:0] claims;
+
+  always_comb begin
+    claims = 3'(probe_pending);
+    for (int group = 0; group < 4; group++)
+      claims = claims + 3'(leader[group]);
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : gen_entry
+    logic                joined;
+    logic                load;
+    logic                entry_clk;
+    logic [7:0]          word;
+    logic                parity;
+    logic                probe;
+    entry_change_t [1:0] base;
+    group_change_t [1:0] pending;
+
+    always_comb begin
+      joined = probe_match[entry];
+      for (int group = 0; group < 4; group++)
+        joined = joined || match[group][entry];
+    end
+
+    assign load = reset || (free[entry] && free_rank[entry] < claims) || joined || pending[0].changed || pending[1].changed;
+
+    bfc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      pending <= incoming_change[entry];
       if (entry_allocated[entry]) begin
-        entry_word[entry] <= incoming_word[entry];
-        entry_table[entry] <= incoming_table[entry];
-        entry_probe[entry] <= incoming_probe[entry];
-        entry_base[entry] <= '0;
+        word <= incoming_word[entry];
+        parity <= incoming_table[entry];
+        probe <= incoming_probe[entry];
+        base <= '0;
       end else begin
-        entry_probe[entry] <= entry_probe[entry] || incoming_probe[entry];
-        entry_base[entry] <= entry_folded[entry];
+        probe <= probe || incoming_probe[entry];
+        base <= entry_folded[entry];
       end
     end
+
+    assign entry_word[entry] = word;
+    assign entry_table[entry] = parity;
+    assign entry_probe[entry] = probe;
+    assign entry_base[entry] = base;
+    assign entry_pending[entry] = pending;
   end
 
   // Each table's next entry is picked a cycle ahead of its read. The word that

@@ -77,13 +77,27 @@ module bfc_record_buffer (
   assign lost_total = (lost_count == 16'hFFFF) ? lost_count : lost_count + 16'(dropped);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      lost_count <= 16'd0;
+    if (reset)
       lost_pending <= 1'b0;
-    end else begin
-      lost_count <= insert_lost ? 16'd0 : lost_total;
+    else
       lost_pending <= (lost_pending || dropped) && !insert_lost;
-    end
+  end
+
+  // The count changes only on a drop or when its entry goes in.
+  logic count_clk;
+
+  bfc_clock_gate u_gate_count (
+    .clk(clk),
+    .enable(reset || dropped || insert_lost),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (reset)
+      lost_count <= 16'd0;
+    else
+      lost_count <= insert_lost ? 16'd0 : lost_total;
   end
 
   // slot data, each slot on its own gated clock

@@ -7,6 +7,7 @@
 module bfc_ring_station (
   input  logic                clk,
   input  logic                reset_in,
+  input  logic                scan_en,
   input  logic                ring_in_valid,
   input  logic [47:0]         ring_in_data,
   input  logic [3:0]          ring_station_id,
@@ -87,6 +88,7 @@ module bfc_ring_station (
   bfc_control_sender u_control_sender (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .write_valid(addressed && write && ring_writable),
     .write_address(slot.address[1:0]),
     .write_data(slot.data[15:0]),
@@ -154,12 +156,22 @@ module bfc_ring_station (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      access_address <= slot.address;
-      request_write <= write;
-      request_data <= slot.data;
-    end
+  // request and answer registers, each loaded once per access
+  logic request_clk;
+  logic answer_clk;
+  logic answer_load;
+
+  bfc_clock_gate u_gate_request (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_address <= slot.address;
+    request_write <= write;
+    request_data <= slot.data;
   end
 
   assign access_set = request_data[8:0];
@@ -171,9 +183,17 @@ module bfc_ring_station (
       answer_error <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (access_request && acknowledge_sync && !core_in_reset_sync)
-      answer_value <= access_value;
+  assign answer_load = access_request && acknowledge_sync && !core_in_reset_sync;
+
+  bfc_clock_gate u_gate_answer (
+    .clk(clk),
+    .enable(answer_load),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_value <= access_value;
   end
 
   // answers

@@ -57,6 +57,7 @@ module bfc_snoop_filter (
   bfc_merge_buffer u_merge_buffer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .lane_valid(lane_valid),
     .lane_header(lane_header),
     .probe_valid(probe_valid),
@@ -175,10 +176,17 @@ module bfc_snoop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|answer_valid) begin
-      probe_value <= answer_valid[1] ? answer_value[1] : answer_value[0];
-    end
+  logic probe_clk;
+
+  bfc_clock_gate u_gate_probe (
+    .clk(clk),
+    .enable(|answer_valid),
+    .scan_en(scan_en),
+    .gated_clk(probe_clk)
+  );
+
+  always_ff @(posedge probe_clk) begin
+    probe_value <= answer_valid[1] ? answer_value[1] : answer_value[0];
   end
 
 endmodule

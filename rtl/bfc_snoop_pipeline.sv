@@ -44,17 +44,34 @@ module bfc_snoop_pipeline (
   assign read_enable = issue_valid;
   assign read_address = issue_word[7:1];
 
-  // word valid flops
+  // Word valid flops, set one word at a time, in gated groups of 16 words.
   logic [127:0] word_valid;
   logic         apply_valid;
   logic [7:0]   apply_word;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      word_valid <= '0;
-    end else if (apply_valid) begin
-      word_valid[apply_word[7:1]] <= 1'b1;
+  for (genvar group = 0; group < 8; group++) begin : gen_word_group
+    logic        group_load;
+    logic        group_clk;
+    logic [15:0] group_valid;
+
+    assign group_load = reset || (apply_valid && apply_word[7:5] == 3'(group));
+
+    bfc_clock_gate u_gate_word (
+      .clk(clk),
+      .enable(group_load),
+      .scan_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (reset) begin
+        group_valid <= '0;
+      end else begin
+        group_valid[apply_word[4:1]] <= 1'b1;
+      end
     end
+
+    assign word_valid[16 * group +: 16] = group_valid;
   end
 
   // read stage; a word in flight is never issued, so its valid flop is final

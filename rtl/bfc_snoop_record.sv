@@ -42,16 +42,44 @@ module bfc_snoop_record (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      overflow_count <= 16'd0;
       overflow_pending <= 1'b0;
-      lost_count <= 16'd0;
       lost_pending <= 1'b0;
     end else begin
-      overflow_count <= overflow_total;
       overflow_pending <= (overflow_pending && !grant[2]) || dropped_changes != 3'd0;
-      lost_count <= lost_total;
       lost_pending <= (lost_pending && !grant[3]) || lost_new != 4'd0;
     end
+  end
+
+  // A count changes only when something is added or its record goes.
+  logic overflow_clk;
+  logic lost_clk;
+
+  bfc_clock_gate u_gate_overflow (
+    .clk(clk),
+    .enable(reset || grant[2] || dropped_changes != 3'd0),
+    .scan_en(scan_en),
+    .gated_clk(overflow_clk)
+  );
+
+  bfc_clock_gate u_gate_lost (
+    .clk(clk),
+    .enable(reset || grant[3] || lost_new != 4'd0),
+    .scan_en(scan_en),
+    .gated_clk(lost_clk)
+  );
+
+  always_ff @(posedge overflow_clk) begin
+    if (reset)
+      overflow_count <= 16'd0;
+    else
+      overflow_count <= overflow_total;
+  end
+
+  always_ff @(posedge lost_clk) begin
+    if (reset)
+      lost_count <= 16'd0;
+    else
+      lost_count <= lost_total;
   end
 
   // turn

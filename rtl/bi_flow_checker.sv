@@ -339,6 +339,7 @@ module bi_flow_checker #(
   bfc_ring_station u_ring_station (
     .clk(ring_clk),
     .reset_in(ring_reset),
+    .scan_en(scan_en),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .ring_station_id(ring_station_id),
@@ -361,6 +362,7 @@ module bi_flow_checker #(
   bfc_control_shadow u_control_shadow (
     .clk(core_clk),
     .reset_in(core_reset),
+    .scan_en(scan_en),
     .settings_request(settings_request),
     .settings(settings),
     .settings_acknowledge(settings_acknowledge),
@@ -373,6 +375,7 @@ module bi_flow_checker #(
   bfc_core_access u_core_access (
     .clk(core_clk),
     .reset_in(core_reset),
+    .scan_en(scan_en),
     .access_request(access_request),
     .access_address(access_address),
     .access_set(access_set),

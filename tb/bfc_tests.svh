@@ -576,6 +576,31 @@
     expect_logged(mark, -1, -1, 4, 4, "bank_clear_at_write");
   endtask
 
+  // A flow waits on a slot while another flow opens and closes on the slot
+  // with the same low four index bits one group of 16 slots further on. The
+  // waiting flow must still be found when its MemData comes. This runs in
+  // every bank with the waiting slot in each of the four upper groups.
+  task automatic slot_group_traces();
+    logic [45:0] waiting[8];
+    logic [45:0] passing[8];
+    int mark;
+    for (int group = 4; group < 8; group++) begin
+      mark = model.log.size();
+      for (int bank = 0; bank < 8; bank++) begin
+        waiting[bank] = slot_address(bank, 16 * group + 13, 1);
+        passing[bank] = slot_address(bank, 16 * (4 + (group - 3) % 4) + 13, 1);
+        expect_clean_slot(waiting[bank], "slot groups");
+        expect_clean_slot(passing[bank], "slot groups");
+        send(2 + bank / 2, HOST0 + bank % 2, MEM_RD, waiting[bank]);
+        send(12 + bank / 2, HOST0 + bank % 2, MEM_RD, passing[bank]);
+        send(22 + bank / 2, DEVICE0 + bank % 2, MEM_DATA, passing[bank]);
+        send(32 + bank / 2, DEVICE0 + bank % 2, MEM_DATA, waiting[bank]);
+      end
+      wait_cycles(60);
+      expect_logged(mark, -1, -1, 0, 0, $sformatf("slot groups, waiting flows in group %0d", group));
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // untracked: drops, conflicts and saturation (R7), and the mark's lifetime (C2)
   //--------------------------------------------------------------------------
@@ -591,6 +616,7 @@
     int fill;
     clear_marks();
     bank_mark_traces();
+    slot_group_traces();
 
     // A MemData dropped by a full queue; the legal BIRspI that follows is
     // untracked. The MemData is the youngest header, on the last lane.
