@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Holds the routed design's reports to the targets that sign-off does not measure."""
+"""Holds the routed design's reports and netlist to the targets that sign-off does not measure."""
 
 import argparse
 import collections
+import json
+import csv
 import re
 import sys
+
+import scan_chains
 
 # targets of the specification and the plan
 STARTING_UTILIZATION_PCT = 56.0
@@ -19,6 +23,18 @@ PORT_SKEW_PS = 30.0
 INSERTION_PS = 400.0
 # setup slack that the loop of each bank keeps for the planned change of its rule
 LOOP_RESERVE_PS = 60.0
+# cells that the functional ECO may add, resize and move in all, as the frozen check counts them
+ECO_CELL_FIGURES = ("cells_added", "cells_resized", "cells_moved")
+ECO_CELL_LIMIT = 400
+
+# clocks and cells of the routed netlist, cells by name prefix
+CLOCK_PORTS = ("core_clk", "ring_clk")
+FLOP_CELLS = ("DFF", "SDF")
+CLOCK_GATE_CELLS = ("ICG",)
+MACRO_CELLS = ("fakeregfile_",)
+# cells the clock tree may pass between a port or gate and a clock pin, all from A to Y
+CLOCK_REPEATER_CELLS = ("BUF", "HB", "INV", "CKINV")
+EXCEPTION_CHECKS = ("gating", "scan")
 
 
 def read_lines(path):
@@ -78,12 +94,110 @@ def read_loop(path):
     return slacks
 
 
+def read_exceptions(path):
+    """Registers left ungated or off the scan chains, as (check, group): reason."""
+    try:
+        lines = [line for line in open(path) if line.strip() and not line.startswith("#")]
+    except OSError as fault:
+        raise ValueError(f"{path}: {fault.strerror}")
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != ["check", "group", "reason"]:
+        raise ValueError(f"{path}: no header line check,group,reason")
+    exceptions = {}
+    for row in rows[1:]:
+        if len(row) != 3 or row[0] not in EXCEPTION_CHECKS or not row[1].strip() or not row[2].strip():
+            raise ValueError(f"{path}: unparsed line: {','.join(row)}")
+        if (row[0], row[1]) in exceptions:
+            raise ValueError(f"{path}: {row[0]} {row[1]} given twice")
+        exceptions[(row[0], row[1])] = row[2].strip()
+    return exceptions
+
+
+def register_group(name):
+    """A flop's register with bits, array indexes and instance numbers folded (u_bank_*.u_slots.mark)."""
+    parts = name.split("$")[0].split(".")
+    instances = [re.sub(r"_\d+$", "_*", re.sub(r"\[\d+\]", "[*]", part)) for part in parts[:-1]]
+    return ".".join(instances + [re.sub(r"(\[\d+\])+$", "", parts[-1])])
+
+
+def clock_sources(instances):
+    """Each flop's and macro's clock port and the clock gate nearest its clock pin, or None."""
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        if cell.startswith(CLOCK_GATE_CELLS) and "GCLK" in pins:
+            drivers[pins["GCLK"]] = name
+        elif cell.startswith(CLOCK_REPEATER_CELLS) and "Y" in pins:
+            drivers[pins["Y"]] = name
+
+    def source(net, start):
+        gate, seen = None, set()
+        while net not in CLOCK_PORTS:
+            if net in seen or net not in drivers:
+                raise ValueError(f"{start}: clock net {net} reaches neither a clock port nor a clock gate")
+            seen.add(net)
+            cell, pins = instances[drivers[net]]
+            if cell.startswith(CLOCK_GATE_CELLS) and gate is None:
+                gate = drivers[net]
+            net = pins.get("CLK" if cell.startswith(CLOCK_GATE_CELLS) else "A")
+        return net, gate
+
+    sources = {}
+    for name, (cell, pins) in instances.items():
+        if cell.startswith(FLOP_CELLS) or cell.startswith(MACRO_CELLS):
+            clock_pins = [pin for pin in pins if "clk" in pin.lower()]
+            if not clock_pins:
+                raise ValueError(f"{name}: {cell} has no clock pin")
+            found = {source(pins[pin], name) for pin in clock_pins}
+            if len(found) != 1:
+                raise ValueError(f"{name}: clock pins on different clocks or gates")
+            sources[name] = found.pop()
+    return sources
+
+
+def scan_members(instances):
+    """The flops of each chain from scan_in to scan_out, walked back from scan_out."""
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        kind = scan_chains.repeater_kind(cell, name)
+        if kind and kind[1] in pins:
+            drivers[pins[kind[1]]] = name
+        elif cell.startswith(FLOP_CELLS) and "QN" in pins:
+            drivers[pins["QN"]] = name
+    chains = []
+    for chain in range(scan_chains.SCAN_CHAINS):
+        net, flops, seen = f"scan_out[{chain}]", [], set()
+        while net != f"scan_in[{chain}]":
+            if net in seen or net not in drivers:
+                raise ValueError(f"chain {chain}: net {net} is driven by no flop or repeater")
+            seen.add(net)
+            cell, pins = instances[drivers[net]]
+            kind = scan_chains.repeater_kind(cell, drivers[net])
+            if kind:
+                net = pins.get(kind[0])
+            elif "SI" in pins:
+                flops.append(drivers[net])
+                net = pins["SI"]
+            else:
+                raise ValueError(f"chain {chain}: {drivers[net]} ({cell}) has no scan input")
+        chains.append(flops[::-1])
+    return chains
+
+
+def table(header, rows):
+    """A Markdown table, for the README."""
+    lines = ["| " + " | ".join(header) + " |", "|" + "---|" * len(header)]
+    return "\n".join(lines + ["| " + " | ".join(str(cell) for cell in row) + " |" for row in rows])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--size", required=True)
     parser.add_argument("--port-registers", required=True)
     parser.add_argument("--loop", required=True)
+    parser.add_argument("--netlist", required=True, help="routed netlist, read for clock gating and scan")
+    parser.add_argument("--exceptions", required=True, help="registers left ungated or off the chains, with reasons")
+    parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
     arguments = parser.parse_args()
 
     results = []
@@ -97,6 +211,12 @@ def main():
         cells, slvt = read_size(arguments.size)
         clocks = read_port_registers(arguments.port_registers)
         loop = read_loop(arguments.loop)
+        exceptions = read_exceptions(arguments.exceptions)
+        try:
+            instances = scan_chains.read_netlist(arguments.netlist)
+        except OSError as fault:
+            raise ValueError(f"{arguments.netlist}: {fault.strerror}")
+        sources = clock_sources(instances)
     except ValueError as fault:
         print(f"FAIL  reports: {fault}")
         print("targets: FAIL")
@@ -117,8 +237,104 @@ def main():
         mean = sum(register[0] for register in registers) / len(registers)
         judge(f"insertion {clock}", mean <= INSERTION_PS, f"{mean:.1f} ps at the slow corner, at most {INSERTION_PS:.0f}")
     worst = min(loop, key=loop.get)
-    judge("loop reserve", loop[worst] >= LOOP_RESERVE_PS,
-          f"worst bank {worst} at {loop[worst]:.1f} ps, at least {LOOP_RESERVE_PS:.0f}")
+    if arguments.eco_report:
+        # the ECO spends the reserve: its loop must meet timing, and its cells stay within the limit
+        judge("loop after the ECO", loop[worst] >= 0.0, f"worst bank {worst} at {loop[worst]:.1f} ps, at least 0")
+        try:
+            figures = json.load(open(arguments.eco_report))["figures"]
+            changed = {figure: int(figures[figure]) for figure in ECO_CELL_FIGURES}
+        except (OSError, ValueError, KeyError, TypeError) as fault:
+            judge("ECO cells", False, f"{arguments.eco_report}: cannot read {fault}")
+        else:
+            total = sum(changed.values())
+            judge("ECO cells", total <= ECO_CELL_LIMIT,
+                  ", ".join(f"{figure} {count}" for figure, count in changed.items())
+                  + f", {total} in all, at most {ECO_CELL_LIMIT}")
+    else:
+        judge("loop reserve", loop[worst] >= LOOP_RESERVE_PS,
+              f"worst bank {worst} at {loop[worst]:.1f} ps, at least {LOOP_RESERVE_PS:.0f}")
+
+    flops = {name: instances[name][0] for name in sources if instances[name][0].startswith(FLOP_CELLS)}
+    macros = [name for name in sources if name not in flops]
+    used = set()
+
+    def explained(check, groups):
+        """The groups as a table with their reasons, and the groups without one."""
+        rows, missing = [], []
+        for group, count in sorted(groups.items()):
+            reason = exceptions.get((check, group))
+            if reason is None:
+                missing.append(group)
+            used.add((check, group))
+            rows.append((group, count, reason or "NO REASON"))
+        print(table(("group", "flops", "reason"), rows))
+        return missing
+
+    # clock gating by unit
+    units = collections.defaultdict(lambda: [0, 0])
+    ungated = collections.Counter()
+    for name in flops:
+        unit = units[name.split(".")[0]]
+        unit[0] += 1
+        if sources[name][1]:
+            unit[1] += 1
+        else:
+            ungated[register_group(name)] += 1
+    count, gated = (sum(unit[index] for unit in units.values()) for index in (0, 1))
+    print("\nclock gating by unit")
+    print(table(("unit", "flops", "gated", "share"),
+                [(unit, unit_count, unit_gated, f"{100.0 * unit_gated / unit_count:.1f}%")
+                 for unit, (unit_count, unit_gated) in sorted(units.items())]
+                + [("all", count, gated, f"{100.0 * gated / count:.1f}%")]))
+    macro_clocks = collections.Counter(f"{clock}, {'gated' if gate else 'ungated'}" for clock, gate in
+                                       (sources[name] for name in macros))
+    print("macros: " + ", ".join(f"{number} on {clock}" for clock, number in sorted(macro_clocks.items())))
+    print("\nungated registers")
+    missing = explained("gating", ungated)
+    judge("clock gating", not missing,
+          f"{gated} of {count} flops behind a clock gate ({100.0 * gated / count:.1f}%), "
+          f"{len(ungated)} ungated groups, {len(missing)} without a reason"
+          + "".join(f"\n      {group}" for group in missing))
+
+    # full scan
+    # We walk the chains back from scan_out for their members. The shift simulation's tracer walks
+    # them forward, and its lengths must agree.
+    chains, lengths = None, None
+    try:
+        chains = scan_members(instances)
+    except ValueError as fault:
+        judge("scan chains", False, str(fault))
+    try:
+        lengths = [length for length, _ in scan_chains.trace(instances)]
+    except ValueError as fault:
+        judge("scan trace", False, str(fault))
+    if chains is not None:
+        on_chain = collections.Counter(flop for chain in chains for flop in chain)
+        twice = sorted(flop for flop, number in on_chain.items() if number > 1)
+        print("\nscan chains")
+        print(table(("chain", "clock", "flops"),
+                    [(number, ", ".join(sorted({sources[flop][0] for flop in chain})), len(chain))
+                     for number, chain in enumerate(chains)]))
+        judge("scan chains", not twice, f"{len(chains)} chains from scan_in to scan_out, {len(twice)} flops on two chains"
+              + "".join(f"\n      {flop}" for flop in twice))
+        if lengths is not None:
+            agree = lengths == [len(chain) for chain in chains]
+            judge("scan trace", agree, f"chain lengths {'agree' if agree else 'differ'} with the shift simulation's tracer")
+
+        off_chain = collections.Counter(register_group(flop) for flop in flops if flop not in on_chain)
+        print("\nregisters off the chains")
+        missing = explained("scan", off_chain)
+        judge("full scan", not missing,
+              f"{len(on_chain)} of {len(flops)} flops on the chains ({100.0 * len(on_chain) / len(flops):.2f}%), "
+              f"{len(off_chain)} groups off them, {len(missing)} without a reason"
+              + "".join(f"\n      {group}" for group in missing))
+
+    # rows of a check that could not run are left to that check's failure
+    checked = {"gating"} | ({"scan"} if chains is not None else set())
+    stale = sorted(key for key in exceptions if key[0] in checked and key not in used)
+    print()
+    judge("reasons", not stale, f"{len(exceptions) - len(stale)} rows in use, {len(stale)} stale"
+          + "".join(f"\n      {check} {group}" for check, group in stale))
 
     print("targets:", "PASS" if all(results) else "FAIL")
     return 0 if all(results) else 1
