@@ -17,7 +17,8 @@ read_constraints constraints/func.sdc
 
 source flow/scan_swap.tcl
 
-# outline from the scan-inserted area of cells and macros
+# The outline was derived at the RTL freeze from the scan-inserted area at 56% utilization and 3:2, and
+# is held since then, so the rows and sites are fixed. The utilization is reported against it.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -30,9 +31,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$row_site getWidth]) / $dbu}]
 set row_height [expr {double([$row_site getHeight]) / $dbu}]
-set core_rows [expr {round(sqrt($cell_area / $utilization / $width_over_height) / $row_height)}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {round($cell_area / $utilization / $core_height / $site_width) * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]

@@ -25,6 +25,21 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Scan inputs get a wider hold margin than the other ends, because their links end most of the
+# worst hold paths at the fast corner and have setup to spare. The other ends are taken out of hold
+# timing for this one repair only, and put back before anything is reported.
+set other_ends [all_outputs]
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin name] ne "SI"} { lappend other_ends $pin }
+}
+foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
+  lappend other_ends {*}[get_pins -of_objects $gate -filter "direction == input && name != CLK"]
+}
+set_false_path -hold -to $other_ends
+repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
+unset_path_exceptions -hold -to $other_ends
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -55,38 +70,11 @@ write_def $out/routed.def
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/routed.v
 
 # routed timing on extracted wires, one corner at a time
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set stage routed
 source flow/timing_reports.tcl
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end > $out/reports/routed_${corner}.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end >> $out/reports/routed_${corner}.rpt
 }
-report_clock_skew -setup > $out/reports/routed_skew.rpt
-report_clock_skew -hold >> $out/reports/routed_skew.rpt
-
-# clock arrival at the registers on port paths, latest at the slow corner and earliest at the fast
-set port_registers [dict create]
-set inputs [get_ports {host* device* event_ready ring_in_* ring_station_id*}]
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-}
-set outputs [get_ports {event_valid event_data* ring_out_*}]
-foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100] {
-  set start [get_property $path startpoint]
-  if {[get_property $start is_register_clock]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $start]] 1
-  }
-}
-set report [open $out/reports/port_registers.rpt w]
-puts $report "# register clock latest_slow_ps earliest_fast_ps"
-# Clock gates and macros are no sinks of the tree, so they are left out as sign-off leaves them.
-foreach name [lsort [dict keys $port_registers]] {
-  if {[string match {ICG*} [get_property [get_cells $name] ref_name]] || [get_property [get_cells $name] is_macro]} continue
-  set pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
-  if {[llength $pin] != 1} continue
-  puts $report [format "%s %s %.2f %.2f" $name [get_name [lindex [get_property $pin clocks] 0]] \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-close $report
-
+source flow/routed_reports.tcl

@@ -9,8 +9,9 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan
-set utilization 0.56
-set width_over_height 1.5
+# outline of the RTL freeze: 56% of the scan-inserted area then, at 3:2
+set core_rows 465
+set core_sites 3491
 set core_margin 1.08
 set macro_halo 2.0
 set centre_channel 16.0
@@ -54,6 +55,7 @@ set clock_cluster_size 24
 set setup_margin 10
 set hold_margin 6
 set hold_buffer_percent 25
+set scan_hold_margin 12
 set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
 
 # routing

@@ -11,6 +11,8 @@ import sys
 UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.005
 WIDTH_OVER_HEIGHT = 1.5
+SITE_WIDTH_UM = 0.054
+ROW_HEIGHT_UM = 0.27
 LEAST_HALO_UM = 2.0
 LEAST_CHANNEL_UM = 14.0
 SCAN_CHAINS = 16
@@ -178,10 +180,11 @@ def macro_role(name):
 
 
 def check_settings(settings, faults):
-    if abs(float(settings["utilization"]) - UTILIZATION) > 1e-6:
-        fail(faults, f"settings: utilization {settings['utilization']} is not {UTILIZATION}")
-    if abs(float(settings["width_over_height"]) - WIDTH_OVER_HEIGHT) > 1e-6:
-        fail(faults, f"settings: width_over_height {settings['width_over_height']} is not {WIDTH_OVER_HEIGHT}")
+    # the held outline of the RTL freeze, in rows and sites of the kit's 0.27 x 0.054 um site
+    width = int(settings["core_sites"]) * SITE_WIDTH_UM
+    height = int(settings["core_rows"]) * ROW_HEIGHT_UM
+    if abs(width / height - WIDTH_OVER_HEIGHT) > 0.01:
+        fail(faults, f"settings: core_sites and core_rows give {width:.3f} x {height:.3f} um, not {WIDTH_OVER_HEIGHT}:1")
     if float(settings["macro_halo"]) < LEAST_HALO_UM:
         fail(faults, f"settings: macro_halo {settings['macro_halo']} is under {LEAST_HALO_UM} um")
     if float(settings["centre_channel"]) < LEAST_CHANNEL_UM:

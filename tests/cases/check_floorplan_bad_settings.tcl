@@ -1,4 +1,4 @@
-# Deliberately wrong flow settings, on which the floorplan check must fail: utilization, halo, top layer and chain count
+# Deliberately wrong flow settings, on which the floorplan check must fail: outline, halo, top layer and chain count
 
 # kit
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -9,8 +9,8 @@ set signal_layers M2-M8
 set clock_layers M4-M7
 
 # floorplan
-set utilization 0.60
-set width_over_height 1.5
+set core_rows 465
+set core_sites 3200
 set core_margin 1.08
 set macro_halo 1.0
 set centre_channel 16.0
