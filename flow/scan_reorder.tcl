@@ -30,7 +30,8 @@ proc scan_loads {net} {
 }
 
 # The pin that takes a chain's last output: the A input of the chain's gate to scan_out, or of a
-# repeater ahead of it.
+# repeater ahead of it. The walk stops at a net that other logic reads as well, since a repair may
+# have put one buffer on the last flop's output for both, and that buffer belongs to the flop.
 proc chain_tail {port} {
   set net [$port getNet]
   set tail $port
@@ -39,9 +40,27 @@ proc chain_tail {port} {
     if {$driver eq "NULL"} { return [list $tail $net] }
     set cell [$driver getInst]
     if {![is_repeater $cell] && ![string match scan_out_gate_* [$cell getName]]} { return [list $tail $net] }
-    set tail [$cell findITerm A]
+    set input [$cell findITerm A]
+    if {[llength [[$input getNet] getITerms]] > 2} { return [list $input [$input getNet]] }
+    set tail $input
     set net [$tail getNet]
   }
+}
+
+# Whether a net reaches a pin through repeaters.
+proc reaches {net pin} {
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $pin} { return 1 }
+      if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend todo [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
 }
 
 # Removes repeaters whose output nothing reads any more.
@@ -84,7 +103,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {[llength $loads] > 1} { error "scan chain $chain forks after [$flop getName]" }
     set iterm [lindex $loads 0]
   }
-  if {[[[lindex $flops end] findITerm QN] getNet] ne $tail_net} {
+  if {![reaches [[[lindex $flops end] findITerm QN] getNet] $tail]} {
     error "scan chain $chain does not end on scan_out\[$chain\]"
   }
 
