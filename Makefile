@@ -10,11 +10,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS :=
 # the netlist that the own simulations read; a test of the checks names another
 ROUTED_NETLIST := $(BUILD)/routed.v
+# the database that the own checks follow; empty where the caller has built it already
+CHECKED_DB = $(BUILD)/routed.odb
 # the installed flow, which holds the ASAP7 platform
 FLOW_HOME ?= /opt/orfs/flow
 export BUILD THREADS FLOW_HOME
 
 include tools/tools.mk
+include tests/random_start.mk
 
 .PHONY: synth floorplan place cts route gds picture equivalence early check-floorplan ci-flow \
   scan-shift reset-x check-targets own-checks signoff
@@ -50,7 +53,7 @@ $(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/sc
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
 	$(LAYOUT) flow/shift_hold.tcl > $(BUILD)/logs/shift_hold.log 2>&1 || (tail -30 $(BUILD)/logs/shift_hold.log; exit 1)
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_reports.tcl
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_reports.tcl flow/routed_reports.tcl
 	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
 
 $(BUILD)/$(TOP).gds: $(BUILD)/routed.odb flow/gds.py
@@ -95,16 +98,17 @@ $(BUILD)/checks/cells.v:
 	done >> $@.part
 	mv $@.part $@
 
-scan-shift: $(BUILD)/routed.odb $(BUILD)/checks/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
+scan-shift: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/scan_chains.py scripts/scan_shift_tb.sv
 	python3 scripts/scan_chains.py $(ROUTED_NETLIST) $(BUILD)/checks/scan_chains.svh
 	$(SIMULATE_SCAN_SHIFT)
 
-reset-x: $(BUILD)/routed.odb $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
+reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 	$(SIMULATE_RESET_X)
 
-check-targets: $(BUILD)/routed.odb scripts/check_targets.py
+check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
-	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt
+	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
+	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv $(CHECK_TARGETS_ECO)
 
 own-checks: scan-shift reset-x check-targets
 
@@ -117,6 +121,83 @@ signoff: $(BUILD)/$(TOP).gds doc/layout.png
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) check-targets || status=1; \
 	exit $$status
+
+# ECO revision: the RTL and bench patches of eco/ applied to a copy (eco/eco.mk), synthesized alone for
+# the patch and the checks, and a layout ECO on the base revision's routed database.
+ECO := build/eco
+ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeregfile_128x64.lef fakeregfile_64x64.lef)
+SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+include eco/eco.mk
+
+# The ECO's own checks run this Makefile again on the ECO's folder, which then has no rules of its own.
+ifneq ($(BUILD),$(ECO))
+
+.PHONY: eco-synth eco-patch eco eco-equivalence eco-picture signoff-eco
+
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/synth/$(TOP).v: BUILD := $(ECO)
+$(ECO)/synth/$(TOP).v: RTL := $(ECO_RTL)
+$(ECO)/synth/$(TOP).v: $(ECO)/src/design.json $(SDC) tools/synth.tcl
+	mkdir -p $(ECO)/synth $(ECO)/logs
+	$(SYNTHESIZE)
+
+# the gate-level patch: the changed netlist in the base's scan form, the logic ECO on the routed base,
+# and the difference as layout edits
+eco-patch: $(ECO)/gate_patch.tcl
+
+$(ECO)/scan_form.v: $(ECO)/synth/$(TOP).v $(BUILD)/routed.odb scripts/eco_scan_form.py scripts/eco_gate_patch.py
+	python3 scripts/eco_scan_form.py --synth $(ECO)/synth/$(TOP).v --routed $(ROUTED_NETLIST) --lef $(ECO_LEFS) -o $@
+
+$(ECO)/gate_patch.tcl: $(ECO)/scan_form.v flow/settings.tcl flow/setup.tcl flow/wires.tcl scripts/eco_gate_patch.py
+	mkdir -p $(ECO)/logs
+	ECO_BASE=$(BUILD) ECO_TARGET=$(ECO)/scan_form.v ECO_PATCHED=$(ECO)/patched.v $(ECO_NETLIST) \
+	  > $(ECO)/logs/eco_netlist.log 2>&1 || (tail -30 $(ECO)/logs/eco_netlist.log; exit 1)
+	python3 scripts/eco_gate_patch.py --base $(ROUTED_NETLIST) --changed $(ECO)/patched.v --lef $(ECO_LEFS) \
+	  --patch $@ --summary $(ECO)/gate_patch_summary.txt
+
+# the layout ECO and its GDS
+eco: $(ECO)/$(TOP).gds
+
+$(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) flow/eco.tcl flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
+	BUILD=$(ECO) ECO_BASE=$(BUILD) $(LAYOUT) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || (tail -30 $(ECO)/logs/eco.log; exit 1)
+
+$(ECO)/$(TOP).gds: $(ECO)/routed.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(ECO)/routed.def -rd out=$@ -rd top=$(TOP) > $(ECO)/logs/gds.log 2>&1 \
+	  || (tail -30 $(ECO)/logs/gds.log; exit 1)
+	cp $(BUILD)/reports/floorplan.rpt $(ECO)/reports/floorplan.rpt
+
+eco-picture: doc/layout_eco.png
+
+doc/layout_eco.png: $(ECO)/routed.odb flow/picture.tcl
+	PICTURE_DEF=$(ECO)/routed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || (tail -30 $(ECO)/logs/picture.log; exit 1)
+
+# the ECO's routed netlist against the changed RTL
+eco-equivalence: EQUIVALENCE_DIR = $(realpath $(ECO))/equivalence
+eco-equivalence: EQUIVALENCE_DB = $(ECO)/routed.odb
+eco-equivalence: EQUIVALENCE_RTL = $(ECO_RTL)
+eco-equivalence: EQUIVALENCE_STAGES = $(ECO)/synth/stages
+eco-equivalence: $(ECO)/routed.odb
+	$(PROVE_EQUIVALENCE)
+
+# Whole sign-off of the ECO revision: base and ECO rebuilt from the committed files, the command on the
+# ECO's configuration, the proof of the ECO netlist against the changed RTL, the macro and grid check,
+# and the own checks on the ECO database. A failing check lets the others run.
+signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds doc/layout_eco.png
+	status=0; \
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-equivalence || status=1; \
+	python3 scripts/check_frozen.py --base $(BUILD)/routed.def --eco $(ECO)/routed.def || status=1; \
+	$(MAKE) BUILD=$(ECO) CHECKED_DB= ROUTED_NETLIST=$(ECO)/routed.v \
+	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(TOP)_eco/report.json" scan-shift reset-x check-targets || status=1; \
+	exit $$status
+
+endif
+
+include flow/handoff.mk
 
 # RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
 .PHONY: lint test model ci bench-four-state
@@ -149,4 +230,4 @@ model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
 # everything CI runs: the RTL tests, and the flow through placement with its checks
-ci: test ci-flow
+ci: test bench-random-start eco-test ci-flow
