@@ -123,9 +123,9 @@ report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_skew -hold >> $out/reports/cts_skew.rpt
 
 # setup, hold at the fast corner, and setup again where the hold buffers took slack
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_macros
