@@ -75,11 +75,13 @@ compares the design's records with the reference model's, as in the base
 runs. With the bit at 0 the ECO's model is the base model.
 
 The change sweep relies on the window that the specification gives for a
-change of the bit. A BISnp sampled in core cycle n is applied to its entry at
-the edge n + 4 with the value that the banks hold after the edge n + 3. The
-banks see a change from the second or third core edge after the ring edge that
-takes the write (cycle m), so the sweep expects the old rule for n up to
-m - 3, the new one from m - 1, and accepts either at m - 2.
+change of the bit. Counted from the ring edge that takes the write, a BISnp
+applied at the first core edge or earlier takes the old rule, one applied at
+the second or third either rule, and one applied from the fourth on the new
+rule. A BISnp sampled in core cycle n is applied at the edge n + 4, and the
+first core edge after the ring edge is the edge m. The sweep therefore expects
+the old rule for n up to m - 4, the new one from m - 1, and accepts either in
+between.
 
 Changing the ECO
 ----------------

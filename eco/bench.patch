@@ -97,7 +97,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
 diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 --- base/tb/bfc_rule_select_tests.svh
 +++ src/tb/bfc_rule_select_tests.svh
-@@ -0,0 +1,466 @@
+@@ -0,0 +1,483 @@
 +// Runs of the rule select (RULE_ENABLE bit 8), one task for each +test
 +
 +  typedef struct {
@@ -153,6 +153,21 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +    if (model.flows[bank_of(address)][index_of(address)].valid && !model.flows[bank_of(address)][index_of(address)].untracked)
 +      bench_fail($sformatf("%s: the flow is still open after the trace", what));
 +  endfunction
++
++  // A core reset forgets the records still expected, so every one of them must
++  // have reached the port before it.
++  task automatic settle_records(string what);
++    int waited;
++    waited = 0;
++    while (!scoreboard.settled() && waited < 200) begin
++      wait_cycles(1);
++      waited++;
++    end
++    if (!scoreboard.settled()) begin
++      bench_fail($sformatf("%s: records still missing", what));
++      scoreboard.report_missing();
++    end
++  endtask
 +
 +  task automatic set_rule_select(bit value);
 +    logic [31:0] read;
@@ -368,11 +383,12 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +  endtask
 +
 +  // BISnps to twelve flows in consecutive cycles while a write changes the
-+  // bit. The ring edge that takes the write is cycle m. A BISnp sampled in
-+  // cycle n has its table update at the edge n + 4 with the value the banks
-+  // hold after the edge n + 3, which the specification gives as the new one
-+  // from the second or third core edge after the ring edge. So n <= m - 3 takes
-+  // the old rule, n >= m - 1 the new one, and n = m - 2 either.
++  // bit. The ring edge that takes the write falls in cycle m, so the first core
++  // edge after it is the edge m. A BISnp sampled in cycle n is applied at the
++  // edge n + 4. The specification gives the old rule to a BISnp applied at the
++  // first core edge after the ring edge or earlier, either rule at the second
++  // and third, and the new rule from the fourth on. So n <= m - 4 takes the old
++  // rule, n >= m - 1 the new one, and n = m - 3 or m - 2 either.
 +  task automatic sweep_rule_select(bit value, int round);
 +    logic [45:0] addresses[12];
 +    longint snoop_cycle[12];
@@ -419,7 +435,7 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +      old_rule = value ? records != 0 : records == 0;
 +      if (records > 1)
 +        bench_fail($sformatf("sweep: %0d records for one flow", records));
-+      if (snoop_cycle[k] <= edge_cycle - 3 && !old_rule)
++      if (snoop_cycle[k] <= edge_cycle - 4 && !old_rule)
 +        bench_fail($sformatf("sweep: a BISnp of cycle %0d, ring edge at %0d, takes the new rule", snoop_cycle[k], edge_cycle));
 +      if (snoop_cycle[k] >= edge_cycle - 1 && old_rule)
 +        bench_fail($sformatf("sweep: a BISnp of cycle %0d, ring edge at %0d, takes the old rule", snoop_cycle[k], edge_cycle));
@@ -525,6 +541,7 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +    // core reset with a flow in the new code; the ring keeps the bit at 1
 +    set_rule_select(1);
 +    open_flow(flow_g, "core reset, flow g");
++    settle_records("before the core reset");
 +    core_reset_request = 20;
 +    wait_cycles(1);
 +    mark = model.log.size();
@@ -598,13 +615,14 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
          end
          REGISTER_SNOOP_CAPACITY: begin
            if (write)
-@@ -661,6 +666,31 @@
+@@ -661,6 +666,32 @@
      expect_own(slot, valid, data, answer_of(slot.data, COMMAND_ERROR, value), 1);
    endtask
  
-+  // The rule select as the ring's flop and the synchronizer's first stage take
-+  // it. A write takes effect at the edge that samples its slot, and a ring reset
-+  // clears the flop from the second edge after it is asserted.
++  // The model's rule select follows the ring's flop and the synchronizer's first
++  // stage edge by edge. A write takes effect at the ring edge that samples its
++  // slot, and a ring reset clears the flop from the second ring edge after it is
++  // asserted.
 +  longint select_edge_cycle = 0;
 +  bit select_clear_armed = 0;
 +
@@ -630,7 +648,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
    // requests from the tests
    function automatic int ring_post(logic [47:0] packet, bit during_reset = 0);
      slot_t slot;
-@@ -739,7 +769,7 @@
+@@ -739,7 +770,7 @@
  
    task automatic program_settings(logic [7:0] rule_enable, logic [15:0] capacity, logic [7:0] lifetime);
      if (rule_enable != station_rule_enable)
@@ -639,7 +657,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
      if (capacity != station_capacity)
        ring_write(REGISTER_SNOOP_CAPACITY, {16'd0, capacity});
      if (lifetime != station_lifetime)
-@@ -1010,6 +1040,7 @@
+@@ -1010,6 +1041,7 @@
    //--------------------------------------------------------------------------
  
    `include "bfc_tests.svh"
@@ -647,7 +665,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
  
    initial begin
      int station;
-@@ -1047,6 +1078,16 @@
+@@ -1047,6 +1079,16 @@
        "ring_reset": test_ring_reset();
        "backpressure": test_backpressure();
        "random": test_random();

@@ -10,7 +10,7 @@ diff -ruN base/rtl/bfc_bank.sv src/rtl/bfc_bank.sv
    input  logic [7:0]       untracked_lifetime,
    input  logic [7:0]       coarse_time,
    output logic             record_valid,
-@@ -192,6 +193,7 @@
+@@ -193,6 +194,7 @@
      .time_low(time_low),
      .time_wrap(time_wrap),
      .never_expire(never_expire),
@@ -137,7 +137,7 @@ diff -ruN base/rtl/bfc_pkg.sv src/rtl/bfc_pkg.sv
 diff -ruN base/rtl/bfc_ring_station.sv src/rtl/bfc_ring_station.sv
 --- base/rtl/bfc_ring_station.sv
 +++ src/rtl/bfc_ring_station.sv
-@@ -13,6 +13,7 @@
+@@ -14,6 +14,7 @@
    output logic                ring_out_valid,
    output logic [47:0]         ring_out_data,
    output bfc_pkg::control_t   settings,
@@ -145,7 +145,7 @@ diff -ruN base/rtl/bfc_ring_station.sv src/rtl/bfc_ring_station.sv
    output logic                settings_request,
    input  logic                settings_acknowledge,
    input  logic                settings_loaded,
-@@ -98,12 +99,21 @@
+@@ -100,12 +101,21 @@
      .settings_loaded(settings_loaded)
    );
  
@@ -251,7 +251,7 @@ diff -ruN base/rtl/bi_flow_checker.sv src/rtl/bi_flow_checker.sv
    logic settings_request;
    logic settings_acknowledge;
    logic settings_loaded;
-@@ -345,6 +355,7 @@
+@@ -346,6 +356,7 @@
      .ring_out_valid(ring_out_valid),
      .ring_out_data(ring_out_data),
      .settings(settings),
@@ -259,7 +259,7 @@ diff -ruN base/rtl/bi_flow_checker.sv src/rtl/bi_flow_checker.sv
      .settings_request(settings_request),
      .settings_acknowledge(settings_acknowledge),
      .settings_loaded(settings_loaded),
-@@ -370,6 +381,12 @@
+@@ -372,6 +383,12 @@
      .untracked_lifetime(untracked_lifetime)
    );
  
