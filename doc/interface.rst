@@ -381,9 +381,9 @@ Software can tell the revisions apart by writing the bit and reading it back.
 A ring reset returns ``RULE_SELECT`` to 0 on the ring side at once, and the 0
 reaches the banks through the synchronizer in the same way as a written value.
 BISnps applied from then on take the base rule. Flows already in code 4 keep
-the new rule until they end. A core reset leaves the ring flop alone. It
-clears the synchronizer, which holds the ring's bit again from the second
-core edge after the release, before the first header is served. Open flows
+the new rule until they end. A core reset leaves the ring flop and its
+synchronizer alone, so the first header served after the release sees the
+ring's bit. Open flows
 under either rule are forgotten as under "Untracked flows", and their later
 headers raise untracked-flow records where a rule fails.
 

@@ -280,9 +280,9 @@ completes), fits the entry format as it is. Codes 5 to 7 stay spare.
 The select lives in one new ring-domain flop. It does not join the settings
 bundle, because a single bit can cross as a level and need not wait for a
 transfer. A two-flop synchronizer behind a ``bfc_sync`` wrapper brings it into
-the core, and its output is buffered to the eight banks. The core reset
-clears the synchronizer, and it holds the ring's bit again two core edges
-after the release, before the first header is served at the fourth. Each
+the core, and its output is buffered to the eight banks. Like the other
+synchronizers it has no reset, so it follows the ring's bit through a core
+reset, and the first header served after the release sees that bit. Each
 bank reads the select only when it applies a BISnp, and writes its choice
 into the entry as code 1 or code 4, so a flow ends under the rule that it
 started with and a ring reset cannot leave a flow in a code that its rule
