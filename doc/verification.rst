@@ -270,18 +270,66 @@ The bench takes these readings where the interface specification is silent:
   bench checks the turn only while the sources concerned keep their buffers
   full.
 
+The ECO revision
+----------------
+
+The ECO revision's bench is the base bench with ``eco/bench.patch`` applied
+(``make eco-src``). The reference model gains ``RULE_SELECT``: the ring-side
+bit follows ring writes and the ring reset as the ring flop does, and the
+core-side copy passes two core-clock stages, so the model stays cycle-exact.
+Code 4 follows "Rule select" in the interface specification. The ECO's design
+description lists the eleven base runs and ``+test=rule_select_all``, which
+plays the four rule-select tests in turn, because the sign-off bench takes
+twelve runs at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+     - review finding
+   * - ``+test=rule_select``
+     - The new rule with the bit at 1: the BIConflict before and after the
+       read's completion, no BIConflict with the BIRsp after the completion
+       (no record) and before it (rule 6), several reads pending, rules 2, 5
+       and 7 with code 4 in the entry, and back-to-back headers to one
+       address.
+     -
+   * - ``+test=rule_select_skew``
+     - A BIConflict, BIRsp or BIConflictAck and the MemData one cycle apart in
+       both orders and at equal timestamps, under both rules.
+     -
+   * - ``+test=rule_select_change``
+     - The bit changed under traffic with BISnps open under both codes, then
+       twelve BISnps in consecutive cycles across each change, judged against
+       the window that the specification leaves free.
+     - R9
+   * - ``+test=rule_select_reset``
+     - A ring reset and a core reset in mid-traffic with BISnps open under the
+       new rule, and the first access after each.
+     - R9
+
+Records in these runs are typed in from the rules. Every base run passes on
+the ECO revision with the bit at its reset value, and since the ECO's model
+with the bit at 0 is the base model, those runs give exactly the base
+revision's records. The ECO's sign-off configuration runs the bench, mutants
+and coverage on the changed RTL, and ``make ci`` runs them on both revisions.
+
 Not covered
 -----------
 
-The queue-order assertion of the bank waits for a known reset, which a
-four-state simulator sees. In a two-state run from random initial values
-(Verilator with ``+verilator+rand+reset+2``) it fires at the first edge of
-``workload`` and ``order``, before reset has acted. The sign-off command's
-bench runs on the RTL do not start that way, and pass.
+The bank assertions start only once a known reset has been seen. A flag that
+only simulation sees arms them, and synthesis does not read it (the netlist is
+byte-identical with and without it). ``make bench-random-start``, part of
+``make ci``, runs ``+test=latency`` from random initial values (Verilator with
+``+verilator+rand+reset+2``, seed 7). Before the flag, the queue-order
+assertion fired at its first edge.
 
 The bench does not cover scan and test mode, queue depths other than the
-design's default, the ECO's rule bit (R9, for the ECO bench), the wrap of the
-coarse time at 256, the saturation of counts at 65,535, or records lost by the
-snoop filter itself (kind 10 from source 8). It checks which changes the snoop filter drops only
-against the counters, not one by one. Runs that fail stand in ``tb/pending``
-with their reason.
+design's default, the wrap of the coarse time at 256, the saturation of counts
+at 65,535, or records lost by the snoop filter itself (kind 10 from source 8).
+It checks which changes the snoop filter drops only against the counters, not
+one by one. The clock gates are checked only through the values of the
+registers behind them: a gate left open where its group does not load changes
+power but no output, so no run can see it. Runs that fail stand in
+``tb/pending`` with their reason.

@@ -10,3 +10,7 @@ route with wider M5 and M6 straps,2026-12-22,99660e4,signed off (run 2),46.3,0,6
 route with scan_out buffers,2026-12-22,f40d974,signed off (run 3),54.2,0,6.5,0,0,10887,72255,signoff_2.rst
 route from a clean checkout,2026-12-22,77b9d12,signed off (run 4),54.2,0,6.5,0,0,10887,72255,signoff_3.rst
 route from a clean checkout,2026-12-22,43b26fc,signed off (run 5),54.2,0,6.5,0,0,10887,72255,signoff_4.rst
+"clock-gated RTL, route (trial)",2026-12-22,,route,57.6,0,6.0,,,,70587,scan_reorder_equivalence.rst
+"scan reorder fix, route",2026-12-22,7349935,route,76.1,0,6.1,0,0,,70703,scan_reorder_equivalence.rst
+"ECO first trial, global route",2026-12-22,,global route,-156.9,,,,,,,eco_layout.rst
+"ECO with limited repair, route",2026-12-22,4fd221a,route,76.1,0,5.2,,0,,,eco_layout.rst
