@@ -331,5 +331,11 @@ at 65,535, or records lost by the snoop filter itself (kind 10 from source 8).
 It checks which changes the snoop filter drops only against the counters, not
 one by one. The clock gates are checked only through the values of the
 registers behind them: a gate left open where its group does not load changes
-power but no output, so no run can see it. Runs that fail stand in
-``tb/pending`` with their reason.
+power but no output, so no run can see it. At a core reset the scoreboard
+forgets the records that it still expects, so a record owed before the reset
+and never sent is not reported missing. The rule-select reset test waits for
+every expected record before it resets the core, but ``core_reset`` and
+``backpressure`` do not. The ring station still acts on a slot sampled at the
+first ring edge after the ring reset is asserted, and no test places a write
+there. The ECO revision's bench has not been run in four states. Runs that
+fail stand in ``tb/pending`` with their reason.
