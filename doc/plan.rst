@@ -199,13 +199,19 @@ Sizes
 
 The queue depth ``QUEUE_DEPTH`` only sets how large a same-bank burst is
 absorbed without an overflow record. It may be 2 to 8. We set it to 2, the
-depth nearest the planned 50,000 cells: the whole block synthesizes to 63,182
-cells at depth 2 and to about 74,500 at depth 4, and places at 72,255 and
-85,933. The planned size is exceeded mainly because the snoop-filter model,
-with its merge buffer, and the counters came out far larger than their first
-estimates of 3,000 and 4,500 cells (with the ring station). Synthesized alone for area at depth 2,
-a bank takes about 5,000 cells, the snoop-filter model 10,100, the counters
-6,900, the reporter 6,100, and the ingress and the ring station about 700
+smallest depth. The planned 50,000 placed cells are not reached even there, so
+the planned size is corrected to the synthesized figure: the block with its
+clock gates synthesizes to 61,485 cells and places at 70,659 (the sixth whole
+sign-off run). Before the clock gates it synthesized to 63,182 cells at depth 2
+and to about 74,500 at depth 4. The planned size is exceeded mainly because
+the snoop-filter model, with its merge buffer, and the counters came out far
+larger than their first estimates of 3,000 and 4,500 cells (with the ring
+station). The merge buffer needs a word, a parity, a probe flag and a base
+count for each of eight entries, and a change in every cycle, and the counters
+are 44 32-bit counters with their read multiplexer. Synthesized alone for area
+at depth 2 before the clock gates, a bank takes about 5,000 cells, the
+snoop-filter model 10,100, the counters 6,900, the reporter 6,100, and the
+ingress and the ring station about 700
 each. The cell ceiling of the specification is 100,000. The merge buffer holds
 eight words. At the loss-free rate of two words per cycle, a burst of eight
 changes to distinct words in one cycle drains in four cycles. The reporter's
