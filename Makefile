@@ -105,7 +105,7 @@ scan-shift: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/scan_chains.py scripts
 reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 	$(SIMULATE_RESET_X)
 
-check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv
+check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
 	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
 	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv $(CHECK_TARGETS_ECO)
@@ -192,7 +192,7 @@ signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds doc/layout_eco.png
 	$(MAKE) eco-equivalence || status=1; \
 	python3 scripts/check_frozen.py --base $(BUILD)/routed.def --eco $(ECO)/routed.def || status=1; \
 	$(MAKE) BUILD=$(ECO) CHECKED_DB= ROUTED_NETLIST=$(ECO)/routed.v \
-	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(TOP)_eco/report.json" scan-shift reset-x check-targets || status=1; \
+	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(TOP)_eco/report.json --more-exceptions eco/register_exceptions.csv" scan-shift reset-x check-targets || status=1; \
 	exit $$status
 
 endif

@@ -197,6 +197,7 @@ def main():
     parser.add_argument("--loop", required=True)
     parser.add_argument("--netlist", required=True, help="routed netlist, read for clock gating and scan")
     parser.add_argument("--exceptions", required=True, help="registers left ungated or off the chains, with reasons")
+    parser.add_argument("--more-exceptions", help="a revision's own rows, added to the exceptions")
     parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
     arguments = parser.parse_args()
 
@@ -212,6 +213,12 @@ def main():
         clocks = read_port_registers(arguments.port_registers)
         loop = read_loop(arguments.loop)
         exceptions = read_exceptions(arguments.exceptions)
+        if arguments.more_exceptions:
+            more = read_exceptions(arguments.more_exceptions)
+            twice = sorted(set(more) & set(exceptions))
+            if twice:
+                raise ValueError(f"{arguments.more_exceptions}: {twice[0][0]} {twice[0][1]} given twice")
+            exceptions.update(more)
         try:
             instances = scan_chains.read_netlist(arguments.netlist)
         except OSError as fault:
