@@ -4,16 +4,34 @@ bi_flow_checker,bench_headers_per_cycle,4
 bi_flow_checker,bench_traffic_end_ns,3254
 bi_flow_checker,bench_traffic_start_ns,254
 bi_flow_checker,bench_verdict_latency_cycles,7
-bi_flow_checker,cell_area_um2,10886.8
+bi_flow_checker,cell_area_um2,10822.9
 bi_flow_checker,core_area_um2,23667.9
 bi_flow_checker,die_area_um2,24351
-bi_flow_checker,excepted_endpoints,28510
+bi_flow_checker,excepted_endpoints,28852
 bi_flow_checker,exceptions,11
-bi_flow_checker,hold_slack_ns,0.006977
+bi_flow_checker,hold_slack_ns,0.007368
 bi_flow_checker,max_delays_ns,11
 bi_flow_checker,period_ns,1
-bi_flow_checker,power_mw,108.806
-bi_flow_checker,setup_slack_ns,0.070925
-bi_flow_checker,synth_cells,63182
-bi_flow_checker,timed_endpoints,71058
-bi_flow_checker,wire_length_um,517715
+bi_flow_checker,power_mw,103.752
+bi_flow_checker,setup_slack_ns,0.061131
+bi_flow_checker,synth_cells,61485
+bi_flow_checker,timed_endpoints,71571
+bi_flow_checker,wire_length_um,521569
+bi_flow_checker_eco,bench_cycles,7063
+bi_flow_checker_eco,bench_headers_per_cycle,4
+bi_flow_checker_eco,bench_traffic_end_ns,3254
+bi_flow_checker_eco,bench_traffic_start_ns,254
+bi_flow_checker_eco,bench_verdict_latency_cycles,7
+bi_flow_checker_eco,cell_area_um2,10834.7
+bi_flow_checker_eco,core_area_um2,23667.9
+bi_flow_checker_eco,die_area_um2,24351
+bi_flow_checker_eco,excepted_endpoints,28862
+bi_flow_checker_eco,exceptions,11
+bi_flow_checker_eco,hold_slack_ns,0.007621
+bi_flow_checker_eco,max_delays_ns,11
+bi_flow_checker_eco,period_ns,1
+bi_flow_checker_eco,power_mw,103.77
+bi_flow_checker_eco,setup_slack_ns,0.060463
+bi_flow_checker_eco,synth_cells,60860
+bi_flow_checker_eco,timed_endpoints,71586
+bi_flow_checker_eco,wire_length_um,525319
