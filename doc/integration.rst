@@ -2,41 +2,209 @@ Integration notes
 =================
 
 The analyzer holds two instances of ``bi_flow_checker``, one for each probed
-x16 port. Both are the same hardened block. This page lists what the chip must
-provide around it.
+x16 port. Both are the same hardened block, built flat in ASAP7 with twelve
+register-file macros, and the chip treats it as a hard macro with its own
+clock tree and power grid.
 
-Connections
------------
+The block ships in two revisions. The base revision is the frozen RTL as
+``make`` builds it. The ECO revision adds the rule select (bit 8 of
+``RULE_ENABLE``, see "Rule select" in the interface specification) as a layout
+ECO on the routed base database (``make eco``). The ECO keeps the base
+outline, pins, power grid and clock tree, and its sign-off compares them with
+the base, so the chip can take either revision into the same floorplan.
+The base revision was judged by
+its sixth whole sign-off run (commit ``a17dc3a``), which ended in SIGNOFF PASS with the project's own checks passing,
+and the ECO revision by
+its first whole sign-off run (``make signoff-eco``, commit ``2b42549``), which ended in SIGNOFF PASS with the equivalence proof against the changed RTL, the macro and grid check and the own checks passing.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, ``make handoff-base``
+from ``build/flow`` and ``make handoff-eco`` from ``build/eco``, into
+``build/handoff/base`` and ``build/handoff/eco``. The routed databases are
+built first where they are missing. The views are build products and are not
+kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is made
+   * - layout
+     - ``bi_flow_checker.gds``
+     - copy of the revision's routed GDS
+   * - abstract
+     - ``bi_flow_checker.lef``
+     - abstract LEF written from the routed database
+   * - netlist
+     - ``bi_flow_checker.v``
+     - routed netlist without fill, taps or supply pins
+   * - netlist with supplies
+     - ``bi_flow_checker_pg.v``
+     - every instance, fill and taps included, with ``VDD`` and ``VSS``
+   * - timing models
+     - ``bi_flow_checker_slow.lib``, ``bi_flow_checker_typical.lib``,
+       ``bi_flow_checker_fast.lib``
+     - one layout session per corner with only that corner's libraries
+       loaded, timed on that corner's extraction from the ``func`` SDC with
+       its ``set_driving_cell`` lines removed
+   * - parasitics
+     - ``bi_flow_checker_slow.spef``, ``bi_flow_checker_typical.spef``,
+       ``bi_flow_checker_fast.spef``
+     - extracted in the same session as the corner's model
+   * - constraints
+     - ``bi_flow_checker_func.sdc``, ``bi_flow_checker_shift.sdc``
+     - written by a session that read the mode's constraints on the routed
+       database with propagated clocks, so each file stands alone
+
+``build/handoff/work/<revision>/files.rst`` lists every file of a revision
+with its size and sha256. The target fails when a view is missing or empty.
+
+The abstract is 190.674 um by 127.71 um. It has 594 signal pins, 324 on M4
+along the west and east edges and 270 on M5 along the north and south edges.
+The supply pins are the M9 straps, 17 for ``VDD`` and 18 for ``VSS``. The
+abstract blocks M1 to M9, so the chip routes nothing across the block.
+
+A few properties of the views need care at the top:
+
+- The inputs have negative setup and 106 to 162 ps of hold at the block's
+  ``core_clk`` pin, because the clock tree inside the block takes 100 to
+  300 ps. "Clocks" below gives the latency that removes most of this.
+- The models have a combinational arc from ``core_rst_n`` to
+  ``event_valid``, because the raw reset port masks the output.
+- The models cover ``func`` only. ``scan_en``, ``test_mode``,
+  ``scan_out[*]`` and the 44 reserved header bits (79 to 69 of each lane)
+  have no arcs. Shift timing at the top needs the ``shift`` SDC with the
+  netlist and SPEF.
+- The model writer leaves out path exceptions with ``-through`` or ``-to``.
+  The maximum delays between the clocks and the hold false paths of the
+  crossings are therefore missing from the models, which can make them too
+  tight.
+- The models were timed with the 5% OCV derate, and 10% on the register
+  files. A derate at the top must apply to the chip's own cells and wires
+  only, to avoid counting it twice.
+- The SDCs name the slow library's ``BUFx2_ASAP7_75t_L`` in
+  ``set_driving_cell`` and 5 fF as the load of every output. The port delays
+  use ``-reference_pin`` on the clock pins of internal flops, which need the
+  instance path prefixed when the files are read at the top.
+- The three SPEFs are effectively the same. The kit has one extraction model,
+  so only the cells change from corner to corner.
+- The register files have a typical view only, so the slow and fast models
+  rest in part on typical timing.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, ``func``
+     - period, ``shift``
+     - mean insertion at the port registers, slow (latest)
+     - mean insertion at the port registers, fast (earliest)
+     - skew among the port registers
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - 296.8 ps
+     - 148.8 ps
+     - 10.3 ps slow, 9.6 ps fast
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - 150.3 ps
+     - 74.4 ps
+     - 0.8 ps slow, 0.9 ps fast
+
+The figures come from the targets check (``make check-targets``) on the
+routed base revision of commit ``a17dc3a`` (the sixth sign-off run). The
+ECO adds three sinks to existing leaves and leaves the tree as it is. By the
+targets check on the ECO database, ``core_clk`` arrives at 296.9 ps slow and
+148.9 ps fast with 10.3 ps and 11.0 ps of skew, and ``ring_clk`` at 150.4 ps
+and 74.5 ps with 1.6 ps and 1.2 ps.
+
+The two clocks are asynchronous to each other. Their uncertainties are in
+the SDCs (setup 30 ps on ``core_clk`` and 300 ps on ``ring_clk``, hold 10 ps).
+
+Every port budget below counts from the mean clock arrival at the block's
+port registers. The chip's tree must therefore reach the block's clock pins
+earlier than the chip's own registers at the interface, by the insertion
+delays in the table (a pin insertion delay or clock latency on the pin during
+clock tree synthesis). The chip's registers and the block's port registers
+then see the same edge, and the budgets hold as written. Where the chip
+balances the pin like an ordinary sink instead, the block's registers are
+clocked up to 300 ps late, and the hold that the models ask at the inputs
+has to be repaired at the top.
+
+Ports and budgets
+-----------------
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - edge
+     - clock
+     - budget in ``func``, max and min
      - what the chip provides
-   * - host lanes
+   * - ``host0_*``, ``host1_*``
      - west
-     - the M2S headers of the probed port, already resolved to line addresses
-       and time-stamped, two per cycle, with their valid bits
-   * - device lanes
+     - ``core_clk``
+     - input 400 ps, 0
+     - the M2S headers of the probed port, resolved to line addresses and
+       time-stamped, with their valid bits
+   * - ``device0_*``, ``device1_*``
      - east
+     - ``core_clk``
+     - input 400 ps, 0
      - the S2M headers, likewise
-   * - event stream
+   * - ``event_ready``
      - north
+     - ``core_clk``
+     - input 550 ps, 0
      - a valid/ready receiver of 128-bit records
-   * - ring
+   * - ``event_valid``, ``event_data[127:0]``
+     - north
+     - ``core_clk``
+     - output 500 ps, 0
+     -
+   * - ``ring_in_*``, ``ring_station_id[3:0]``
      - south
-     - a slot of the register ring, in and out, on ``ring_clk``
-   * - ``ring_station_id``
+     - ``ring_clk``
+     - input 4.0 ns, 0
+     - a slot of the register ring, and a strap tied differently for the two
+       instances
+   * - ``ring_out_*``
      - south
-     - a strap, tied differently for the two instances
-   * - clocks and resets
+     - ``ring_clk``
+     - output 4.0 ns, 0
+     -
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - south
-     - ``core_clk`` at 1.0 GHz, ``ring_clk`` at 100 MHz, and an active-low
-       reset for each
-   * - test
+     - ``core_clk``
+     - 400 ps, 0
+     - scan chains, see "Test"
+   * - ``scan_in[15]``, ``scan_out[15]``
      - south
-     - ``scan_en``, ``test_mode`` and 16 scan chains
+     - ``ring_clk``
+     - 4.0 ns, 0
+     - scan chain of the ring domain
+   * - ``core_rst_n``, ``ring_rst_n``
+     - south
+     - none
+     - one period of its own clock to the synchronizer, no hold check
+     - an active-low reset for each clock
+   * - ``scan_en``, ``test_mode``
+     - south
+     - none
+     - held at 0
+     - 0 in operation
+
+``event_ready`` goes straight to the enables of the output buffer beside the
+north pins. The receiver must drive it from a flop close to the north edge.
 
 The upstream pipelines of the two directions may differ in length by at most
 one cycle. Headers that arrive further apart than that are still checked, but
@@ -50,71 +218,164 @@ other stations travel round the ring as usual. A counter read is answered only
 when an empty slot passes the station, so the master must leave empty slots
 on the ring from time to time.
 
-Timing at the boundary
-----------------------
-
-All budgets count from the mean clock arrival at the block's registers. The
-block's own port registers sit within a few picoseconds of that mean, so the
-chip can time its side against the clock pin with the insertion delay that the
-timing views give.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget inside the block
-   * - host and device lanes
-     - the chip's data may arrive up to 400 ps after the clock edge
-   * - ``event_ready``
-     - up to 550 ps after the clock edge
-   * - ``event_valid``, ``event_data``
-     - valid 500 ps after the clock edge at the latest
-   * - ring inputs and outputs
-     - 4.0 ns on ``ring_clk``
-   * - ``core_rst_n``, ``ring_rst_n``
-     - asynchronous; released through the block's own synchronizers
-
-``event_ready`` goes straight to the enables of the output buffer. The
-receiver must drive it from a flop close to the north edge.
-
 Resets
 ------
 
-Either reset may be asserted alone and at any time. A core reset alone drops
-every open flow to the untracked state, so flows that were open across it are
-not reported as violations. The ring keeps working and answers core-domain
-requests with error until the core is back. A ring reset alone returns the
-settings to their reset values, which then reach the core. After either reset
-the first header or ring slot that is served is the one sampled at the fourth
-rising edge of its clock after the release.
+Either reset may be asserted alone, at any time and for any length. It
+takes effect at once at the ports and is released through a two-flop
+synchronizer and one distribution register, so the first header or ring slot
+that is served is the one sampled at the fourth rising edge of its clock
+after the release. Every flop other than the synchronizer is reset
+synchronously, so the clock must run for the reset to clear the state. The
+synchronizer holds the reset for two edges after the release, which covers a
+pulse shorter than a cycle.
+
+A core reset alone drops every open flow to the untracked state, so flows
+that were open across it are not reported as violations. The ring keeps
+working and answers core-domain requests with error until the core is back.
+A ring reset alone returns the settings to their reset values, which then
+reach the core.
+
+The two resets need no order. After both are released, the core works with
+the reset values until the ring has sent the settings across, which takes at
+most 6 ring cycles. Software should wait until ``STATUS`` reads 0 (core out of
+reset, settings loaded) before it relies on a written setting or reads a
+counter.
+
+Rule select
+-----------
+
+``RULE_SELECT`` (bit 8 of ``RULE_ENABLE``) exists only in the ECO revision's
+database (``build/eco/routed.*``) and views (``build/handoff/eco``). The base
+revision reads the bit as 0 and ignores writes to it. Software can tell the
+revisions apart by writing the bit and reading it back.
+
+The bit resets to 0, the base rule, so the ECO revision checks as the base
+does until software sets it. It is held in a ring-domain flop
+(``u_ring_station.rule_select``) and reaches the banks through its own
+two-flop synchronizer (``u_rule_select_sync``). The crossing is inside the
+block and needs no constraint at the top.
 
 Test
 ----
 
-``test_mode`` at 1 bypasses both reset synchronizers, so that the reset pins
-reset the block directly, and ``scan_en`` at 1 shifts the 16 chains. Chain 15
-holds the ring domain's flops and is clocked by ``ring_clk``. The others are
-clocked by ``core_clk``. Both clocks run at 10 ns in shift. ASAP7's scan flop
-has only an inverted output, so a chain may invert its data. In the
-signed-off layout chains 0 to 14 hold 914 or 915 flops each and chain 15
-holds 203. ``make scan-shift`` traces each chain's length and inversion from
-the routed netlist.
+There are 16 scan chains. Chain 15 holds the ring domain's flops and is
+clocked by ``ring_clk``, and the others are clocked by ``core_clk``.
 
-The four flops of the two reset synchronizers are left out of the chains,
-because a scan load must not reset the block:
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops, base
+     - flops, ECO
+   * - 0 to 6
+     - ``core_clk``
+     - 915 each
+     - 915 each
+   * - 7
+     - ``core_clk``
+     - 914
+     - 914
+   * - 8
+     - ``core_clk``
+     - 915
+     - 917
+   * - 9 to 14
+     - ``core_clk``
+     - 915 each
+     - 915 each
+   * - 15
+     - ``ring_clk``
+     - 203
+     - 204
+
+In the ECO revision the ring flop of ``RULE_SELECT`` joins chain 15, and the
+two flops of its synchronizer join chain 8 inside the chain, with the first
+stage ahead of the second.
+
+``scan_en`` at 1 shifts the chains, and every clock gate's test enable is
+``scan_en``. ``test_mode`` at 1 bypasses both reset synchronizers, so that the
+reset pins reset the block directly. The four flops of the two reset
+synchronizers are left out of the chains, because a scan load must not reset
+the block:
 
 - ``u_reset_sync_core.stage_1`` and ``u_reset_sync_core.stage_2``
 - ``u_reset_sync_ring.stage_1`` and ``u_reset_sync_ring.stage_2``
 
 Every chain ends on a flop of the block's logic, never on the first stage of
 a synchronizer, and reaches its ``scan_out`` pin through an AND with
-``scan_en``, so ``scan_out`` is 0 in operation.
+``scan_en``, so ``scan_out`` is 0 in operation. ASAP7's scan flop has only
+an inverted output, so a chain may invert its data. ``make scan-shift``
+traces each chain's length and inversion from the routed netlist and shifts
+a pattern through every chain. Every chain but chain 7 inverts in the base.
+In the ECO revision chain 8 gains two flops and still inverts, and chain 15
+gains one and no longer inverts. The shift simulation reads each chain's
+inversion from the netlist, so a tester must too.
+
+Shift runs at 100 MHz on both clocks, with ``test_mode`` held at 1. The
+``shift`` SDC gives ``scan_en``, ``scan_in``, ``scan_out`` and both resets a
+budget of 2.0 ns, each chain and each reset on its own clock and ``scan_en``
+on both. Every other port keeps its ``func`` budget. ``scan_en`` is timed to
+every flop, so the switch between shift and capture is checked at 10 ns. No
+capture at 1 GHz is constrained.
 
 Power
 -----
 
-The block's supply pins are its M9 straps, ``VDD`` and ``VSS``. The static
-drop inside the block is judged with the supplies fed at those straps, at the
-workload's power and 2 mW for each macro. The 3% limit covers the block alone.
-The chip's grid down to the M9 straps takes its own share of the drop, and the
-two add.
+The block's supply pins are its M9 straps. The static drop inside the block
+is judged at the workload's power plus 2 mW for each macro, with the supplies
+fed at the areas below. For each rail these lie on five M9 straps about
+43 um apart, at four heights 32 um apart. Each area is fed at three points 6 um apart over
+12 um of the strap, as a bump would feed it. Both revisions use the same
+feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap centres, x (um)
+     - fed heights, y (um)
+   * - ``VDD``
+     - 8.28, 51.48, 94.68, 137.88, 181.08
+     - 10 to 22, 42 to 54, 74 to 86, 106 to 118
+   * - ``VSS``
+     - 26.68, 69.88, 113.08, 156.28, 188.68
+     - 10 to 22, 42 to 54, 74 to 86, 106 to 118
+
+At these feed points the block drops
+2.05% on VDD and 2.10% on VSS at 103.8 mW in both revisions (the sixth base run and the first ECO run), against the specification's 3%.
+The specification's
+3% is shared between the levels because their drops add, so the chip's grid
+from its bumps down to these areas may take only what the block leaves of
+the 3%. A chip grid that feeds the straps elsewhere or more sparsely
+invalidates the block's figure.
+
+Hold margin
+-----------
+
+The flow repairs every hold end to 6 ps of slack at the fast corner, on top
+of the 10 ps hold uncertainty. This includes the port registers against a
+minimum input delay of 0 and the outputs against a minimum output delay of 0.
+The scan inputs of the flops get 12 ps, because their links held most of the
+worst hold paths at the fast corner. Sign-off then read
++7.4 ps in the base and +7.6 ps in the ECO revision, in both modes, at ``ring_in_data[30]`` into ``u_ring_station.request_data[30]``.
+
+Timing the chip flat reads hold inside a block a few picoseconds worse than
+the block alone, 4 to 6 ps on this kit. The first whole sign-off run, for
+example, read the block's worst hold 4 ps below the flow's own figure. The
+chip's own hold margin must cover that difference.
+
+What the sign-off does not judge
+--------------------------------
+
+- Antennas. The kit's technology LEF has no antenna rules, so the check has
+  nothing to judge.
+- Device-level LVS. The kit has no LVS deck, so LVS compares the GDS's metal
+  with the cells' pins and treats the register files as black boxes.
+- Register-file timing at the slow and fast corners. The register files have
+  a typical view only, so every figure through them is an estimate.
+- The whole die for DRC. Each run checks a seeded sample of the die's
+  windows.
+- The hand-off views. Sign-off judges the routed databases, GDS and
+  netlists, and the views are only listed with their sizes and checksums.
