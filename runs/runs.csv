@@ -14,3 +14,6 @@ route from a clean checkout,2026-12-22,43b26fc,signed off (run 5),54.2,0,6.5,0,0
 "scan reorder fix, route",2026-12-22,7349935,route,76.1,0,6.1,0,0,,70703,scan_reorder_equivalence.rst
 "ECO first trial, global route",2026-12-22,,global route,-156.9,,,,,,,eco_layout.rst
 "ECO with limited repair, route",2026-12-22,4fd221a,route,76.1,0,5.2,,0,,,eco_layout.rst
+route from a clean checkout,2026-12-23,a17dc3a,signed off (run 6),61.1,0,7.4,0,0,10823,70659,signoff_6.rst
+ECO on the run 6 base from a clean checkout,2026-12-23,2b42549,signed off (ECO run 1),60.5,0,7.6,0,0,,70806,eco_signoff_1.rst
+release runs of both revisions,2026-12-23,c82a816,signed off (release),61.1,0,7.4,0,0,10823,70659,release_1.0.rst
