@@ -18,11 +18,12 @@ the snoop-filter macros at the south centre, with the clock nets.*
 **Release 1.0.** The block ships in two revisions, and both are signed off.
 The base revision is the frozen RTL. The ECO revision adds the rule select
 (bit 8 of `RULE_ENABLE`, "Rule select" in the interface specification) by a
-functional ECO on the base's routed database. Release 1.0 is the commit
-whose figures this README gives: the base revision's sixth whole sign-off run
-(commit `a17dc3a`) and the ECO revision's first (commit `2b42549`) both ended
-in SIGNOFF PASS with the project's own checks passing, and the release runs
-of both configurations are recorded in `runs/release_1.0.rst`.
+functional ECO on the base's routed database. Release 1.0 gives the figures
+of commit `a17dc3a` for the base revision (its sixth whole sign-off run) and
+of commit `2b42549` for the ECO revision (its first), both SIGNOFF PASS with
+the project's own checks passing. The release runs of both configurations
+passed from a clean checkout of commit `c82a816` (`runs/release_1.0.rst`),
+and nothing stands in `signoff/pending`.
 
 ## Targets and results
 
