@@ -1,9 +1,9 @@
 Clock gates on the rarely loaded registers
 ==========================================
 
-The block is to be fully scanned and clock-gated. We traced the clock of
-every flop in the synthesized netlist back to a clock gate or a clock port,
-and found 8,629 of the 13,931 flops (61.9%) behind a gate. Several large
+The block is to be fully scanned and clock-gated. The clock of every flop
+in the synthesized netlist was traced back to a clock gate or a clock port,
+which found 8,629 of the 13,931 flops (61.9%) behind a gate. Several large
 groups that load only now and then had no gate at all:
 
 - the valid and mark flags of the bank slots (1,024 of each)
@@ -21,8 +21,8 @@ and mark flags and the word-valid flags now sit behind one gate for each
 group of 16 slots or words. A group's gate opens on reset, or on a write,
 mark set or mark clear in that group. Each merge-buffer entry has its own
 gate, and gates were added on the settings, on the data registers of the
-ring's read path and on the lost-record counts. Inside every gated block we
-removed the load condition, so the gate is the enable.
+ring's read path and on the lost-record counts. Inside every gated block the
+load condition was removed, so the gate is the enable.
 
 In the full-rate workload a slot group's gate is open in 6.2% of the cycles
 and a word group's in 7.7%. A merge-buffer entry's gate is open in 0 to 62%
@@ -113,8 +113,8 @@ reads 55.67% against the target of 56%, within its tolerance of 0.5 points.
 Checks
 ------
 
-The bench passed all 15 runs. We also ran the new and the previous RTL side
-by side in the simulator on the same inputs and compared every register in
+The bench passed all 15 runs. The new and the previous RTL were also run side
+by side in the simulator on the same inputs, with every register compared in
 every cycle. The 11 runs from the zero start showed no mismatch. From random
 starts (3 seeds, 6 runs each) the only mismatches were in ``read_data`` of
 the counters, which is not gated. Its address register starts at a different

@@ -64,7 +64,7 @@ of skew by the tree builder, and 16 buffers for ``ring_clk``::
 Shift paths
 -----------
 
-After run 2 we sorted the hold buffers by the pin they end at: 7,800 of the
+After run 2 the hold buffers were sorted by the pin they end at: 7,800 of the
 9,278 sat on scan inputs. Neighbours on a chain had been stitched by place
 before the tree existed, so most links joined flops on different leaves. At
 the fast corner such a link has about 28 ps of clock to output and needs

@@ -4,7 +4,7 @@ Layout analysis for the closure
 This record takes apart the final base layout, built from a clean checkout
 of commit ``a17dc3a`` and signed off in the sixth whole sign-off run (run
 record "Sixth whole sign-off run: the closure of the base revision"). The
-routed netlist holds 70,659 placed cells. We asked where the cells that
+routed netlist holds 70,659 placed cells. It gives where the cells that
 layout adds come from, which ends set the hold and setup margins, how much
 slack the loop keeps by the sign-off timing, and whether the ECO has room
 beside bank 4. Every table below comes from the build folder and that
@@ -40,13 +40,13 @@ gets its master and pin in its class, so it shows in the tables instead of
 being merged. An end that the sign-off timing does not list still stops the
 script, which names it.
 
-Reading the listing, we also found that it gives one line per path group, so
+The listing also turned out to give one line per path group, so
 55 ends in func and 14,253 in shift have more than one setup line. The
 script now keeps the worst of them instead of the last, which changed no
 table on this run. It also stops on a line of an unknown kind and on a listing that does
 not end with its closing line.
 
-We ran the script on damaged copies of the inputs, and it stopped with a
+The script was run on damaged copies of the inputs, and it stopped with a
 message naming the fault on each: the ``event_valid`` hold line taken out,
 an end renamed to a cell that the DEF does not hold, a line kind misspelled,
 a listing cut short, a slack line with a field missing, a synthesized netlist
@@ -113,13 +113,13 @@ Hold buffers by session and mode
 
 Every hold repair names its buffers ``holdN`` from one counter, so a name
 tells neither the stage nor the mode. The placed and tree-stage DEFs tell the
-stage. The tree stage runs in two sessions, func and then shift, and we read
-the func session's database once with the layout tool to tell them apart.
+stage. The tree stage runs in two sessions, func and then shift, and the func
+session's database was read once with the layout tool to tell them apart.
 Its numbers form two runs in the tree DEF (``hold7542`` to ``hold9878`` and
 ``hold10109`` to ``hold10190``), but ``hold10109`` belongs to the func
 session's last setup repair, so the shift session placed 81 buffers, which
 matches its log. The routing stage is one session in func with three repairs.
-We split its numbers in order by the counts in its log, and the last 194,
+Its numbers were split in order by the counts in its log, and the last 194,
 from the scan-input repair at the 12 ps margin, serve scan inputs alone,
 which fits that repair.
 
@@ -202,8 +202,8 @@ which mode needs it.
 What an area recovery could take back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These are measured candidates. We did not remove any of them or time a
-removal.
+These are measured candidates. None of them was removed, and no removal
+was timed.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +426,7 @@ y 74 to 78 um in the routing stage's congestion report).
 Room beside bank 4
 ~~~~~~~~~~~~~~~~~~
 
-We take bank 4's flow update as the logic in front of its update and rule
+Bank 4's flow update is taken as the logic in front of its update and rule
 outcome registers, 647 cells. The middle 90% of them lie between
 (13.5, 19.3) and (25.5, 43.1) um, beside the bank's own table. Within 15 um
 of those cells there are 1,368 um2 of rows, 548 um2 of which hold only fill,
@@ -451,7 +451,7 @@ Not checked
 -----------
 
 - The loop's own slack on banks 4, 6 and 7, where the listing shows a worse
-  start. We did not time those paths apart.
+  start. Those paths were not timed apart.
 - The mode of a hold buffer rests on the func session's database, which the
   script does not read, and in routing on the log counts and the order of
   the numbers. The script itself reports the runs of numbers only.

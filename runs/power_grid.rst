@@ -6,7 +6,7 @@ specification's 3%, with the worst drop at the register files of the north
 row (``signoff_1.rst``). The drop was judged with the feed points of that
 run: 8 bumps on VDD and 6 on VSS, about 54 um apart.
 
-We reran sign-off's own drop script on the same database with other feed
+Sign-off's own drop script was run again on the same database with other feed
 points and other layer resistances, and then on trial layouts with wider
 straps. The workload's power was the same in every case, 108.9 mW, of which
 90.2 mW are in the twelve register files.

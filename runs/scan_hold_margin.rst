@@ -14,8 +14,8 @@ including the worst at +7.0 ps, and 57 of them kept under 10 ps (run record
   u_snoop_filter.u_merge_buffer.entry_base[27]$_DFF_P_/SI   +7.0 ps   from entry_base[104]
   u_reporter.gen_source[7].u_buffer.gen_slot[1].data[54]$_DFF_P_/SI   +7.5 ps
 
-These are links between neighbours on a chain, with setup to spare, so we
-tried a hold margin for them alone. The routing stage runs a second hold
+These are links between neighbours on a chain, with setup to spare, so a
+hold margin for them alone was tried. The routing stage runs a second hold
 repair on the global routes right after the first. It aims at
 ``scan_hold_margin`` for the scan inputs, while every other end (data pins,
 clock-gate inputs and output ports) is taken out of hold timing for that
@@ -26,7 +26,7 @@ repair only::
   unset_path_exceptions -hold -to $other_ends
 
 The exception never reaches a report, a written SDC or sign-off. On the final
-run's tree database we timed hold in func before the exception, with it and
+run's tree database, hold in func was timed before the exception, with it and
 after it was taken back. The three worst ends of each clock were the same
 before and after, and with the exception in place the ring input
 ``request_data[30]`` D left the list as it should. The sign-off timing of the
@@ -119,14 +119,14 @@ sign-off's extraction. With the 12 ps margin only one scan input stayed under
 10 ps, and the worst hold of the block moved to the ring and host inputs,
 which the change does not touch. Four of the five worst there came from
 ``ring_in_data`` into the ring station's request and address registers. The
-cost was 267 buffers, 21.4 um2, or 0.2% of the cell area. We chose 12 ps.
+cost was 267 buffers, 21.4 um2, or 0.2% of the cell area. The margin was set to 12 ps.
 
 The final run
 -------------
 
 The final base layout (commit ``a17dc3a``, the sixth whole sign-off run)
 keeps the 12 ps margin. Its scan-input repair added 194 buffers (14.1 um2),
-each of which serves scan inputs alone. We told them from the routing
+each of which serves scan inputs alone. They were told from the routing
 stage's other hold buffers by the counts in its log and the order of their
 numbers. Sign-off gives the same figures in func and shift.
 

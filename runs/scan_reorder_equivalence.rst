@@ -18,7 +18,7 @@ the netlist after the clock tree stage different at
 ``u_snoop_filter.u_table_0.u_ram.raddr_in[4]``. Taking the cone rebuilding
 out of the setup repair in the tree stage did not change that.
 
-We then traced the fan-in cone of ``pregrant[0]`` in both netlists. After the
+The fan-in cone of ``pregrant[0]`` was then traced in both netlists. After the
 tree stage it held one register more, ``gen_table[0].u_pipeline.apply_count[12]``.
 A repair buffer (``load_slew6091``) on the output of the last flop of chain 5
 fed both functional logic and the chain's gate to ``scan_out``. The scan
