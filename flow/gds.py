@@ -64,5 +64,9 @@ for fault in faults:
 if faults:
     sys.exit(1)
 
-result.write(out)
+# The stream carries no write time, so two builds of one database give the same file.
+save = pya.SaveLayoutOptions()
+save.set_format_from_filename(out)
+save.gds2_write_timestamps = False
+result.write(out, save)
 print(f"wrote {out}: {sum(1 for _ in result.each_cell())} cells, {labels} labels")
