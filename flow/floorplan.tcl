@@ -91,14 +91,27 @@ set offsets [list 0 [expr {$macro_width + $bank_room}] [expr {2 * ($macro_width 
   [expr {$core_width - $macro_width}]]
 # The placer puts a macro's pins on the M4 tracks, so each row is laid on that pitch inside the core.
 set pin_pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / $dbu}]
+# Where a derivative gives column phases, a macro moves to the nearest column of its phase on the
+# common period of the sites and the M2 to M7 tracks, so that its pins meet the tracks as they did in
+# the outline whose pins routed clean.
+proc macro_column {inst left} {
+  global macro_column_phase
+  dict for {pattern phase} $macro_column_phase {
+    if {[string match $pattern [$inst getName]]} {
+      return [expr {$phase + round(($left - $phase) / 1.728) * 1.728}]
+    }
+  }
+  if {[dict size $macro_column_phase]} { error "[$inst getName] has no column phase" }
+  return $left
+}
 foreach {inst orient} $north_row offset $offsets {
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set bottom [expr {floor(($core_top - $height) / $pin_pitch) * $pin_pitch}]
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $offset}] $bottom] -orientation $orient
+  place_macro -macro_name [$inst getName] -location [list [macro_column $inst [expr {$core_left + $offset}]] $bottom] -orientation $orient
 }
 set bottom [expr {ceil($core_bottom / $pin_pitch) * $pin_pitch}]
 foreach {inst orient} $south_row offset $offsets {
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $offset}] $bottom] -orientation $orient
+  place_macro -macro_name [$inst getName] -location [list [macro_column $inst [expr {$core_left + $offset}]] $bottom] -orientation $orient
 }
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat [dict values $flow_tables] $reporter_fifos $snoop_tables] {

@@ -10,8 +10,47 @@ source flow/wires.tcl
 read_constraints constraints/func.sdc
 
 global_placement -timing_driven -density $place_density
+
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
+# one tie for each register file's write mask
+# The tie repair gives every pin a tie of its own. The masks are constant, and their 64 pins lie in one
+# column on the macro's pin edge, so the tie in the middle of that column serves them all.
+if {$shared_mask_ties} {
+  set block [ord::get_db_block]
+  set removed_ties 0
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  foreach macro $macros {
+    set pins [lmap iterm [$macro getITerms] { expr {[string match wmask_in* [[$iterm getMTerm] getName]] ? $iterm : [continue]} }]
+    set ties [lmap pin $pins { [[$pin getNet] getFirstOutput] getInst }]
+    set masters [lsort -unique [lmap tie $ties { [$tie getMaster] getName }]]
+    if {[llength $pins] != 64 || [llength $masters] != 1 || ![string match TIE* [lindex $masters 0]]} {
+      error "[$macro getName]: write mask is not 64 pins on one kind of tie ($masters)"
+    }
+    set ties [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $ties]
+    set kept [lindex $ties 32]
+    set net [[$kept getFirstOutput] getNet]
+    foreach pin $pins {
+      set tie [[[$pin getNet] getFirstOutput] getInst]
+      if {$tie eq $kept} continue
+      if {[llength [[$pin getNet] getITerms]] != 2} {
+        error "[$macro getName]: tie [$tie getName] drives more than its mask pin"
+      }
+      set old [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+      incr removed_ties
+    }
+    # the repairs would give each pin its own tie again
+    $kept setDoNotTouch 1
+    $net setDoNotTouch 1
+  }
+  puts "write masks: $removed_ties ties removed, one kept for each register file"
+}
+
 source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 

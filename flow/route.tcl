@@ -40,6 +40,16 @@ set_false_path -hold -to $other_ends
 repair_timing -hold -hold_margin $scan_hold_margin -max_buffer_percent $hold_buffer_percent
 unset_path_exceptions -hold -to $other_ends
 
+# Input ports, where a derivative asks for it, get the same wider margin on their paths alone, since
+# the chip's own timing can take a few ps from them. Paths from registers are left out of this one
+# repair and put back at once.
+if {$port_hold_margin > 0} {
+  set registers [all_registers]
+  set_false_path -hold -from $registers
+  repair_timing -hold -hold_margin $port_hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_path_exceptions -hold -from $registers
+}
+
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

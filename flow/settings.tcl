@@ -14,6 +14,7 @@ set core_rows 465
 set core_sites 3491
 set core_margin 1.08
 set macro_halo 2.0
+set macro_column_phase {}
 set centre_channel 16.0
 set band_height 12.0
 set band_density 50
@@ -44,6 +45,7 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 
 # placement
 set place_density 0.62
+set shared_mask_ties 0
 set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
@@ -56,6 +58,7 @@ set setup_margin 10
 set hold_margin 6
 set hold_buffer_percent 25
 set scan_hold_margin 12
+set port_hold_margin 0
 set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
 
 # routing

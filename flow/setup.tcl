@@ -1,5 +1,10 @@
 # Libraries and corners, read by every stage before the design
 
+# a derivative's own settings over the base's
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
+}
+
 set_thread_count $::env(THREADS)
 set lib_dir $platform/lib/NLDM
 
