@@ -5,16 +5,22 @@ BUILD := build/flow
 THREADS := 8
 RTL := rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/wires.tcl flow/checks.tcl
+# a derivative's settings file, read over flow/settings.tcl; empty for the base
+FLOW_VARIANT :=
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/wires.tcl flow/checks.tcl $(FLOW_VARIANT)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS :=
+# the outline's starting utilization that the floorplan and targets checks hold, in percent
+STARTING_UTILIZATION := 56
+PICTURE := doc/layout.png
+ECO_PICTURE := doc/layout_eco.png
 # the netlist that the own simulations read; a test of the checks names another
 ROUTED_NETLIST := $(BUILD)/routed.v
 # the database that the own checks follow; empty where the caller has built it already
 CHECKED_DB = $(BUILD)/routed.odb
 # the installed flow, which holds the ASAP7 platform
 FLOW_HOME ?= /opt/orfs/flow
-export BUILD THREADS FLOW_HOME
+export BUILD THREADS FLOW_HOME FLOW_VARIANT
 
 include tools/tools.mk
 include tests/random_start.mk
@@ -61,9 +67,9 @@ $(BUILD)/$(TOP).gds: $(BUILD)/routed.odb flow/gds.py
 	  || (tail -30 $(BUILD)/logs/gds.log; exit 1)
 
 # picture of the routed layout, committed as doc/layout.png
-picture: doc/layout.png
+picture: $(PICTURE)
 
-doc/layout.png: $(BUILD)/routed.odb flow/picture.tcl
+$(PICTURE): $(BUILD)/routed.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/routed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -30 $(BUILD)/logs/picture.log; exit 1)
 
@@ -73,10 +79,11 @@ equivalence: $(BUILD)/placed.odb
 	$(PROVE_EQUIVALENCE)
 
 early: $(BUILD)/placed.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 check-floorplan: $(BUILD)/placed.odb
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_VARIANT:%=--settings %) \
+	  --utilization $(STARTING_UTILIZATION) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def
 
 # the flow part of CI
@@ -108,13 +115,14 @@ reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
 	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
-	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv $(CHECK_TARGETS_ECO)
+	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv --utilization $(STARTING_UTILIZATION) \
+	  $(CHECK_TARGETS_ECO)
 
 own-checks: scan-shift reset-x check-targets
 
 # Whole sign-off from the committed files: every stage to GDS, the command, then the own checks.
 # A failing check of either kind still lets the others run, and the target fails at the end.
-signoff: $(BUILD)/$(TOP).gds doc/layout.png
+signoff: $(BUILD)/$(TOP).gds $(PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -140,7 +148,7 @@ eco-synth: $(ECO)/synth/$(TOP).v
 
 $(ECO)/synth/$(TOP).v: BUILD := $(ECO)
 $(ECO)/synth/$(TOP).v: RTL := $(ECO_RTL)
-$(ECO)/synth/$(TOP).v: $(ECO)/src/design.json $(SDC) tools/synth.tcl
+$(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json $(SDC) tools/synth.tcl
 	mkdir -p $(ECO)/synth $(ECO)/logs
 	$(SYNTHESIZE)
 
@@ -169,9 +177,9 @@ $(ECO)/$(TOP).gds: $(ECO)/routed.odb flow/gds.py
 	  || (tail -30 $(ECO)/logs/gds.log; exit 1)
 	cp $(BUILD)/reports/floorplan.rpt $(ECO)/reports/floorplan.rpt
 
-eco-picture: doc/layout_eco.png
+eco-picture: $(ECO_PICTURE)
 
-doc/layout_eco.png: $(ECO)/routed.odb flow/picture.tcl
+$(ECO_PICTURE): $(ECO)/routed.odb flow/picture.tcl
 	PICTURE_DEF=$(ECO)/routed.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(ECO)/logs/picture.log 2>&1 || (tail -30 $(ECO)/logs/picture.log; exit 1)
 
@@ -186,18 +194,41 @@ eco-equivalence: $(ECO)/routed.odb
 # Whole sign-off of the ECO revision: base and ECO rebuilt from the committed files, the command on the
 # ECO's configuration, the proof of the ECO netlist against the changed RTL, the macro and grid check,
 # and the own checks on the ECO database. A failing check lets the others run.
-signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds doc/layout_eco.png
+signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds $(ECO_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	python3 scripts/check_frozen.py --base $(BUILD)/routed.def --eco $(ECO)/routed.def || status=1; \
 	$(MAKE) BUILD=$(ECO) CHECKED_DB= ROUTED_NETLIST=$(ECO)/routed.v \
-	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(TOP)_eco/report.json --more-exceptions eco/register_exceptions.csv" scan-shift reset-x check-targets || status=1; \
+	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(basename $(notdir $(SIGNOFF_ECO_CONFIG)))/report.json --more-exceptions eco/register_exceptions.csv" scan-shift reset-x check-targets || status=1; \
 	exit $$status
 
 endif
 
 include flow/handoff.mk
+
+# Compact derivative: the same RTL, constraints and ECO in a smaller outline. This Makefile runs again
+# with the derivative's build folders, settings, configurations and pictures, so its targets are the
+# base's own: for example 'make compact-place', 'make signoff-compact'.
+COMPACT := build/compact
+COMPACT_ECO := build/compact_eco
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=66.1 \
+  SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
+  PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact
+
+.PHONY: signoff-compact signoff-compact-eco handoff-compact compact-%
+
+signoff-compact:
+	$(COMPACT_MAKE) signoff
+
+signoff-compact-eco:
+	$(COMPACT_MAKE) signoff-eco
+
+handoff-compact:
+	$(COMPACT_MAKE) handoff-base handoff-eco
+
+compact-%:
+	$(COMPACT_MAKE) $*
 
 # RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
 .PHONY: lint test model ci bench-four-state
@@ -229,5 +260,6 @@ bench-four-state:
 model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
-# everything CI runs: the RTL tests, and the flow through placement with its checks
-ci: test bench-random-start eco-test ci-flow
+# everything CI runs: the RTL tests, and the flow through placement with its checks, for the base
+# and the compact derivative
+ci: test bench-random-start eco-test ci-flow compact-ci-flow

@@ -8,7 +8,6 @@ import re
 import sys
 
 # floorplan and scan targets
-UTILIZATION = 0.56
 UTILIZATION_TOLERANCE = 0.005
 WIDTH_OVER_HEIGHT = 1.5
 SITE_WIDTH_UM = 0.054
@@ -200,7 +199,7 @@ def check_settings(settings, faults):
             fail(faults, f"settings: {key} {settings[key]} lies above M{TOP_SIGNAL_LAYER}")
 
 
-def check_floorplan(floorplan, sizes, faults):
+def check_floorplan(floorplan, sizes, target, faults):
     units = floorplan["units"]
     core = core_box(floorplan, sizes)
     width, height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
@@ -213,8 +212,8 @@ def check_floorplan(floorplan, sizes, faults):
         cell_width, cell_height = sizes[component["master"]]
         area += cell_width * cell_height
     utilization = area / width / height
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(faults, f"floorplan: starting utilization {100 * utilization:.2f}% is not {100 * UTILIZATION:.0f}%")
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        fail(faults, f"floorplan: starting utilization {100 * utilization:.2f}% is not {100 * target:.0f}%")
     print(f"floorplan: core {width:.2f} x {height:.2f} um, starting utilization {100 * utilization:.2f}%")
 
     # the middle band is kept down by a partial blockage across the core
@@ -428,19 +427,22 @@ def check_scan(placed, settings, outputs, faults):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append", help="settings files, a later one over an earlier")
+    parser.add_argument("--utilization", type=float, default=56.0, help="the outline's starting utilization in percent")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     arguments = parser.parse_args()
 
     faults = []
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     sizes, outputs = read_lef(arguments.lef_dir)
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
     check_settings(settings, faults)
-    check_floorplan(floorplan, sizes, faults)
+    check_floorplan(floorplan, sizes, arguments.utilization / 100, faults)
     check_macros(placed, sizes, faults)
     check_pins(placed, faults)
     check_scan(placed, settings, outputs, faults)

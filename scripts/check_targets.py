@@ -11,7 +11,6 @@ import sys
 import scan_chains
 
 # targets of the specification and the plan
-STARTING_UTILIZATION_PCT = 56.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 SLVT_SHARE_PCT = 32.0
 CELL_CEILING = 100000
@@ -197,6 +196,7 @@ def main():
     parser.add_argument("--loop", required=True)
     parser.add_argument("--netlist", required=True, help="routed netlist, read for clock gating and scan")
     parser.add_argument("--exceptions", required=True, help="registers left ungated or off the chains, with reasons")
+    parser.add_argument("--utilization", type=float, default=56.0, help="the outline's starting utilization in percent")
     parser.add_argument("--more-exceptions", help="a revision's own rows, added to the exceptions")
     parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
     arguments = parser.parse_args()
@@ -229,8 +229,8 @@ def main():
         print("targets: FAIL")
         return 1
 
-    judge("starting utilization", abs(utilization - STARTING_UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-          f"{utilization:.2f}%, target {STARTING_UTILIZATION_PCT:.0f}%")
+    judge("starting utilization", abs(utilization - arguments.utilization) <= UTILIZATION_TOLERANCE_PCT,
+          f"{utilization:.2f}%, target {arguments.utilization:g}%")
     share = 100.0 * slvt / cells
     judge("SLVT share", share <= SLVT_SHARE_PCT, f"{slvt} of {cells} cells, {share:.1f}%, at most {SLVT_SHARE_PCT:.0f}%")
     judge("placed cells", cells <= CELL_CEILING, f"{cells}, ceiling {CELL_CEILING}, planned about {PLANNED_CELLS}")
