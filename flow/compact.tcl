@@ -11,6 +11,7 @@ set lane_pin_span 40.0
 # placement
 set place_density 0.72
 set shared_mask_ties 1
+set scan_enable_buffer 1
 
 # clock tree and repair
 set port_hold_margin 12

@@ -62,6 +62,30 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# The port buffering skips scan_en, whose net holds the fixed scan-out gates, and only a later repair
+# may buffer it. Where a derivative asks for it, scan_en gets its own buffer by the pin here.
+if {$scan_enable_buffer} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  set loads [[$port getNet] getITerms]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_en_buffer]
+  set net [odb::dbNet_create $block scan_en_buffered]
+  foreach load $loads {
+    set fixed [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    [$load getInst] setDoNotTouch $fixed
+  }
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $net
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  puts "scan_en: [llength $loads] loads behind its port buffer"
+}
 repair_design
 repair_timing -setup
 detailed_placement

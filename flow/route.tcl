@@ -67,6 +67,54 @@ if {$opens} {
   error "$opens faults in the wiring"
 }
 
+# input ports again on extracted wires
+# Extraction takes up to 8 ps of hold from the port paths that the repair above left at its margin
+# on global-route estimates, so where a derivative asks for the port margin it is repaired once more
+# on the routed wires. Only the new buffers are placed, and only their nets are routed again.
+if {$port_hold_margin > 0} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set block [ord::get_db_block]
+  set start_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  set registers [all_registers]
+  set_false_path -hold -from $registers
+  repair_timing -hold -hold_margin $port_hold_margin -max_buffer_percent $hold_buffer_percent
+  unset_path_exceptions -hold -from $registers
+  set added {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      lappend added $inst
+    }
+  }
+  detailed_placement
+  dict for {name status} $start_cells {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set touched [dict create]
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched $net 1 }
+    }
+  }
+  foreach net [dict keys $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "input ports on extracted wires: [llength $added] buffers, [dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/port_route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_router_markers
+  set opens [check_wiring]
+  if {$opens} {
+    error "$opens faults in the wiring after the port repair"
+  }
+}
+
 # Fill every row with spacers alone. Decap cells placed behind the router break spacing to its wires.
 filler_placement $fill_cells
 check_placement -verbose

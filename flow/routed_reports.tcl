@@ -28,3 +28,7 @@ foreach name [lsort [dict keys $port_registers]] {
 }
 close $report
 
+
+# hold at the fast corner on paths from input ports, by end
+report_checks -path_delay min -from [all_inputs -no_clocks] -scenes fast -group_path_count 20 -format end \
+  > $out/reports/routed_port_hold.rpt

@@ -46,6 +46,7 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 # placement
 set place_density 0.62
 set shared_mask_ties 0
+set scan_enable_buffer 0
 set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
