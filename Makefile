@@ -146,8 +146,9 @@ ifneq ($(BUILD),$(ECO))
 
 eco-synth: $(ECO)/synth/$(TOP).v
 
-$(ECO)/synth/$(TOP).v: BUILD := $(ECO)
-$(ECO)/synth/$(TOP).v: RTL := $(ECO_RTL)
+# override: a derivative's run names BUILD on make's command line
+$(ECO)/synth/$(TOP).v: override BUILD := $(ECO)
+$(ECO)/synth/$(TOP).v: override RTL := $(ECO_RTL)
 $(ECO)/synth/$(TOP).v: $(ECO_SRC)/design.json $(SDC) tools/synth.tcl
 	mkdir -p $(ECO)/synth $(ECO)/logs
 	$(SYNTHESIZE)
