@@ -35,6 +35,24 @@ bi_flow_checker_compact,setup_slack_ns,0.060822
 bi_flow_checker_compact,synth_cells,61485
 bi_flow_checker_compact,timed_endpoints,71571
 bi_flow_checker_compact,wire_length_um,480487
+bi_flow_checker_compact_eco,bench_cycles,7063
+bi_flow_checker_compact_eco,bench_headers_per_cycle,4
+bi_flow_checker_compact_eco,bench_traffic_end_ns,3254
+bi_flow_checker_compact_eco,bench_traffic_start_ns,254
+bi_flow_checker_compact_eco,bench_verdict_latency_cycles,7
+bi_flow_checker_compact_eco,cell_area_um2,10775.1
+bi_flow_checker_compact_eco,core_area_um2,19940.8
+bi_flow_checker_compact_eco,die_area_um2,20568.1
+bi_flow_checker_compact_eco,excepted_endpoints,28862
+bi_flow_checker_compact_eco,exceptions,11
+bi_flow_checker_compact_eco,hold_slack_ns,0.008682
+bi_flow_checker_compact_eco,max_delays_ns,11
+bi_flow_checker_compact_eco,period_ns,1
+bi_flow_checker_compact_eco,power_mw,103.699
+bi_flow_checker_compact_eco,setup_slack_ns,0.059682
+bi_flow_checker_compact_eco,synth_cells,60860
+bi_flow_checker_compact_eco,timed_endpoints,71586
+bi_flow_checker_compact_eco,wire_length_um,483719
 bi_flow_checker_eco,bench_cycles,7063
 bi_flow_checker_eco,bench_headers_per_cycle,4
 bi_flow_checker_eco,bench_traffic_end_ns,3254
