@@ -213,7 +213,7 @@ include flow/handoff.mk
 # base's own: for example 'make compact-place', 'make signoff-compact'.
 COMPACT := build/compact
 COMPACT_ECO := build/compact_eco
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=66.1 \
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=68.5 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
   PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact
 

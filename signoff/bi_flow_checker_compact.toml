@@ -168,116 +168,116 @@ workload = "test=workload"
 # (43.2 um apart, and the VDD strap at the east edge) at four heights 32 um apart, each fed over
 # 12 um of the strap as a bump would be.
 sources.VDD = [
-  ["M9", 8.28, 4.70],
-  ["M9", 8.28, 10.70],
-  ["M9", 8.28, 16.70],
-  ["M9", 8.28, 36.70],
-  ["M9", 8.28, 42.70],
-  ["M9", 8.28, 48.70],
-  ["M9", 8.28, 68.70],
-  ["M9", 8.28, 74.70],
-  ["M9", 8.28, 80.70],
-  ["M9", 8.28, 100.70],
-  ["M9", 8.28, 106.70],
-  ["M9", 8.28, 112.70],
-  ["M9", 51.48, 4.70],
-  ["M9", 51.48, 10.70],
-  ["M9", 51.48, 16.70],
-  ["M9", 51.48, 36.70],
-  ["M9", 51.48, 42.70],
-  ["M9", 51.48, 48.70],
-  ["M9", 51.48, 68.70],
-  ["M9", 51.48, 74.70],
-  ["M9", 51.48, 80.70],
-  ["M9", 51.48, 100.70],
-  ["M9", 51.48, 106.70],
-  ["M9", 51.48, 112.70],
-  ["M9", 94.68, 4.70],
-  ["M9", 94.68, 10.70],
-  ["M9", 94.68, 16.70],
-  ["M9", 94.68, 36.70],
-  ["M9", 94.68, 42.70],
-  ["M9", 94.68, 48.70],
-  ["M9", 94.68, 68.70],
-  ["M9", 94.68, 74.70],
-  ["M9", 94.68, 80.70],
-  ["M9", 94.68, 100.70],
-  ["M9", 94.68, 106.70],
-  ["M9", 94.68, 112.70],
-  ["M9", 137.88, 4.70],
-  ["M9", 137.88, 10.70],
-  ["M9", 137.88, 16.70],
-  ["M9", 137.88, 36.70],
-  ["M9", 137.88, 42.70],
-  ["M9", 137.88, 48.70],
-  ["M9", 137.88, 68.70],
-  ["M9", 137.88, 74.70],
-  ["M9", 137.88, 80.70],
-  ["M9", 137.88, 100.70],
-  ["M9", 137.88, 106.70],
-  ["M9", 137.88, 112.70],
-  ["M9", 170.28, 4.70],
-  ["M9", 170.28, 10.70],
-  ["M9", 170.28, 16.70],
-  ["M9", 170.28, 36.70],
-  ["M9", 170.28, 42.70],
-  ["M9", 170.28, 48.70],
-  ["M9", 170.28, 68.70],
-  ["M9", 170.28, 74.70],
-  ["M9", 170.28, 80.70],
-  ["M9", 170.28, 100.70],
-  ["M9", 170.28, 106.70],
-  ["M9", 170.28, 112.70],
+  ["M9", 8.28, 3.78],
+  ["M9", 8.28, 9.78],
+  ["M9", 8.28, 15.78],
+  ["M9", 8.28, 35.78],
+  ["M9", 8.28, 41.78],
+  ["M9", 8.28, 47.78],
+  ["M9", 8.28, 67.78],
+  ["M9", 8.28, 73.78],
+  ["M9", 8.28, 79.78],
+  ["M9", 8.28, 99.78],
+  ["M9", 8.28, 105.78],
+  ["M9", 8.28, 111.78],
+  ["M9", 51.48, 3.78],
+  ["M9", 51.48, 9.78],
+  ["M9", 51.48, 15.78],
+  ["M9", 51.48, 35.78],
+  ["M9", 51.48, 41.78],
+  ["M9", 51.48, 47.78],
+  ["M9", 51.48, 67.78],
+  ["M9", 51.48, 73.78],
+  ["M9", 51.48, 79.78],
+  ["M9", 51.48, 99.78],
+  ["M9", 51.48, 105.78],
+  ["M9", 51.48, 111.78],
+  ["M9", 94.68, 3.78],
+  ["M9", 94.68, 9.78],
+  ["M9", 94.68, 15.78],
+  ["M9", 94.68, 35.78],
+  ["M9", 94.68, 41.78],
+  ["M9", 94.68, 47.78],
+  ["M9", 94.68, 67.78],
+  ["M9", 94.68, 73.78],
+  ["M9", 94.68, 79.78],
+  ["M9", 94.68, 99.78],
+  ["M9", 94.68, 105.78],
+  ["M9", 94.68, 111.78],
+  ["M9", 137.88, 3.78],
+  ["M9", 137.88, 9.78],
+  ["M9", 137.88, 15.78],
+  ["M9", 137.88, 35.78],
+  ["M9", 137.88, 41.78],
+  ["M9", 137.88, 47.78],
+  ["M9", 137.88, 67.78],
+  ["M9", 137.88, 73.78],
+  ["M9", 137.88, 79.78],
+  ["M9", 137.88, 99.78],
+  ["M9", 137.88, 105.78],
+  ["M9", 137.88, 111.78],
+  ["M9", 170.28, 3.78],
+  ["M9", 170.28, 9.78],
+  ["M9", 170.28, 15.78],
+  ["M9", 170.28, 35.78],
+  ["M9", 170.28, 41.78],
+  ["M9", 170.28, 47.78],
+  ["M9", 170.28, 67.78],
+  ["M9", 170.28, 73.78],
+  ["M9", 170.28, 79.78],
+  ["M9", 170.28, 99.78],
+  ["M9", 170.28, 105.78],
+  ["M9", 170.28, 111.78],
 ]
 sources.VSS = [
-  ["M9", 26.68, 4.70],
-  ["M9", 26.68, 10.70],
-  ["M9", 26.68, 16.70],
-  ["M9", 26.68, 36.70],
-  ["M9", 26.68, 42.70],
-  ["M9", 26.68, 48.70],
-  ["M9", 26.68, 68.70],
-  ["M9", 26.68, 74.70],
-  ["M9", 26.68, 80.70],
-  ["M9", 26.68, 100.70],
-  ["M9", 26.68, 106.70],
-  ["M9", 26.68, 112.70],
-  ["M9", 69.88, 4.70],
-  ["M9", 69.88, 10.70],
-  ["M9", 69.88, 16.70],
-  ["M9", 69.88, 36.70],
-  ["M9", 69.88, 42.70],
-  ["M9", 69.88, 48.70],
-  ["M9", 69.88, 68.70],
-  ["M9", 69.88, 74.70],
-  ["M9", 69.88, 80.70],
-  ["M9", 69.88, 100.70],
-  ["M9", 69.88, 106.70],
-  ["M9", 69.88, 112.70],
-  ["M9", 113.08, 4.70],
-  ["M9", 113.08, 10.70],
-  ["M9", 113.08, 16.70],
-  ["M9", 113.08, 36.70],
-  ["M9", 113.08, 42.70],
-  ["M9", 113.08, 48.70],
-  ["M9", 113.08, 68.70],
-  ["M9", 113.08, 74.70],
-  ["M9", 113.08, 80.70],
-  ["M9", 113.08, 100.70],
-  ["M9", 113.08, 106.70],
-  ["M9", 113.08, 112.70],
-  ["M9", 156.28, 4.70],
-  ["M9", 156.28, 10.70],
-  ["M9", 156.28, 16.70],
-  ["M9", 156.28, 36.70],
-  ["M9", 156.28, 42.70],
-  ["M9", 156.28, 48.70],
-  ["M9", 156.28, 68.70],
-  ["M9", 156.28, 74.70],
-  ["M9", 156.28, 80.70],
-  ["M9", 156.28, 100.70],
-  ["M9", 156.28, 106.70],
-  ["M9", 156.28, 112.70],
+  ["M9", 26.68, 3.78],
+  ["M9", 26.68, 9.78],
+  ["M9", 26.68, 15.78],
+  ["M9", 26.68, 35.78],
+  ["M9", 26.68, 41.78],
+  ["M9", 26.68, 47.78],
+  ["M9", 26.68, 67.78],
+  ["M9", 26.68, 73.78],
+  ["M9", 26.68, 79.78],
+  ["M9", 26.68, 99.78],
+  ["M9", 26.68, 105.78],
+  ["M9", 26.68, 111.78],
+  ["M9", 69.88, 3.78],
+  ["M9", 69.88, 9.78],
+  ["M9", 69.88, 15.78],
+  ["M9", 69.88, 35.78],
+  ["M9", 69.88, 41.78],
+  ["M9", 69.88, 47.78],
+  ["M9", 69.88, 67.78],
+  ["M9", 69.88, 73.78],
+  ["M9", 69.88, 79.78],
+  ["M9", 69.88, 99.78],
+  ["M9", 69.88, 105.78],
+  ["M9", 69.88, 111.78],
+  ["M9", 113.08, 3.78],
+  ["M9", 113.08, 9.78],
+  ["M9", 113.08, 15.78],
+  ["M9", 113.08, 35.78],
+  ["M9", 113.08, 41.78],
+  ["M9", 113.08, 47.78],
+  ["M9", 113.08, 67.78],
+  ["M9", 113.08, 73.78],
+  ["M9", 113.08, 79.78],
+  ["M9", 113.08, 99.78],
+  ["M9", 113.08, 105.78],
+  ["M9", 113.08, 111.78],
+  ["M9", 156.28, 3.78],
+  ["M9", 156.28, 9.78],
+  ["M9", 156.28, 15.78],
+  ["M9", 156.28, 35.78],
+  ["M9", 156.28, 41.78],
+  ["M9", 156.28, 47.78],
+  ["M9", 156.28, 67.78],
+  ["M9", 156.28, 73.78],
+  ["M9", 156.28, 79.78],
+  ["M9", 156.28, 99.78],
+  ["M9", 156.28, 105.78],
+  ["M9", 156.28, 111.78],
 ]
 
 # Outline at the RTL freeze: 56% starting utilization of the scan-inserted cells and macros, 3:2
@@ -296,8 +296,8 @@ max = 24351.0
 # outline of the compact derivative, 3:2
 [[goal]]
 figure = "die_width_um"
-max = 175.122
+max = 171.666
 
 [[goal]]
 figure = "die_height_um"
-max = 117.45
+max = 115.56
