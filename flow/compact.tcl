@@ -13,6 +13,8 @@ set lane_pin_span 40.0
 set place_density 0.72
 set shared_mask_ties 1
 set scan_enable_buffer 1
+set keep_port_buffers 1
 
 # clock tree and repair
 set port_hold_margin 12
+set shift_port_hold_margin 20

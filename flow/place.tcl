@@ -86,6 +86,31 @@ if {$scan_enable_buffer} {
   $buffer setDoNotTouch 1
   puts "scan_en: [llength $loads] loads behind its port buffer"
 }
+
+# Where a derivative asks for it, the nets between the ports and their buffers are kept whole, since
+# a later setup repair may take out a port's buffer and leave logic on the pin. The clock ports are
+# left to the tree, and ports that the port buffering skips (test_mode, held by case analysis) keep
+# their loads.
+if {$keep_port_buffers} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set kept_nets 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in $clock_ports} continue
+    if {[llength [$net getITerms]] == 0} continue
+    if {[llength [$net getITerms]] != 1} {
+      puts "port [$port getName] reaches [llength [$net getITerms]] pins and has no buffer of its own to keep"
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+  puts "port nets kept whole: $kept_nets"
+}
+
 repair_design
 repair_timing -setup
 detailed_placement

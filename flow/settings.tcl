@@ -47,6 +47,7 @@ set scan_out_gate AND2x2_ASAP7_75t_L
 set place_density 0.62
 set shared_mask_ties 0
 set scan_enable_buffer 0
+set keep_port_buffers 0
 set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
@@ -60,6 +61,7 @@ set hold_margin 6
 set hold_buffer_percent 25
 set scan_hold_margin 12
 set port_hold_margin 0
+set shift_port_hold_margin 0
 set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
 
 # routing

@@ -15,11 +15,13 @@ estimate_parasitics -placement
 # Shift holds only test_mode, so scan_en and the chains are timed here at both corners.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
-# paths from input ports at their own margin, where a derivative asks for it, as in func
+# Paths from input ports get their own margin where a derivative asks for it, as in func. Nothing
+# repairs shift after routing, so the margin here adds what extraction took from these paths in a
+# trial (the removal check of core_rst_n fell from 12 to 5 ps).
 if {$port_hold_margin > 0} {
   set registers [all_registers]
   set_false_path -hold -from $registers
-  repair_timing -hold -hold_margin $port_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $shift_port_hold_margin -max_buffer_percent $hold_buffer_percent
   unset_path_exceptions -hold -from $registers
 }
 detailed_placement
