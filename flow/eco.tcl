@@ -223,6 +223,11 @@ foreach name $new_flops {
   set inst [$block findInst $name]
   dict set places $name [list {*}[$inst getLocation]]
 }
+# The swap puts SE on the scan_en port's net, which a derivative keeps whole, until each new flop
+# takes the scan enable of its neighbour on the chain below.
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_port_kept [$scan_port_net isDoNotTouch]
+$scan_port_net setDoNotTouch 0
 source flow/scan_swap.tcl
 foreach name $new_flops {
   set inst [$block findInst $name]
@@ -288,6 +293,7 @@ foreach name $new_flops {
   dict set touched_nets [$feed getName] 1
   puts "ECO: $group enter the scan chain ahead of [$next getName]"
 }
+$scan_port_net setDoNotTouch $scan_port_kept
 foreach name $new_flops {
   if {![dict exists $entered $name]} { error "new flop $name is on no scan chain" }
 }
