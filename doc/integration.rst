@@ -17,6 +17,43 @@ its sixth whole sign-off run (commit ``a17dc3a``), which ended in SIGNOFF PASS w
 and the ECO revision by
 its first whole sign-off run (``make signoff-eco``, commit ``2b42549``), which ended in SIGNOFF PASS with the equivalence proof against the changed RTL, the macro and grid check and the own checks passing.
 
+Compact derivative
+------------------
+
+Release 1.1 adds a compact derivative of both revisions: the same RTL,
+constraints, pin order and rule-select ECO in an 18.5% smaller die, for a
+chip that must save area. Its views have the same pins, clocks, budgets and
+modes as the base's, so only the outline, the supply straps and feed points,
+the clock insertion and the margins differ, as given in each section below.
+The chip must not mix views of the two outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 outline
+     - compact derivative
+   * - die, um
+     - 190.674 x 127.71 (24,351 um2)
+     - 171.666 x 115.56 (19,838 um2)
+   * - core, um
+     - 188.514 x 125.55
+     - 169.506 x 113.40
+   * - signal pins
+     - 594: 324 on M4 on the west and east edges, 270 on M5 on the north and south edges
+     - the same pins in the same order; the lane pins spread over 40 um in the middle of the west and east edges (48 um in release 1.0)
+   * - supply pins (M9 straps)
+     - 17 ``VDD``, 18 ``VSS``
+     - 16 ``VDD``, 16 ``VSS``, at the same x positions from the west edge
+   * - build folders
+     - ``build/flow``, ``build/eco``
+     - ``build/compact``, ``build/compact_eco``
+
+The compact base revision was judged by its whole sign-off run on commit
+``81408c4`` and the compact ECO revision by its run on commit ``e701c11``
+(run record "Whole sign-off runs of the compact derivative"), both SIGNOFF
+PASS with the project's own checks passing.
+
 Hand-off views
 --------------
 
@@ -59,10 +96,18 @@ kept in the repository.
      - written by a session that read the mode's constraints on the routed
        database with propagated clocks, so each file stands alone
 
-``build/handoff/work/<revision>/files.rst`` lists every file of a revision
-with its size and sha256. The target fails when a view is missing or empty.
+``make handoff`` also writes the compact derivative's views (``make
+handoff-compact``) from ``build/compact`` and ``build/compact_eco`` into
+``build/handoff/compact/base`` and ``build/handoff/compact/eco``, with the
+same files and names.
 
-The abstract is 190.674 um by 127.71 um. It has 594 signal pins, 324 on M4
+``build/handoff/work/<revision>/files.rst`` (``build/handoff/compact/work/``
+for the derivative) lists every file of a revision with its size and sha256.
+The target fails when a view is missing or empty. Two builds of one database
+give the same files byte for byte, the GDS included.
+
+The abstract of the release 1.0 outline is 190.674 um by 127.71 um, and
+that of the compact derivative 171.666 um by 115.56 um. It has 594 signal pins, 324 on M4
 along the west and east edges and 270 on M5 along the north and south edges.
 The supply pins are the M9 straps, 17 for ``VDD`` and 18 for ``VSS``. The
 abstract blocks M1 to M9, so the chip routes nothing across the block.
@@ -125,6 +170,14 @@ ECO adds three sinks to existing leaves and leaves the tree as it is. By the
 targets check on the ECO database, ``core_clk`` arrives at 296.9 ps slow and
 148.9 ps fast with 10.3 ps and 11.0 ps of skew, and ``ring_clk`` at 150.4 ps
 and 74.5 ps with 1.6 ps and 1.2 ps.
+
+In the compact derivative (targets check on the routed database of commit
+``81408c4``), ``core_clk`` arrives at 279.6 ps slow and 144.9 ps fast at the
+port registers with 11.1 ps and 6.2 ps of skew, and ``ring_clk`` at 132.8 ps
+and 66.0 ps with 1.0 ps and 0.9 ps.
+The compact ECO adds three sinks to existing leaves: there ``core_clk`` arrives
+at 279.7 ps slow and 145.0 ps fast with 11.4 ps and 6.2 ps of skew, and
+``ring_clk`` at 132.9 ps and 66.1 ps with 0.9 ps and 1.1 ps.
 
 The two clocks are asynchronous to each other. Their uncertainties are in
 the SDCs (setup 30 ps on ``core_clk`` and 300 ps on ``ring_clk``, hold 10 ps).
@@ -246,7 +299,9 @@ Rule select
 -----------
 
 ``RULE_SELECT`` (bit 8 of ``RULE_ENABLE``) exists only in the ECO revision's
-database (``build/eco/routed.*``) and views (``build/handoff/eco``). The base
+databases (``build/eco/routed.*``, and ``build/compact_eco/routed.*`` for the
+compact derivative) and views (``build/handoff/eco``,
+``build/handoff/compact/eco``). The base
 revision reads the bit as 0 and ignores writes to it. Software can tell the
 revisions apart by writing the bit and reading it back.
 
@@ -345,7 +400,24 @@ feed points.
 
 At these feed points the block drops
 2.05% on VDD and 2.10% on VSS at 103.8 mW in both revisions (the sixth base run and the first ECO run), against the specification's 3%.
-The specification's
+In the compact derivative the chip feeds the straps at the same pitch, on
+four VSS straps and five VDD straps, the last at the east edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - strap centres, x (um)
+     - fed heights, y (um)
+   * - ``VDD``
+     - 8.28, 51.48, 94.68, 137.88, 170.28
+     - 3.8 to 15.8, 35.8 to 47.8, 67.8 to 79.8, 99.8 to 111.8
+   * - ``VSS``
+     - 26.68, 69.88, 113.08, 156.28
+     - 3.8 to 15.8, 35.8 to 47.8, 67.8 to 79.8, 99.8 to 111.8
+
+There the block drops 2.27% on VDD and 1.98% on VSS at 103.5 mW (the compact
+base revision's run), and the same in the compact ECO revision. The specification's
 3% is shared between the levels because their drops add, so the chip's grid
 from its bumps down to these areas may take only what the block leaves of
 the 3%. A chip grid that feeds the straps elsewhere or more sparsely
@@ -354,17 +426,47 @@ invalidates the block's figure.
 Hold margin
 -----------
 
-The flow repairs every hold end to 6 ps of slack at the fast corner, on top
-of the 10 ps hold uncertainty. This includes the port registers against a
-minimum input delay of 0 and the outputs against a minimum output delay of 0.
-The scan inputs of the flops get 12 ps, because their links held most of the
-worst hold paths at the fast corner. Sign-off then read
-+7.4 ps in the base and +7.6 ps in the ECO revision, in both modes, at ``ring_in_data[30]`` into ``u_ring_station.request_data[30]``.
+The block keeps these hold margins at the fast corner, on top of the 10 ps
+hold uncertainty. The flow repairs to them on global-route estimates, and the
+sign-off figures below are on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ends
+     - release 1.0 outline
+     - compact derivative
+   * - every end, with the port registers against a minimum input delay of 0
+       and the outputs against a minimum output delay of 0
+     - 6 ps
+     - 6 ps
+   * - scan inputs of the flops
+     - 12 ps
+     - 12 ps
+   * - paths from input ports, ``func``
+     - none of their own (6 ps)
+     - 12 ps, repaired again on the extracted wires after routing
+   * - paths from input ports, ``shift``
+     - none of their own (6 ps)
+     - 20 ps on placement estimates, since nothing repairs ``shift`` after
+       routing
+   * - worst hold end at sign-off
+     - +7.4 ps (base) and +7.6 ps (ECO), at ``ring_in_data[30]`` into
+       ``u_ring_station.request_data[30]``
+     - +9.8 ps (base and ECO), at a scan link inside the reporter
+   * - worst path from an input port
+     - +7.4 ps (sign-off)
+     - +19.1 ps (layout tool, extracted), ``ring_in_data`` into the ring
+       station; +16.2 ps for the removal check of ``core_rst_n`` in
+       ``shift`` (sign-off)
 
 Timing the chip flat reads hold inside a block a few picoseconds worse than
 the block alone, 4 to 6 ps on this kit. The first whole sign-off run, for
-example, read the block's worst hold 4 ps below the flow's own figure. The
-chip's own hold margin must cover that difference.
+example, read the block's worst hold 4 ps below the flow's own figure. In
+release 1.0 the ports keep only the block's worst figure, so the chip's own
+hold margin must cover that difference at the ports as well as inside. The
+compact derivative's ports keep twice that difference. Inside the block, the
+chip must still allow for it on the scan links.
 
 What the sign-off does not judge
 --------------------------------

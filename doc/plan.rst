@@ -198,7 +198,7 @@ Sizes
 -----
 
 The queue depth ``QUEUE_DEPTH`` only sets how large a same-bank burst is
-absorbed without an overflow record. It may be 2 to 8. We set it to 2, the
+absorbed without an overflow record. It may be 2 to 8, and it is set to 2, the
 smallest depth. The planned 50,000 placed cells are not reached even there, so
 the planned size is corrected to the synthesized figure: the block with its
 clock gates synthesizes to 61,485 cells and places at 70,659 (the sixth whole
@@ -248,6 +248,39 @@ blocked.
 Signal routing uses M1 to M7. M8 and M9 carry only the power grid. The block's
 supply pins are its M9 straps, and M5 and M6 straps feed the row rails and the
 macros' M4 supply pins.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the same block, both revisions, in 18.5% less die:
+171.666 x 115.56 um (19,838 um2) against 190.674 x 127.71 um. Its core is
+169.506 x 113.40 um, 3:2 as in the base outline, at a starting utilization of
+68.5%. The die must stay within 20,698 um2, 15% under the base outline, and
+the outline was taken from three attempts (run record "Outline of the compact
+derivative").
+
+The floorplan is the base's at the narrower width. The macro rows keep their
+order and orientations, with 25.4 um beside each flow table and a 16 um
+centre channel. Each macro stands on the same phase of the site and track
+grids as in the base outline, since other phases left router markers at the
+pin edges of the west-facing macros. The lane pins spread over 40 um of the
+west and east edges, inside the 46 um gap between the macro rows, and the
+event and south-edge pins keep their spans and order.
+
+Units sit by their data flow. The ingress registers and the lane broadcast
+lie in the middle band between the lane edges and the banks, and each bank's
+logic beside its own flow table. The snoop filter lies between its tables in
+the south centre, the reporter under the FIFO macros in the north centre, and
+the ring station on the south edge at the ring pins. The counters take
+increments from every bank each cycle and are read by the ring only through
+a slow handshake, so they sit in the south-east quarter beside banks 6 and 7,
+25 to 50 um from the ring station. Holding them next to the ring station
+lengthened the wire by 8.6% and was not kept. The middle band is the tightest
+routing of the layout.
+
+The straps keep their widths and pitches. The chip feeds every fourth M9
+strap of each rail at four heights, as in the base outline, at the same
+power. The derivative's settings are ``flow/compact.tcl``.
 
 Clock structure
 ---------------

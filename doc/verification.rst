@@ -13,6 +13,10 @@ must follow the design's default.
 Testbench
 ---------
 
+The bench files in ``tb/`` and the ECO's bench patch are locked as they stand
+at release 1.0. The compact derivative is judged by the same bench, unchanged,
+since its RTL is the same and only its layout differs.
+
 .. list-table::
    :header-rows: 1
 

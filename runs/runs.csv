@@ -17,3 +17,11 @@ route from a clean checkout,2026-12-22,43b26fc,signed off (run 5),54.2,0,6.5,0,0
 route from a clean checkout,2026-12-23,a17dc3a,signed off (run 6),61.1,0,7.4,0,0,10823,70659,signoff_6.rst
 ECO on the run 6 base from a clean checkout,2026-12-23,2b42549,signed off (ECO run 1),60.5,0,7.6,0,0,,70806,eco_signoff_1.rst
 release runs of both revisions,2026-12-23,c82a816,signed off (release),61.1,0,7.4,0,0,10823,70659,release_1.0.rst
+"compact outline A (20,696 um2), route (trial)",2026-12-23,,route,51.1,,,29,904,,,compact_outline.rst
+"compact outline B (20,568 um2), signed off",2026-12-23,367af42,signed off (compact run 1),60.8,0,8.7,0,0,10764,70046,compact_outline.rst
+"compact ECO on outline B, signed off",2026-12-23,367af42,signed off (compact ECO run 1),59.7,0,8.7,0,0,10775,,compact_outline.rst
+"counters region on outline B, placement (trial)",2026-12-23,,placement,49.6,,,,,,,compact_outline.rst
+"compact outline C (19,838 um2), route (trial)",2026-12-23,,route,47.0,0,8.4,0,0,,70695,compact_outline.rst
+"compact outline C, first whole run (electrical failed)",2026-12-23,cf4914f,sign-off failed,58.7,0,5.6,0,0,10815,70695,compact_signoff_1.rst
+"compact outline C, signed off",2026-12-23,81408c4,signed off (compact run 2),72.5,0,9.8,0,0,10808,70654,compact_signoff_1.rst
+"compact ECO on outline C, signed off",2026-12-23,e701c11,signed off (compact ECO run 2),72.5,0,9.8,0,0,10819,70788,compact_signoff_1.rst
