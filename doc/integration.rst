@@ -107,9 +107,10 @@ The target fails when a view is missing or empty. Two builds of one database
 give the same files byte for byte, the GDS included.
 
 The abstract of the release 1.0 outline is 190.674 um by 127.71 um, and
-that of the compact derivative 171.666 um by 115.56 um. It has 594 signal pins, 324 on M4
-along the west and east edges and 270 on M5 along the north and south edges.
-The supply pins are the M9 straps, 17 for ``VDD`` and 18 for ``VSS``. The
+that of the compact derivative 171.666 um by 115.56 um. Each has 594 signal
+pins, 324 on M4 along the west and east edges and 270 on M5 along the north
+and south edges. The supply pins are the M9 straps, 17 for ``VDD`` and 18 for
+``VSS`` (16 of each in the compact derivative). The
 abstract blocks M1 to M9, so the chip routes nothing across the block.
 
 A few properties of the views need care at the top:
