@@ -15,8 +15,8 @@ changed only the layout ECO's handling of the scan enable), applied the ECO
 patches to a copy, synthesized the changed RTL, took the gate-level patch and
 ran the layout ECO on the compact routed database, then the sign-off command,
 the equivalence proof, the macro and grid check and the own checks on the ECO
-database. Both ended in SIGNOFF PASS, and ``runs/signoff.csv`` was recorded
-from them::
+database. The sign-off command ended in SIGNOFF PASS on both, and
+``runs/signoff.csv`` was recorded from them::
 
   compact base
   PASS  goals        8 of 8 items passed
@@ -46,8 +46,15 @@ from them::
   PASS  ECO cells: cells_added 189, cells_resized 0, cells_moved 0, 189 in all, at most 400
   targets: PASS
 
-The equivalence tool proved the compact ECO's routed netlist equal to the
-changed RTL in the same run. The gate-level patch added 186 cells and removed
+In that run the equivalence step stopped before its proof. The script that
+writes the layout's netlist for the equivalence tool takes the scan outputs
+off, and the database refused that on the port nets that the compact flow
+keeps whole, so ``make signoff-compact-eco`` ended with an error although
+every other check passed. Commit ``09e2eeb`` opens those nets first. On the
+same databases the equivalence tool then proved the compact ECO's routed
+netlist equal to the changed RTL (``make compact-eco-equivalence``) and the
+compact base's placed netlist equal to the RTL (``make
+compact-equivalence``), both EQUIVALENT. The gate-level patch added 186 cells and removed
 55, and the ECO's own repair added 3 buffers, 2 on new nets for slew and 1 for
 hold. Its new flops joined
 existing leaves and chains 8 and 15, as in release 1.0's ECO.
