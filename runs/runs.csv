@@ -25,3 +25,4 @@ release runs of both revisions,2026-12-23,c82a816,signed off (release),61.1,0,7.
 "compact outline C, first whole run (electrical failed)",2026-12-23,cf4914f,sign-off failed,58.7,0,5.6,0,0,10815,70695,compact_signoff_1.rst
 "compact outline C, signed off",2026-12-23,81408c4,signed off (compact run 2),72.5,0,9.8,0,0,10808,70654,compact_signoff_1.rst
 "compact ECO on outline C, signed off",2026-12-23,e701c11,signed off (compact ECO run 2),72.5,0,9.8,0,0,10819,70788,compact_signoff_1.rst
+release runs of all four configurations,2026-12-23,092e77d,signed off (release 1.1),72.5,0,9.8,0,0,10808,70654,release_1.1.rst

@@ -15,6 +15,26 @@ ASAP7 at 1.0 GHz, with 12 register-file macros.
 tables in the north and south rows, the FIFO macros at the north centre and
 the snoop-filter macros at the south centre, with the clock nets.*
 
+![Routed layout of the compact derivative](doc/layout_compact.png)
+
+*The compact derivative, 171.666 x 115.56 um, drawn the same way by
+`make compact-picture`.*
+
+**Release 1.1.** Release 1.1 adds a compact derivative: the same block, both
+revisions, in 19,838 um2 of die, 18.5% under release 1.0 and within the
+derivative's limit of 20,698 um2. Its RTL, constraints, pin order, testbench
+and rule-select ECO are release 1.0's. The compact base revision's figures
+come from its whole sign-off run on commit `81408c4`, and the compact ECO
+revision's from its run on commit `e701c11`, both SIGNOFF PASS with the
+project's own checks passing (`runs/compact_signoff_1.rst`). The outline came
+from three attempts (`runs/compact_outline.rst`). The release runs of all
+four configurations passed from one clean checkout, at commit `092e77d` for
+the first three and `09e2eeb` (a fix of the equivalence tool's netlist
+script) for the fourth (`runs/release_1.1.rst`), and nothing stands in
+`signoff/pending`. Release
+1.0's revisions are unchanged and still build from this checkout, byte for
+byte in their routed databases.
+
 **Release 1.0.** The block ships in two revisions, and both are signed off.
 The base revision is the frozen RTL. The ECO revision adds the rule select
 (bit 8 of `RULE_ENABLE`, "Rule select" in the interface specification) by a
@@ -30,30 +50,38 @@ and nothing stands in `signoff/pending`.
 The base figures come from the base revision's whole sign-off run
 (`runs/signoff_6.rst`, commit `a17dc3a`), and the ECO figures from the
 ECO revision's whole sign-off run (`runs/eco_signoff_1.rst`, commit
-`2b42549`), made on the same base layout. Rows marked "targets check" come from the project's
-own check (`make check-targets`) on the same layouts.
+`2b42549`), made on the same base layout. The compact figures come from the
+compact derivative's runs (`runs/compact_signoff_1.rst`): the compact base on
+commit `81408c4` and the compact ECO on commit `e701c11`, made on the compact
+base layout. Rows marked "targets check" come from the project's own check
+(`make check-targets`) on the same layouts.
 
-| target | specification | base revision | ECO revision | source |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +61.1 ps | +60.5 ps | sign-off |
-| hold at FF and SS | 10 ps uncertainty | +7.4 ps (FF), +13.8 ps (SS) | +7.6 ps (FF), +13.2 ps (SS) | sign-off |
-| ring clock and scan shift, setup | 100 MHz | +5.12 ns (`shift`, SS) | +5.11 ns | sign-off |
-| loop setup slack at SS | at least 60 ps kept for the ECO; met after it | +144.0 ps by sign-off timing, +129.4 ps by the layout tool (bank 6) | +131.8 ps by the layout tool (bank 6) | `runs/layout_analysis.rst`, targets check |
-| sustained rate | 4 headers per cycle | 4.00 (bench `+test=workload`) | 4.00 | sign-off |
-| header to verdict, no contention | at most 7 cycles | 7 (bench `+test=latency`) | 7 | sign-off |
-| cells | about 50,000 planned, at most 100,000 | not reached at the smallest queue depth: 61,485 synthesized, 70,659 placed; the plan's size is corrected to the synthesized figure, by unit in the plan's "Sizes" | 70,806 placed | sign-off, targets check |
-| ECO cells added, resized, moved | at most 400 in all | | 188, 1, 0 (189), and 41 removed | frozen check, targets check |
-| frozen: macros, pins, power grid, clock tree | unchanged by the ECO | | unchanged (3 new flops on existing leaves) | frozen check, `scripts/check_frozen.py` |
-| starting utilization, outline | 56%, 3:2, die at most 24,351 um2 | 55.7%, 190.674 x 127.71 um | the same outline | targets check, goals |
-| SLVT share | at most 32% of cells | 0.7% | 0.7% | targets check |
-| clock gating | clock gating | 86.9% of 13,931 flops gated; every ungated group has a reason | 86.9% of 13,934 | targets check |
-| full scan | full scan, 16 chains | 13,927 of 13,931 flops on 16 chains (the 4 reset-synchronizer flops are left off) | 13,930 of 13,934 | targets check, scan shift |
-| port register skew, insertion delay | 30 ps, 400 ps | 10.3 ps, 296.8 ps (`core_clk`, SS) | 10.3 ps, 296.9 ps | targets check |
-| static IR drop | 3% per rail, 2 mW per macro | 2.05% VDD, 2.10% VSS at 103.8 mW | 2.05%, 2.10% at 103.8 mW | sign-off |
-| signal routing | M1 to M7 | M1 to M7, no router marker | the same | sign-off |
-| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make eco-equivalence` |
-| line and branch coverage | 90% each | 99.46%, 97.15% | 99.46%, 97.20% | sign-off |
-| mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+| target | specification | base revision | ECO revision | compact base | compact ECO | source |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +61.1 ps | +60.5 ps | +72.5 ps | +72.5 ps | sign-off |
+| hold at FF and SS | 10 ps uncertainty | +7.4 ps (FF), +13.8 ps (SS) | +7.6 ps (FF), +13.2 ps (SS) | +9.8 ps (FF), +27.2 ps (SS) | +9.8 ps (FF), +27.0 ps (SS) | sign-off |
+| ring clock and scan shift, setup | 100 MHz | +5.12 ns (`shift`, SS) | +5.11 ns | +5.12 ns | +5.10 ns | sign-off |
+| loop setup slack at SS | at least 60 ps kept for the ECO; met after it | +144.0 ps by sign-off timing, +129.4 ps by the layout tool (bank 6) | +131.8 ps by the layout tool (bank 6) | +145.5 ps by the layout tool (bank 0) | +140.5 ps by the layout tool (bank 0) | `runs/layout_analysis.rst`, targets check |
+| sustained rate | 4 headers per cycle | 4.00 (bench `+test=workload`) | 4.00 | 4.00 | 4.00 | sign-off |
+| header to verdict, no contention | at most 7 cycles | 7 (bench `+test=latency`) | 7 | 7 | 7 | sign-off |
+| cells | about 50,000 planned, at most 100,000 | not reached at the smallest queue depth: 61,485 synthesized, 70,659 placed; the plan's size is corrected to the synthesized figure, by unit in the plan's "Sizes" | 70,806 placed | 61,485 synthesized, 70,654 placed | 70,788 placed | sign-off, targets check |
+| ECO cells added, resized, moved | at most 400 in all | | 188, 1, 0 (189), and 41 removed | | 189, 0, 0 (189), and 55 removed | frozen check, targets check |
+| frozen: macros, pins, power grid, clock tree | unchanged by the ECO | | unchanged (3 new flops on existing leaves) | | unchanged (3 new flops on existing leaves) | frozen check, `scripts/check_frozen.py` |
+| starting utilization, outline | 56%, 3:2; die at most 24,351 um2 (release 1.0) or 20,698 um2 (compact) | 55.7%, 190.674 x 127.71 um | the same outline | 68.5% by the derivative's design, 171.666 x 115.56 um, 19,838 um2 | the same outline | targets check, goals |
+| SLVT share | at most 32% of cells | 0.7% | 0.7% | 1.9% | 1.9% | targets check |
+| clock gating | clock gating | 86.9% of 13,931 flops gated; every ungated group has a reason | 86.9% of 13,934 | 86.9% of 13,931 | 86.9% of 13,934 | targets check |
+| full scan | full scan, 16 chains | 13,927 of 13,931 flops on 16 chains (the 4 reset-synchronizer flops are left off) | 13,930 of 13,934 | 13,927 of 13,931 | 13,930 of 13,934 | targets check, scan shift |
+| port register skew, insertion delay | 30 ps, 400 ps | 10.3 ps, 296.8 ps (`core_clk`, SS) | 10.3 ps, 296.9 ps | 11.1 ps, 279.6 ps | 11.4 ps, 279.7 ps | targets check |
+| static IR drop | 3% per rail, 2 mW per macro | 2.05% VDD, 2.10% VSS at 103.8 mW | 2.05%, 2.10% at 103.8 mW | 2.27%, 1.98% at 103.5 mW | 2.27%, 1.98% at 103.5 mW | sign-off |
+| signal routing | M1 to M7 | M1 to M7, no router marker | the same | the same | the same | sign-off |
+| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | proved (sign-off, and the equivalence tool on the placed design in CI) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make eco-equivalence` |
+| line and branch coverage | 90% each | 99.46%, 97.15% | 99.46%, 97.20% | 99.46%, 97.15% | 99.46%, 97.20% | sign-off |
+| mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
+
+The compact derivative's starting utilization is its own figure, 68.5%, and
+not the specification's 56%: the derivative exists to put the same block in
+less area. The targets check holds it to 68.5% (`STARTING_UTILIZATION` of the
+compact targets in the Makefile).
 
 Every slack through a register-file macro rests on the kit's typical-only
 view of the macro and is an estimate, and so are power and IR drop, which add
@@ -61,23 +89,38 @@ the specification's 2 mW to each macro's Liberty power.
 
 ## Closed and open
 
-Closed: both revisions sign off from a clean checkout, the ECO netlist is
-proved equal to the changed RTL, `make handoff` builds the views of both, and
-the layout ECO stays within its 400 cells with macros, pins, power grid and
-clock tree unchanged. Nothing stands in `signoff/pending`.
+Closed: all four configurations sign off from a clean checkout, both ECO
+netlists are proved equal to the changed RTL, `make handoff` builds the views
+of all four, and both layout ECOs stay within their 400 cells with macros,
+pins, power grid and clock tree unchanged. Nothing stands in
+`signoff/pending`. For release 1.1 in particular:
+
+- The compact derivative's die is 19,838 um2, 18.5% under release 1.0
+  (`runs/compact_outline.rst`).
+- Two builds of one database give the same GDS byte for byte, since the
+  stream no longer carries its write time (`runs/release_1.1.rst`).
+- In the compact derivative every path from an input port has its own hold
+  margin: 12 ps in `func`, repaired again on the extracted wires after
+  routing, and 20 ps in `shift`. The integration notes give the block's
+  margins for both outlines.
+- The compact flow shares one tie among each register file's 64 write-mask
+  pins, which took out 756 ties (33.1 um2).
 
 Open, and listed where they are measured:
 
 - The planned size of about 50,000 placed cells is not reached. The plan's
   size is corrected to the synthesized figure, and the function is not cut.
-- Hold at the fast corner is +7.4 ps in the base. The 20 worst hold ends are
-  now mostly input ports into flops (13 of 20, most of them on the ring's
-  inputs); their class was not given a margin of its own
-  (`runs/layout_analysis.rst`). The integration notes give the margin that
-  the block keeps.
-- The layout adds about 9,200 cells to the synthesized netlist. The hold chains
-  at the register-file inputs and the one-pin tie cells are measured as
-  candidates for a later area recovery, and nothing was recovered.
+- Release 1.0's revisions keep their hold figures (+7.4 ps in the base, at an
+  input port) and have no port margin of their own. The port margin was not
+  carried into them, so that they stay as released.
+- Layout still adds about 9,200 cells to the synthesized netlist in both
+  outlines. A trial that removed hold buffers whose ends kept slack found
+  only 168 removable (12.6 um2), and even those cost 1.5 ps of worst hold
+  after routing, so none was removed (`runs/compact_outline.rst`).
+- On the 20,568 um2 outline that was tried first, the ECO left the loop of
+  bank 2 at +67.6 ps, a drop from +145.5 ps whose cause was not traced. On
+  the final outline the ECO keeps +140.5 ps (bank 0), against +145.5 ps
+  before it.
 - Some register groups stay without a clock gate for the reasons that the
   targets check lists, among them a few that load rarely but need an enable
   that the RTL does not have (the banks' copies of the coarse time, the
@@ -96,7 +139,7 @@ checkout.
 | bench patch | `eco/bench.patch` | the bit and code 4 in the reference model, and the rule-select runs |
 | gate-level patch | `build/eco/gate_patch.tcl`, written by `make eco-patch` | the cells and connections that the layout ECO adds, moves and removes, taken by the layout tool's logic ECO from the changed RTL's netlist; its summary is in `runs/eco_layout.rst` |
 | layout ECO | `flow/eco.tcl`, run by `make eco` | the patch applied to the base's routed database, the new flops on existing clock leaves and scan chains, the new cells legalized alone, the touched nets routed, repair limited to the patch |
-| sign-off | `signoff/bi_flow_checker_eco.toml` | the same locked limits, the changed RTL and bench, a frozen table from the base routed DEF, and the ECO's own cell goals |
+| sign-off | `signoff/bi_flow_checker_eco.toml`, `signoff/bi_flow_checker_compact_eco.toml` | the same locked limits (the compact limits for the derivative), the changed RTL and bench, a frozen table from the base's routed DEF of the same outline, and the ECO's own cell goals |
 
 The ECO's macro places and its M5 and M6 straps, which the frozen check
 cannot name, are compared with the base by `scripts/check_frozen.py`.
@@ -105,11 +148,13 @@ cannot name, are compared with the base by `scripts/check_frozen.py`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and the compact derivative |
 | `make signoff` | the base revision from a clean checkout to GDS, its whole sign-off run and the project's own checks |
 | `make signoff-eco` | the base and the ECO revision rebuilt, the ECO's whole sign-off run, the equivalence proof of the ECO netlist against the changed RTL, the macro and grid check, and the own checks on the ECO database |
-| `make handoff` | the hand-off views of both revisions (`handoff-base`, `handoff-eco`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff` |
+| `make signoff-compact`, `make signoff-compact-eco` | the same for the compact derivative's two revisions, in `build/compact` and `build/compact_eco` |
+| `make handoff` | the hand-off views of all four configurations (`handoff-base`, `handoff-eco`, `handoff-compact`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff` and `build/handoff/compact` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the base revision each, with its database and DEF in `build/flow` |
+| `make compact-STAGE` | any of these targets for the compact derivative, for example `compact-route` or `compact-eco`, with its settings (`flow/compact.tcl`) over the base's |
 | `make eco-src`, `eco-test`, `eco-synth`, `eco-patch`, `eco` | the ECO revision's sources, function checks, synthesis, gate-level patch and layout, in `build/eco` |
 | `make own-checks` | the project's own checks of the base layout: scan shift, reset from X, targets |
 | `make bench-four-state`, `bench-random-start` | the bench in four states, and one run from random register values |
@@ -129,14 +174,19 @@ views, clocks, budgets, resets, scan and supply feed points for the chip.
 ## RTL freeze and outline
 
 The RTL is frozen as of commit `ab38379`, which added the clock gates, with
-`QUEUE_DEPTH` = 2. The outline was set at the first freeze (commit `a1a5b58`)
-from 56% starting utilization of the scan-inserted area at 3:2, and is held
-since then as the locked limits' goal. It now starts at 55.7% utilization.
+`QUEUE_DEPTH` = 2. The testbench and the ECO's bench patch are locked as of
+release 1.0. The release 1.0 outline was set at the first freeze (commit
+`a1a5b58`) from 56% starting utilization of the scan-inserted area at 3:2,
+and is held since then as the locked limits' goal. It starts at 55.7%
+utilization. The compact derivative's outline has a 3:2 core and starts at
+68.5%.
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
-| core | 188.514 | 125.550 | 23,668 |
-| die | 190.674 | 127.710 | 24,351 (`die_area_um2`) |
+| release 1.0 core | 188.514 | 125.550 | 23,668 |
+| release 1.0 die | 190.674 | 127.710 | 24,351 (`die_area_um2`) |
+| compact core | 169.506 | 113.400 | 19,222 |
+| compact die | 171.666 | 115.560 | 19,838 (at most 20,698) |
 
 ## Limits of the sign-off
 
@@ -157,9 +207,9 @@ with the chip's feed points assumed on every fourth M9 strap
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
-| `flow/` | the layout scripts, by stage, the layout ECO and the hand-off views |
+| `flow/` | the layout scripts, by stage, the compact derivative's settings, the layout ECO and the hand-off views |
 | `scripts/` | the project's own checks and the ECO's patch scripts |
-| `signoff/` | the sign-off configurations of both revisions and the locked limits |
+| `signoff/` | the sign-off configurations of all four configurations and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the verification plan and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
