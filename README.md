@@ -117,7 +117,7 @@ Open, and listed where they are measured:
   outlines. A trial that removed hold buffers whose ends kept slack found
   only 168 removable (12.6 um2), and even those cost 1.5 ps of worst hold
   after routing, so none was removed (`runs/compact_outline.rst`).
-- On the 20,568 um2 outline that was tried first, the ECO left the loop of
+- On the 20,568 um2 outline of attempt B, the ECO left the loop of
   bank 2 at +67.6 ps, a drop from +145.5 ps whose cause was not traced. On
   the final outline the ECO keeps +140.5 ps (bank 0), against +145.5 ps
   before it.
