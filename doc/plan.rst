@@ -336,3 +336,171 @@ that the ECO may add, resize or move. The new flops join existing clock
 leaves and scan chains. The loop gains two gate levels, for which it keeps
 at least 60 ps of setup slack. Macros, pins, power grid and clock tree stay as
 frozen.
+
+Spare cells
+-----------
+
+The compact base carries spare cells, so that the rule select, and a later
+change of its kind, can go in through the metal and via layers alone if the
+reading of the erratum is signed off after the base's masks are made. The
+all-layer ECO stays the route for a change that is settled before the masks.
+Release 1.0's two configurations have no spares and stay as released.
+
+Mix
+~~~
+
+The all-layer ECO of release 1.1 on the compact base shows what the rule
+select needs. Its gate-level patch has 186 cells: 179 gates, 3 flops and 4 tie
+cells. The gates by function and drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells in the patch
+     - most in one bank
+   * - INVx1
+     - 69
+     - 12
+   * - AO32x1
+     - 14
+     - 5
+   * - AND3x1
+     - 13
+     - 4
+   * - OR4x1
+     - 10
+     - 2
+   * - AO221x1, AO21x1
+     - 9, 9
+     - 2, 2
+   * - AND2x2, OA211x2
+     - 6, 6
+     - 1, 2
+   * - OA331x1, OR3x1
+     - 5, 5
+     - 1, 2
+   * - AND4x1, AO332x1
+     - 4, 4
+     - 1, 2
+   * - OR2x2, OA21x2, NOR2x1, OA332x1, OA33x2
+     - 3 each
+     - 1, 1, 1, 1, 1
+   * - OR5x1, NAND2x1, OAI21x1, AOI21x1
+     - 2 each
+     - 1 each
+   * - AO331x1, BUFx2
+     - 1 each
+     - 1 each
+
+The banks take 18 to 27 of these gates each, the ring station 9 and the
+synchronizer 2 inverters. The flops are the ring-domain select (a DFFHQNx1
+with an enable in logic) and the synchronizer's two core-domain stages. After
+placement its repair added two BUFx2 on the select's net to the eight banks
+for slew and one buffer for hold.
+
+One set of the most that any bank took of each function is 48 gates, and it
+covers the change in every bank, whichever bank's mapping synthesis chose. A
+second change of the same kind, in the same rule update, needs as much again.
+So each bank gets two such sets, two BUFx2 for hold and two core flops. The
+ring station gets two copies of its own part (the enable and write logic of
+one ring bit) and two ring flops, and each synchronizer site a pair of core
+flops with two inverters and four BUFx2 for the select's fanout. The
+reporter, the snoop filter and the ingress each get a small general set for
+a change elsewhere: four INVx1, two each of NAND2x1, NOR2x1, AND2x2, OR2x2,
+AO21x1, OA21x2 and BUFx2, one AO32x1, one AO221x1, and two core flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - gates
+     - flops
+     - ties
+   * - each bank (8)
+     - 98
+     - 2 core
+     - 8
+   * - ring station
+     - 20
+     - 2 ring
+     - 2
+   * - synchronizer, centre and ring station (2)
+     - 6
+     - 2 core
+     - 1
+   * - reporter, snoop filter, ingress (3)
+     - 20
+     - 2 core
+     - 2
+   * - all
+     - 876
+     - 28
+     - 74
+
+This is about 97 um2, 0.9% of the compact base's 10,808 um2 of cells, and
+raises the starting utilization from 68.5% to about 69.0%. The outline stays
+171.666 x 115.56 um.
+
+Places
+~~~~~~
+
+The change lands in each bank's rule update, inside the one-cycle loop. Its
+gates feed the update stage's registers (``update_entry``,
+``update_entry_valid`` and ``outcome_rule_failed``), so each bank's spares
+are placed around the centroid of those registers, in eight clusters of
+about 13 cells on a ring 8 to 12 um from it, at different heights, so that
+they spread over the rows rather than one band. Each cluster holds a share
+of every function, so that the nearest spare of any function is within
+about 12 um of the update registers. The all-layer ECO placed its gates a
+median of 5 to 14 um from that centroid, so the spares put the gates about
+as far from their loads.
+
+The ring station's spares lie around its output registers on the south
+edge. The synchronizer has two sites: one at the centre of the banks, where
+the second stage can reach all eight banks in under 80 um, and one at the
+ring station. Each site's two flops are placed side by side and stitched
+one after the other, first stage ahead, as the other synchronizers are. The
+general sets lie around the registers of the reporter, the snoop filter and
+the ingress.
+
+Spare flops
+~~~~~~~~~~~
+
+A metal-only change cannot add a clock buffer, and a flop tied off and
+joined to a leaf by metal later hangs an unbalanced branch on that leaf. So
+the spare flops are clocked as sinks of the tree from the start, ungated,
+from the clock of their site, and they are on the scan chains with their
+scan enable on ``scan_en``. Their data inputs are tied low. The tree
+balances them with the other sinks, so skew does not change measurably. They
+add 28 clock pins to about 14,000 (0.2% of the tree's load), lower the
+clock-gating share from 86.9% to 86.8% of flops, and keep full scan. The
+targets check lists them as ungated with that reason.
+
+Ties and keeping
+~~~~~~~~~~~~~~~~
+
+Every input of a cluster's spares, flops' data inputs included, is tied to
+one TIELOx1 of that cluster. The spares, their ties and the tie nets are
+fixed and kept from repair, resizing and removal, and the spares' outputs
+are left open. They are created with the netlist at the floorplan, so that
+the starting utilization counts them, and placed after global placement,
+before the scan chains are stitched.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The rule select is then applied to the routed compact base with spares
+alone. Each gate of the patch is mapped onto a free spare of its function,
+the nearest to the centre of what it connects to, the loop's gates first.
+The three flops are spare flops of their clock, already on leaves and chains.
+Hold is mended with spare buffers or by the route. Cells that the change
+takes out of use stay in place, their inputs tied and outputs open.
+
+The spares' pins are on M1 and are reached by V1 from M2, so M1, V1 and M2
+change in any case. The ECO may route on M1 to M4 with V1 to V3 (seven
+masks), which carry the short connections of a patch whose gates lie within
+a few microns of their loads, and the select's wire across the block on M3
+and M4. M5 to M9 and V4 to V8 are held: M5 to M9 carry the power grid's
+straps, and the fewer layers the respin changes, the less it costs. The
+front-end layers and every cell's place are held exactly.
