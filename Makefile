@@ -46,11 +46,11 @@ $(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(SYNTHESIZE)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/grid.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/grid.tcl
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spare_place.tcl flow/compact_spares.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
 	$(LAYOUT) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
 
 # The tree and both modes' repairs run in two sessions, func first, because one session reads one
@@ -112,11 +112,12 @@ scan-shift: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/scan_chains.py scripts
 reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 	$(SIMULATE_RESET_X)
 
-check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv
+check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv \
+  scripts/spare_register_exceptions.csv
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
 	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
 	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv --utilization $(STARTING_UTILIZATION) \
-	  $(CHECK_TARGETS_ECO)
+	  $(CHECK_TARGETS_SPARES) $(CHECK_TARGETS_ECO)
 
 own-checks: scan-shift reset-x check-targets
 
@@ -136,6 +137,11 @@ ECO := build/eco
 ECO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
   fakeregfile_128x64.lef fakeregfile_64x64.lef)
 SIGNOFF_ECO_CONFIG := signoff/$(TOP)_eco.toml
+# the layout ECO's script, and the ECO's own rows for the targets check
+ECO_SCRIPT := flow/eco.tcl
+ECO_EXCEPTIONS := eco/register_exceptions.csv
+# the ECO revision's name in the hand-off folder
+ECO_REVISION := eco
 
 include eco/eco.mk
 
@@ -170,8 +176,8 @@ $(ECO)/gate_patch.tcl: $(ECO)/scan_form.v flow/settings.tcl flow/setup.tcl flow/
 # the layout ECO and its GDS
 eco: $(ECO)/$(TOP).gds
 
-$(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) flow/eco.tcl flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
-	BUILD=$(ECO) ECO_BASE=$(BUILD) $(LAYOUT) flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || (tail -30 $(ECO)/logs/eco.log; exit 1)
+$(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) $(ECO_SCRIPT) flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
+	BUILD=$(ECO) ECO_BASE=$(BUILD) $(LAYOUT) $(ECO_SCRIPT) > $(ECO)/logs/eco.log 2>&1 || (tail -30 $(ECO)/logs/eco.log; exit 1)
 
 $(ECO)/$(TOP).gds: $(ECO)/routed.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(ECO)/routed.def -rd out=$@ -rd top=$(TOP) > $(ECO)/logs/gds.log 2>&1 \
@@ -201,7 +207,7 @@ signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds $(ECO_PICTURE)
 	$(MAKE) eco-equivalence || status=1; \
 	python3 scripts/check_frozen.py --base $(BUILD)/routed.def --eco $(ECO)/routed.def || status=1; \
 	$(MAKE) BUILD=$(ECO) CHECKED_DB= ROUTED_NETLIST=$(ECO)/routed.v \
-	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(basename $(notdir $(SIGNOFF_ECO_CONFIG)))/report.json --more-exceptions eco/register_exceptions.csv" scan-shift reset-x check-targets || status=1; \
+	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(basename $(notdir $(SIGNOFF_ECO_CONFIG)))/report.json $(ECO_EXCEPTIONS:%=--more-exceptions %)" scan-shift reset-x check-targets || status=1; \
 	exit $$status
 
 endif
@@ -213,11 +219,18 @@ include flow/handoff.mk
 # base's own: for example 'make compact-place', 'make signoff-compact'.
 COMPACT := build/compact
 COMPACT_ECO := build/compact_eco
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=68.5 \
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
   PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact
 
-.PHONY: signoff-compact signoff-compact-eco handoff-compact compact-%
+# The compact derivative's metal-only ECO: the same patch, on the compact base's spare cells, in a
+# build folder of its own. Its flops are spares, so the ECO's own ungated rows do not apply.
+COMPACT_METAL_ECO := build/compact_metal_eco
+COMPACT_METAL_MAKE = $(COMPACT_MAKE) ECO=$(COMPACT_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_metal_eco.toml ECO_PICTURE=doc/layout_compact_metal_eco.png
+
+.PHONY: signoff-compact signoff-compact-eco signoff-compact-metal-eco handoff-compact compact-% compact-metal-%
 
 signoff-compact:
 	$(COMPACT_MAKE) signoff
@@ -225,8 +238,15 @@ signoff-compact:
 signoff-compact-eco:
 	$(COMPACT_MAKE) signoff-eco
 
+signoff-compact-metal-eco:
+	$(COMPACT_METAL_MAKE) signoff-eco
+
 handoff-compact:
 	$(COMPACT_MAKE) handoff-base handoff-eco
+	$(COMPACT_METAL_MAKE) handoff-metal_eco
+
+compact-metal-%:
+	$(COMPACT_METAL_MAKE) $*
 
 compact-%:
 	$(COMPACT_MAKE) $*

@@ -18,3 +18,6 @@ set keep_port_buffers 1
 # clock tree and repair
 set port_hold_margin 12
 set shift_port_hold_margin 20
+
+# spare cells, by site
+set spare_sites_file flow/compact_spares.tcl

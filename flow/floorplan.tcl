@@ -16,6 +16,7 @@ link_design bi_flow_checker
 read_constraints constraints/func.sdc
 
 source flow/scan_swap.tcl
+if {$spare_sites_file ne ""} { source flow/spare_cells.tcl }
 
 # The outline was derived at the RTL freeze from the scan-inserted area at 56% utilization and 3:2, and
 # is held since then, so the rows and sites are fixed. The utilization is reported against it.

@@ -83,4 +83,4 @@ $(HANDOFF)/$(1)/$(TOP)_%.lib $(HANDOFF)/$(1)/$(TOP)_%.spef: $(HANDOFF)/work/$(1)
 endef
 
 $(eval $(call handoff_revision,base,$(BUILD)))
-$(eval $(call handoff_revision,eco,$(ECO)))
+$(eval $(call handoff_revision,$(ECO_REVISION),$(ECO)))

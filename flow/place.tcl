@@ -51,6 +51,7 @@ if {$shared_mask_ties} {
   puts "write masks: $removed_ties ties removed, one kept for each register file"
 }
 
+if {$spare_sites_file ne ""} { source flow/spare_place.tcl }
 source flow/scan_stitch.tcl
 global_placement -incremental -density $place_density
 

@@ -43,6 +43,9 @@ set unscanned_flops {*reset_sync*}
 set sync_first_stage {*sync*stage_1*}
 set scan_out_gate AND2x2_ASAP7_75t_L
 
+# spare cells by site, none in the base (a derivative's settings name a file of them)
+set spare_sites_file {}
+
 # placement
 set place_density 0.62
 set shared_mask_ties 0

@@ -197,7 +197,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="routed netlist, read for clock gating and scan")
     parser.add_argument("--exceptions", required=True, help="registers left ungated or off the chains, with reasons")
     parser.add_argument("--utilization", type=float, default=56.0, help="the outline's starting utilization in percent")
-    parser.add_argument("--more-exceptions", help="a revision's own rows, added to the exceptions")
+    parser.add_argument("--more-exceptions", action="append", default=[],
+                        help="rows of a revision or of its spare cells, added to the exceptions (may be repeated)")
     parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
     arguments = parser.parse_args()
 
@@ -213,11 +214,11 @@ def main():
         clocks = read_port_registers(arguments.port_registers)
         loop = read_loop(arguments.loop)
         exceptions = read_exceptions(arguments.exceptions)
-        if arguments.more_exceptions:
-            more = read_exceptions(arguments.more_exceptions)
+        for path in arguments.more_exceptions:
+            more = read_exceptions(path)
             twice = sorted(set(more) & set(exceptions))
             if twice:
-                raise ValueError(f"{arguments.more_exceptions}: {twice[0][0]} {twice[0][1]} given twice")
+                raise ValueError(f"{path}: {twice[0][0]} {twice[0][1]} given twice")
             exceptions.update(more)
         try:
             instances = scan_chains.read_netlist(arguments.netlist)
@@ -335,6 +336,22 @@ def main():
               f"{len(on_chain)} of {len(flops)} flops on the chains ({100.0 * len(on_chain) / len(flops):.2f}%), "
               f"{len(off_chain)} groups off them, {len(missing)} without a reason"
               + "".join(f"\n      {group}" for group in missing))
+
+    # spare cells by function: a spare is in use once a pin of it leaves its cluster's tie
+    spares = collections.defaultdict(lambda: [0, 0])
+    for name, (cell, pins) in instances.items():
+        if not name.startswith("spares.") or cell.startswith("TIE"):
+            continue
+        function = re.sub(r"_ASAP7_75t_\w+$", "", cell)
+        tie = re.sub(r"\.[^.]+$", ".tie_", name)
+        inputs = [net for pin, net in pins.items() if pin not in ("CLK", "SE", "SI", "QN", "Y")]
+        in_use = bool(pins.get("Y")) or any(not net.startswith(tie) for net in inputs)
+        spares[function][1 if in_use else 0] += 1
+    if spares:
+        print("\nspare cells")
+        print(table(("function", "free", "in use"),
+                    [(function, free, used) for function, (free, used) in sorted(spares.items())]
+                    + [("all", sum(free for free, _ in spares.values()), sum(used for _, used in spares.values()))]))
 
     # rows of a check that could not run are left to that check's failure
     checked = {"gating"} | ({"scan"} if chains is not None else set())

@@ -7,6 +7,8 @@ comparison would take the chains apart. Each flop that is a scan flop in the rou
 master, its SI on the output of the flop (or scan input port) that feeds it there, and SE on scan_en.
 Each scan output port gets the routed design's gate, with the same inputs traced back through buffers.
 Flops that the routed design lacks (the ECO's new ones) stay plain; the layout ECO makes them scan flops.
+Spare cells (named spares.*) are carried over as the routed design has them, with their ties, clocks and
+chain links, so that the logic ECO keeps them.
 """
 
 import argparse
@@ -83,6 +85,27 @@ def main():
     if routed_ports != synth_ports:
         raise ValueError("the ports of the two netlists differ")
     routed_driver = drivers(routed_ports, routed, outputs)
+
+    # spare cells, each clock pin on its port through the tree
+    spares = 0
+    for name, (master, pins) in routed.items():
+        if not name.startswith("spares."):
+            continue
+        if name in synth:
+            raise ValueError(f"spare cell {name} is in the synthesized netlist")
+        new_pins = {}
+        for pin, net in pins.items():
+            if pin == "CLK":
+                source = trace(net, routed_driver, routed)
+                if source[0] != "port:":
+                    raise ValueError(f"spare flop {name} is clocked from {source[0]}, not a clock port")
+                new_pins[pin] = source[1]
+            elif pin == "SE":
+                new_pins[pin] = "scan_en"
+            elif pin != "SI":
+                new_pins[pin] = net
+        synth[name] = (master, new_pins)
+        spares += 1
     synth_driver = drivers(synth_ports, synth, outputs)
 
     # net of each output pin of the synthesized netlist
@@ -138,7 +161,7 @@ def main():
     declarations = [line for line in text[header_end:].splitlines()
                     if line.strip().startswith(("input", "output", "inout", "wire"))]
     write_netlist(arguments.output, synth, text[:header_end], declarations)
-    print(f"scan flops {scanned}, scan-out gates {gates}")
+    print(f"scan flops {scanned}, scan-out gates {gates}, spare cells {spares}")
 
 
 if __name__ == "__main__":
