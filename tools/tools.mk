@@ -15,6 +15,8 @@ EQUIVALENCE_DIR = $(realpath $(BUILD))/equivalence
 EQUIVALENCE_DB = $(BUILD)/placed.odb
 EQUIVALENCE_RTL = $(RTL)
 EQUIVALENCE_STAGES = $(BUILD)/synth/stages
+# a metal-only ECO's map of patch cells to spares, whose flops take the names of their registers
+EQUIVALENCE_SPARE_MAP =
 EQUIVALENCE_LIBS := INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_SLVT SIMPLE_SLVT AO_SLVT OA_SLVT
 
 define PROVE_EQUIVALENCE
@@ -23,7 +25,8 @@ define PROVE_EQUIVALENCE
 	gatesyn ref --top $(TOP) --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 	  --lib $(LIB_DIR)/fakeregfile_128x64.lib --lib $(LIB_DIR)/fakeregfile_64x64.lib --remove-port scan_out \
 	  --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1
-	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v laypnr -exit tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/placed.v EQUIVALENCE_SPARE_MAP=$(EQUIVALENCE_SPARE_MAP) \
+	  laypnr -exit tools/equivalence_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_DIR)/in/stages
 	for group in $(EQUIVALENCE_LIBS); do zcat $(LIB_DIR)/asap7sc7p5t_$${group%_*}_$${group#*_}_SS_nldm_2*.lib.gz > $(EQUIVALENCE_DIR)/in/lib/$$group.lib; done
 	cp $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIVALENCE_DIR)/in/lib/SEQ_LVT.lib
