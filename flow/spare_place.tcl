@@ -137,7 +137,7 @@ foreach {spare_site recipe} $spare_sites {
     lassign $row row_bottom row_top row_left row_right orient
     dict lappend taken $row_bottom [list $left [expr {$left + $width}]]
 
-    set net [odb::dbNet_create $block "spares.$spare_site.tie_$cluster"]
+    set net [odb::dbNet_create $block "spares.$spare_site.tie_${cluster}_low"]
     [$tie findITerm L] connect $net
     set place $left
     foreach inst $cells {

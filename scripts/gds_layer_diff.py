@@ -63,6 +63,9 @@ def main():
     held = {name.strip() for name in args.held.split(",") if name.strip()}
     rows = []
     faults = []
+    unknown = sorted(held - {layer_name(*key) for key in layers})
+    if unknown:
+        raise SystemExit(f"ERROR held layers that neither stream has: {', '.join(unknown)}")
     for key in sorted(layers, key=lambda k: (k[0], k[1])):
         base_index, changed_index = layers[key]
         old = db.Region(base_top.begin_shapes_rec(base_index)) if base_index is not None else db.Region()
