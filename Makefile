@@ -142,6 +142,10 @@ ECO_SCRIPT := flow/eco.tcl
 ECO_EXCEPTIONS := eco/register_exceptions.csv
 # the ECO revision's name in the hand-off folder
 ECO_REVISION := eco
+# A metal-only ECO's GDS is compared with its base's layer by layer, and these must not differ:
+# the front-end layers, M1, and V7 to M9. The others are the masks that it changes.
+HELD_MASKS := well,fin,gate,gate cut,active,n select,p select,LIG,LISD,V0,M1,V7,M8,V8,M9,88,97,98,boundary
+ECO_MASK_CHECK := true
 
 include eco/eco.mk
 
@@ -195,6 +199,7 @@ eco-equivalence: EQUIVALENCE_DIR = $(realpath $(ECO))/equivalence
 eco-equivalence: EQUIVALENCE_DB = $(ECO)/routed.odb
 eco-equivalence: EQUIVALENCE_RTL = $(ECO_RTL)
 eco-equivalence: EQUIVALENCE_STAGES = $(ECO)/synth/stages
+eco-equivalence: EQUIVALENCE_SPARE_MAP = $(wildcard $(ECO)/spare_map.txt)
 eco-equivalence: $(ECO)/routed.odb
 	$(PROVE_EQUIVALENCE)
 
@@ -206,6 +211,7 @@ signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds $(ECO_PICTURE)
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
 	python3 scripts/check_frozen.py --base $(BUILD)/routed.def --eco $(ECO)/routed.def || status=1; \
+	$(ECO_MASK_CHECK) || status=1; \
 	$(MAKE) BUILD=$(ECO) CHECKED_DB= ROUTED_NETLIST=$(ECO)/routed.v \
 	  CHECK_TARGETS_ECO="--eco-report build/signoff/$(basename $(notdir $(SIGNOFF_ECO_CONFIG)))/report.json $(ECO_EXCEPTIONS:%=--more-exceptions %)" scan-shift reset-x check-targets || status=1; \
 	exit $$status
@@ -228,7 +234,9 @@ COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/com
 # build folder of its own. Its flops are spares, so the ECO's own ungated rows do not apply.
 COMPACT_METAL_ECO := build/compact_metal_eco
 COMPACT_METAL_MAKE = $(COMPACT_MAKE) ECO=$(COMPACT_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
-  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_metal_eco.toml ECO_PICTURE=doc/layout_compact_metal_eco.png
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_metal_eco.toml ECO_PICTURE=doc/layout_compact_metal_eco.png \
+  ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(COMPACT)/$(TOP).gds --changed $(COMPACT_METAL_ECO)/$(TOP).gds \
+  --top $(TOP) --held "$(HELD_MASKS)" --table $(COMPACT_METAL_ECO)/reports/masks.rst'
 
 .PHONY: signoff-compact signoff-compact-eco signoff-compact-metal-eco handoff-compact compact-% compact-metal-%
 

@@ -492,15 +492,25 @@ Metal-only ECO
 
 The rule select is then applied to the routed compact base with spares
 alone. Each gate of the patch is mapped onto a free spare of its function,
-the nearest to the centre of what it connects to, the loop's gates first.
-The three flops are spare flops of their clock, already on leaves and chains.
-Hold is mended with spare buffers or by the route. Cells that the change
-takes out of use stay in place, their inputs tied and outputs open.
+the nearest to the middle of what it connects to, the loop's gates first. A
+wider spare serves where its extra inputs, left on the tie, drop out (an
+AO332x1 for an AO33x2, an OR5x1 for an OR4x1). The three flops are spare
+flops of their clock, already on leaves and chains, the synchronizer taking
+the pair at the centre. A net that a spare drives to three sites or more,
+the rule select on its way to the eight banks, is buffered with spare BUFx2,
+one at each bank and one for each side of the die at the centre. Hold is
+mended with spare buffers or by the route. Cells that the change takes out
+of use stay in place, their inputs tied and outputs open.
 
-The spares' pins are on M1 and are reached by V1 from M2, so M1, V1 and M2
-change in any case. The ECO may route on M1 to M4 with V1 to V3 (seven
-masks), which carry the short connections of a patch whose gates lie within
-a few microns of their loads, and the select's wire across the block on M3
-and M4. M5 to M9 and V4 to V8 are held: M5 to M9 carry the power grid's
-straps, and the fewer layers the respin changes, the less it costs. The
-front-end layers and every cell's place are held exactly.
+The spares' pins are on M1 and are reached by V1 from M2, so V1 and M2
+change in any case. The router routes a net whole once its pins change, and
+a net keeps no wire on a layer that it no longer uses, so every layer that a
+touched net ran on before changes too. In the rule select's patch, 60 of the
+324 existing nets whose pins change run on M5 to M7. The ECO therefore routes
+on the signal layers, M2 to M7 with V1 to V6 (12 masks), and holds the rest:
+the front-end layers, every cell's place, M1 (which carries only the cells'
+own shapes and the vias' landings inside the pins), and V7, M8, V8 and M9,
+which carry only the power grid. Holding M5 to M7 as well would need a
+router that adds a branch to a net's existing wire rather than routing the
+net again, and saves 5 masks of the 12. The plan first allowed only M1 to M4
+with V1 to V3 (run record "Spare cells and the metal-only ECO").
