@@ -86,6 +86,7 @@ def main():
 
     if args.table:
         with open(args.table, "w") as table:
+            table.write(f".. Written by scripts/gds_layer_diff.py from {args.base} and {args.changed}; do not edit.\n\n")
             table.write(".. list-table::\n   :header-rows: 1\n\n")
             table.write("   * - layer\n     - GDS layer\n     - polygons, base\n     - polygons, changed\n"
                         "     - polygons of the XOR\n     - XOR area (um2)\n")
