@@ -47,12 +47,18 @@ The chip must not mix views of the two outlines.
      - 16 ``VDD``, 16 ``VSS``, at the same x positions from the west edge
    * - build folders
      - ``build/flow``, ``build/eco``
-     - ``build/compact``, ``build/compact_eco``
+     - ``build/compact``, ``build/compact_eco``, ``build/compact_metal_eco``
 
-The compact base revision was judged by its whole sign-off run on commit
-``81408c4`` and the compact ECO revision by its run on commit ``e701c11``
-(run record "Whole sign-off runs of the compact derivative"), both SIGNOFF
-PASS with the project's own checks passing.
+In release 1.1 the compact base revision was judged by its whole sign-off
+run on commit ``81408c4`` and the compact ECO revision by its run on commit
+``e701c11`` (run record "Whole sign-off runs of the compact derivative").
+Release 1.2 adds spare cells to the compact base and a third compact
+revision, the rule select as a metal-only ECO on those spares (see "Spare
+cells" below). The three compact revisions of release 1.2 were judged by
+their whole sign-off runs on commits ``bcaf76b`` (base), ``c0438b4``
+(all-layer ECO) and ``576f87f`` (metal-only ECO), run record "Spare cells
+and the metal-only ECO". Every run named here ended in SIGNOFF PASS with the
+project's own checks passing.
 
 Hand-off views
 --------------
@@ -97,9 +103,10 @@ kept in the repository.
        database with propagated clocks, so each file stands alone
 
 ``make handoff`` also writes the compact derivative's views (``make
-handoff-compact``) from ``build/compact`` and ``build/compact_eco`` into
-``build/handoff/compact/base`` and ``build/handoff/compact/eco``, with the
-same files and names.
+handoff-compact``) from ``build/compact``, ``build/compact_eco`` and
+``build/compact_metal_eco`` into ``build/handoff/compact/base``,
+``build/handoff/compact/eco`` and ``build/handoff/compact/metal_eco``, with
+the same files and names.
 
 ``build/handoff/work/<revision>/files.rst`` (``build/handoff/compact/work/``
 for the derivative) lists every file of a revision with its size and sha256.
@@ -309,8 +316,76 @@ revisions apart by writing the bit and reading it back.
 The bit resets to 0, the base rule, so the ECO revision checks as the base
 does until software sets it. It is held in a ring-domain flop
 (``u_ring_station.rule_select``) and reaches the banks through its own
-two-flop synchronizer (``u_rule_select_sync``). The crossing is inside the
-block and needs no constraint at the top.
+two-flop synchronizer (``u_rule_select_sync``). In the compact metal-only
+revision (``build/compact_metal_eco``) the same registers are the spare flops
+``spares.ring.flop_0`` and ``spares.sync_0.stage_1`` and ``stage_2``. The
+crossing is inside the block and needs no constraint at the top.
+
+Spare cells
+-----------
+
+Since release 1.2 the compact base carries 904 spare cells for changes that
+must go in through the metal and via layers alone. Release 1.0's outline has
+none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - site
+     - placed around
+     - gates
+     - flops
+   * - each bank (8)
+     - the bank's update registers, in 8 clusters 8 to 12 um out
+     - 98: two sets of the rule select's gates, 2 more BUFx2
+     - 2, ``core_clk``
+   * - ring station
+     - the ring output registers, 2 clusters
+     - 20
+     - 2, ``ring_clk``
+   * - synchronizer, at the centre and at the ring station
+     - the banks' update registers, the ring output registers
+     - 2 INVx1, 4 BUFx2
+     - a first and second stage, ``core_clk``
+   * - reporter, snoop filter, ingress
+     - the unit's registers, 2 clusters
+     - 20 general gates
+     - 2, ``core_clk``
+
+The gates are INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2 to AND4x1, OR2x2 to
+OR5x1, and the AO and OA gates of the rule select's patch. Every input of a
+cluster is tied low by the cluster's TIELOx1, and the outputs are open. The
+spares are fixed, and their gates, ties and tie nets are dont_touch. The
+spare flops are ``SDFHx1`` sinks of the clock tree on the scan chains, their
+data inputs tied low, so they shift with the chains and count as ungated
+flops. Their names are ``spares.<site>.<function>_<n>``,
+``spares.<site>.flop_<n>``, ``spares.sync_<n>.stage_1`` and ``stage_2``.
+
+The metal-only ECO revision (``build/compact_metal_eco``) builds the rule
+select from 210 of them, 186 for the patch's gates and flops and 24 BUFx2
+that carry the select to the eight banks, and leaves 694 free. Its ring flop is ``spares.ring.flop_0`` and its synchronizer is
+``spares.sync_0``. It changes 12 masks (M2 to M7 and V1 to V6) against the
+compact base, and holds the front end, M1, V7, M8, V8 and M9 (run record
+"Spare cells and the metal-only ECO").
+
+A later metal-only change is made in these steps:
+
+1. Write the change as patches in ``eco/`` against the base RTL and bench,
+   and run ``make eco-test``.
+2. ``make compact-metal-eco-patch`` writes the gate-level patch against the
+   compact base. Compare its cells by function
+   (``build/compact_metal_eco/gate_patch_summary.txt``) with the free spares
+   of each site, which ``scripts/spare_report.py`` lists.
+3. ``make compact-metal-eco`` maps the patch onto spares and routes the
+   changed nets. It stops if a function has no spare left.
+4. ``make signoff-compact-metal-eco`` signs off the revision. It compares the
+   GDS with the base's layer by layer, and fails if a held layer differs.
+5. ``make handoff-compact`` writes the views.
+
+The targets build the change from the compact base. A change on top of the
+rule select must start from the metal-only revision's database instead, and
+find its spares among those still free there. The Makefile does not do that
+yet.
 
 Test
 ----

@@ -505,8 +505,8 @@ of use stay in place, their inputs tied and outputs open.
 The spares' pins are on M1 and are reached by V1 from M2, so V1 and M2
 change in any case. The router routes a net whole once its pins change, and
 a net keeps no wire on a layer that it no longer uses, so every layer that a
-touched net ran on before changes too. In the rule select's patch, 60 of the
-324 existing nets whose pins change run on M5 to M7. The ECO therefore routes
+touched net ran on before changes too. In the rule select's patch, 62 of the
+385 existing nets whose pins change run on M5 to M7. The ECO therefore routes
 on the signal layers, M2 to M7 with V1 to V6 (12 masks), and holds the rest:
 the front-end layers, every cell's place, M1 (which carries only the cells'
 own shapes and the vias' landings inside the pins), and V7, M8, V8 and M9,

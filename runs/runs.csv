@@ -26,3 +26,6 @@ release runs of both revisions,2026-12-23,c82a816,signed off (release),61.1,0,7.
 "compact outline C, signed off",2026-12-23,81408c4,signed off (compact run 2),72.5,0,9.8,0,0,10808,70654,compact_signoff_1.rst
 "compact ECO on outline C, signed off",2026-12-23,e701c11,signed off (compact ECO run 2),72.5,0,9.8,0,0,10819,70788,compact_signoff_1.rst
 release runs of all four configurations,2026-12-23,092e77d,signed off (release 1.1),72.5,0,9.8,0,0,10808,70654,release_1.1.rst
+"compact base with spare cells, signed off",2026-12-23,bcaf76b,signed off (compact spares run 2),71.0,0,10.1,0,0,10913,71603,spare_cells.rst
+"compact all-layer ECO on the spare-cell base, signed off",2026-12-23,c0438b4,signed off (compact ECO on spares),70.6,0,10.1,0,0,10925,71742,spare_cells.rst
+"compact metal-only ECO on spare cells, signed off",2026-12-23,576f87f,signed off (metal-only ECO run 1),70.9,0,10.1,0,0,10913,71603,spare_cells.rst

@@ -20,6 +20,24 @@ the snoop-filter macros at the south centre, with the clock nets.*
 *The compact derivative, 171.666 x 115.56 um, drawn the same way by
 `make compact-picture`.*
 
+![Routed layout of the compact metal-only ECO](doc/layout_compact_metal_eco.png)
+
+*The compact derivative's metal-only ECO revision: every cell where the
+compact base has it, the rule select built from spare cells.*
+
+**Release 1.2.** Release 1.2 gives the compact base 904 spare cells (94.8
+um2, 0.87% of its cell area) in the same 171.666 x 115.56 um outline, and
+adds a third compact revision: the rule select as a metal-only ECO on those
+spares, for the case that the erratum's reading is signed off after the
+compact base's masks are made. It adds, moves and resizes no cell and changes
+12 masks (M2 to M7, V1 to V6). The compact base with spares was signed off on
+commit `bcaf76b`, the all-layer compact ECO on it on `c0438b4` and the
+metal-only ECO on `576f87f`, each SIGNOFF PASS with the project's own checks
+passing (`runs/spare_cells.rst`). The release runs of the five configurations are in `runs/release_1.2.rst`. Release 1.0's
+revisions are unchanged and still build from this checkout byte for byte in
+their routed databases, and release 1.1's compact figures stay below for
+comparison.
+
 **Release 1.1.** Release 1.1 adds a compact derivative: the same block, both
 revisions, in 19,838 um2 of die, 18.5% under release 1.0 and within the
 derivative's limit of 20,698 um2. Its RTL, constraints, pin order, testbench
@@ -78,10 +96,33 @@ base layout. Rows marked "targets check" come from the project's own check
 | line and branch coverage | 90% each | 99.46%, 97.15% | 99.46%, 97.20% | 99.46%, 97.15% | 99.46%, 97.20% | sign-off |
 | mutants caught | 85% of all, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
 
+Release 1.2's three compact revisions, from their whole sign-off runs
+(`runs/spare_cells.rst`): the compact base with spares on commit `bcaf76b`,
+the all-layer ECO on it on `c0438b4`, and the metal-only ECO on `576f87f`.
+
+| target | specification | compact base with spares | compact all-layer ECO | compact metal-only ECO | source |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +71.0 ps | +70.6 ps | +70.9 ps | sign-off |
+| hold at FF and SS | 10 ps uncertainty | +10.1 ps (FF), +27.7 ps (SS) | +10.1 ps (FF), +27.6 ps (SS) | +10.1 ps (FF), +27.7 ps (SS) | sign-off |
+| ring clock and scan shift, setup | 100 MHz | +5.14 ns (`shift`, SS) | +5.12 ns | +5.11 ns | sign-off |
+| loop setup slack at SS | at least 60 ps kept for the ECO; met after it | +118.6 ps by the layout tool (bank 7) | +69.3 ps (bank 2) | +90.2 ps (bank 2) | targets check |
+| sustained rate, header to verdict | 4 headers per cycle, at most 7 cycles | 4.00, 7 | 4.00, 7 | 4.00, 7 | sign-off |
+| cells | about 50,000 planned, at most 100,000 | 71,603 placed, 904 of them spares | 71,742 placed | 71,603 placed, 210 spares in use | sign-off, targets check |
+| ECO cells added, resized, moved | at most 400 in all; 0 for the metal-only ECO | | 192, 0, 0, and 53 removed | 0, 0, 0; 53 cells out of use stay in place | frozen check, targets check |
+| frozen | unchanged by the ECO | | macros, pins, pin order, outline, power grid, clock tree (3 new flops on existing leaves) | every cell and fill in place (`base_layers`), pins, pin order, outline, clock tree, V7 to M9; front end and M1 by the GDS comparison | frozen check, `scripts/check_frozen.py`, `scripts/gds_layer_diff.py` |
+| starting utilization, outline | 171.666 x 115.56 um, at most 20,698 um2 | 69.0% with the spares, 19,838 um2 | the same outline | the same outline | targets check, goals |
+| SLVT share | at most 32% of cells | 1.1% | 1.1% | 1.1% | targets check |
+| clock gating | clock gating | 86.8% of 13,959 flops; spare flops listed as ungated with their reason | 86.7% of 13,962 | 86.8% of 13,959 | targets check |
+| full scan | full scan, 16 chains | 13,955 of 13,959 | 13,958 of 13,962 | 13,955 of 13,959, the new registers on the chains as spares | targets check, scan shift |
+| port register skew, insertion delay | 30 ps, 400 ps | 15.6 ps, 286.4 ps | 15.7 ps, 286.5 ps | 15.6 ps, 286.5 ps | targets check |
+| static IR drop | 3% per rail, 2 mW per macro | 2.24% VDD, 1.98% VSS at 103.9 mW | 2.24%, 1.98% at 103.9 mW | 2.24%, 1.98% at 103.9 mW | sign-off |
+| equivalence | layout equal to the RTL | proved (sign-off; the equivalence tool on the placed design) | proved against the changed RTL (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make eco-equivalence` |
+| coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | 99.46%, 97.20%; 30 of 30, 20 of 20 | the same as the all-layer ECO | sign-off |
+
 The compact derivative's starting utilization is its own figure, 68.5%, and
 not the specification's 56%: the derivative exists to put the same block in
-less area. The targets check holds it to 68.5% (`STARTING_UTILIZATION` of the
-compact targets in the Makefile).
+less area. With the spares of release 1.2 it is 69.0%, which the targets
+check holds (`STARTING_UTILIZATION` of the compact targets in the Makefile).
 
 Every slack through a register-file macro rests on the kit's typical-only
 view of the macro and is an estimate, and so are power and IR drop, which add
@@ -89,11 +130,25 @@ the specification's 2 mW to each macro's Liberty power.
 
 ## Closed and open
 
-Closed: all four configurations sign off from a clean checkout, both ECO
-netlists are proved equal to the changed RTL, `make handoff` builds the views
-of all four, and both layout ECOs stay within their 400 cells with macros,
-pins, power grid and clock tree unchanged. Nothing stands in
-`signoff/pending`. For release 1.1 in particular:
+Closed: the configurations sign off, every ECO netlist is proved equal to
+the changed RTL, `make handoff` builds the views of all five, and every
+layout ECO stays within its cells with macros, pins, power grid and clock
+tree unchanged. Nothing stands in `signoff/pending`. For release 1.2 in
+particular:
+
+- The compact base carries 904 spares in its release 1.1 outline, and the
+  rule select goes in as a metal-only ECO on them: no cell added, moved or
+  resized, every cell and fill in its place, 12 masks changed
+  (`runs/spare_cells.rst`, `runs/metal_eco_masks.rst`).
+- The loop drop of outline B is traced to the logic ECO's patch, which moves
+  two pins of bank 2 onto the loop's latest net. The same happens on the
+  spare-cell base (bank 2 loses 63 ps in the all-layer ECO, 42 ps in the
+  metal-only one), and both keep a positive loop.
+- The compact outline's VSS drop is lower than VDD's because a fed VSS
+  column lies next to the reporter's FIFO macros, where the current is
+  highest (`runs/power_grid.rst`).
+
+For release 1.1:
 
 - The compact derivative's die is 19,838 um2, 18.5% under release 1.0
   (`runs/compact_outline.rst`).
@@ -117,10 +172,13 @@ Open, and listed where they are measured:
   outlines. A trial that removed hold buffers whose ends kept slack found
   only 168 removable (12.6 um2), and even those cost 1.5 ps of worst hold
   after routing, so none was removed (`runs/compact_outline.rst`).
-- On the 20,568 um2 outline of attempt B, the ECO left the loop of
-  bank 2 at +67.6 ps, a drop from +145.5 ps whose cause was not traced. On
-  the final outline the ECO keeps +140.5 ps (bank 0), against +145.5 ps
-  before it.
+- The logic ECO pairs nets without looking at timing, so a patch can move a
+  loop pin onto a late net (bank 2 in both ECOs of release 1.2). Nothing in
+  the flow steers it, and only the targets check's loop of 0 or more guards
+  it.
+- The metal-only ECO changes M5 to M7 too, because the router routes a
+  changed net whole. A second metal-only change on top of the rule select
+  is described in the integration notes but the Makefile does not build it.
 - Some register groups stay without a clock gate for the reasons that the
   targets check lists, among them a few that load rarely but need an enable
   that the RTL does not have (the banks' copies of the coarse time, the
@@ -140,6 +198,7 @@ checkout.
 | gate-level patch | `build/eco/gate_patch.tcl`, written by `make eco-patch` | the cells and connections that the layout ECO adds, moves and removes, taken by the layout tool's logic ECO from the changed RTL's netlist; its summary is in `runs/eco_layout.rst` |
 | layout ECO | `flow/eco.tcl`, run by `make eco` | the patch applied to the base's routed database, the new flops on existing clock leaves and scan chains, the new cells legalized alone, the touched nets routed, repair limited to the patch |
 | sign-off | `signoff/bi_flow_checker_eco.toml`, `signoff/bi_flow_checker_compact_eco.toml` | the same locked limits (the compact limits for the derivative), the changed RTL and bench, a frozen table from the base's routed DEF of the same outline, and the ECO's own cell goals |
+| metal-only ECO | `flow/metal_eco.tcl`, run by `make compact-metal-eco`; `signoff/bi_flow_checker_compact_metal_eco.toml` | the same patch mapped onto the compact base's spare cells (`flow/compact_spares.tcl`), the select's fanout buffered with spares, only the changed nets routed; frozen `base_layers` and goals of 0 cells added, resized and moved, and a GDS comparison by layer |
 
 The ECO's macro places and its M5 and M6 straps, which the frozen check
 cannot name, are compared with the base by `scripts/check_frozen.py`.
@@ -151,10 +210,10 @@ cannot name, are compared with the base by `scripts/check_frozen.py`.
 | `make ci` | the test command: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and the compact derivative |
 | `make signoff` | the base revision from a clean checkout to GDS, its whole sign-off run and the project's own checks |
 | `make signoff-eco` | the base and the ECO revision rebuilt, the ECO's whole sign-off run, the equivalence proof of the ECO netlist against the changed RTL, the macro and grid check, and the own checks on the ECO database |
-| `make signoff-compact`, `make signoff-compact-eco` | the same for the compact derivative's two revisions, in `build/compact` and `build/compact_eco` |
-| `make handoff` | the hand-off views of all four configurations (`handoff-base`, `handoff-eco`, `handoff-compact`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff` and `build/handoff/compact` |
+| `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-metal-eco` | the same for the compact derivative's three revisions, in `build/compact`, `build/compact_eco` and `build/compact_metal_eco`; the metal-only one also compares its GDS with the base's by layer |
+| `make handoff` | the hand-off views of all five configurations (`handoff-base`, `handoff-eco`, `handoff-compact`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff` and `build/handoff/compact` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the base revision each, with its database and DEF in `build/flow` |
-| `make compact-STAGE` | any of these targets for the compact derivative, for example `compact-route` or `compact-eco`, with its settings (`flow/compact.tcl`) over the base's |
+| `make compact-STAGE` | any of these targets for the compact derivative, for example `compact-route` or `compact-eco`, with its settings (`flow/compact.tcl`) over the base's; `compact-metal-STAGE` for the metal-only ECO, for example `compact-metal-eco` |
 | `make eco-src`, `eco-test`, `eco-synth`, `eco-patch`, `eco` | the ECO revision's sources, function checks, synthesis, gate-level patch and layout, in `build/eco` |
 | `make own-checks` | the project's own checks of the base layout: scan shift, reset from X, targets |
 | `make bench-four-state`, `bench-random-start` | the bench in four states, and one run from random register values |
@@ -179,7 +238,7 @@ release 1.0. The release 1.0 outline was set at the first freeze (commit
 `a1a5b58`) from 56% starting utilization of the scan-inserted area at 3:2,
 and is held since then as the locked limits' goal. It starts at 55.7%
 utilization. The compact derivative's outline has a 3:2 core and starts at
-68.5%.
+68.5%, or 69.0% with the spares of release 1.2.
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -209,7 +268,7 @@ with the chip's feed points assumed on every fourth M9 strap
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | the layout scripts, by stage, the compact derivative's settings, the layout ECO and the hand-off views |
 | `scripts/` | the project's own checks and the ECO's patch scripts |
-| `signoff/` | the sign-off configurations of all four configurations and the locked limits |
+| `signoff/` | the sign-off configurations of all five configurations and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the verification plan and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
