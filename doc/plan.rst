@@ -255,7 +255,7 @@ Compact derivative
 The compact derivative is the same block, both revisions, in 18.5% less die:
 171.666 x 115.56 um (19,838 um2) against 190.674 x 127.71 um. Its core is
 169.506 x 113.40 um, 3:2 as in the base outline, at a starting utilization of
-68.5%. The die must stay within 20,698 um2, 15% under the base outline, and
+68.5%, or 69.0% with the spare cells of release 1.2 (section "Spare cells"). The die must stay within 20,698 um2, 15% under the base outline, and
 the outline was taken from three attempts (run record "Outline of the compact
 derivative").
 

@@ -29,3 +29,4 @@ release runs of all four configurations,2026-12-23,092e77d,signed off (release 1
 "compact base with spare cells, signed off",2026-12-23,bcaf76b,signed off (compact spares run 2),71.0,0,10.1,0,0,10913,71603,spare_cells.rst
 "compact all-layer ECO on the spare-cell base, signed off",2026-12-23,c0438b4,signed off (compact ECO on spares),70.6,0,10.1,0,0,10925,71742,spare_cells.rst
 "compact metal-only ECO on spare cells, signed off",2026-12-23,576f87f,signed off (metal-only ECO run 1),70.9,0,10.1,0,0,10913,71603,spare_cells.rst
+release runs of all five configurations,2026-12-23,358bbfb,signed off (release 1.2),70.9,0,10.1,0,0,10913,71603,release_1.2.rst

@@ -33,7 +33,7 @@ compact base's masks are made. It adds, moves and resizes no cell and changes
 12 masks (M2 to M7, V1 to V6). The compact base with spares was signed off on
 commit `bcaf76b`, the all-layer compact ECO on it on `c0438b4` and the
 metal-only ECO on `576f87f`, each SIGNOFF PASS with the project's own checks
-passing (`runs/spare_cells.rst`). The release runs of the five configurations are in `runs/release_1.2.rst`. Release 1.0's
+passing (`runs/spare_cells.rst`). The release runs (`--release`) of all five configurations passed from one clean checkout of commit `358bbfb`, and nothing stands in `signoff/pending` (`runs/release_1.2.rst`). Release 1.0's
 revisions are unchanged and still build from this checkout byte for byte in
 their routed databases, and release 1.1's compact figures stay below for
 comparison.
