@@ -3,9 +3,11 @@
 TOP := bi_flow_checker
 BUILD := build/flow
 THREADS := 8
-RTL := rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the RTL that a configuration synthesizes: the base files, or a revision's changed copy of them
+RTL := $(RTL_FILES)
 SDC := $(wildcard constraints/*.sdc)
-# a derivative's settings file, read over flow/settings.tcl; empty for the base
+# a derivative's settings files, read in order over flow/settings.tcl; empty for the base
 FLOW_VARIANT :=
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/wires.tcl flow/checks.tcl $(FLOW_VARIANT)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -86,6 +88,13 @@ check-floorplan: $(BUILD)/placed.odb
 	  --utilization $(STARTING_UTILIZATION) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def
 
+# Power and static drop at the sustained rate: the sign-off command's power and drop checks on a
+# configuration that measures the workload's traffic window (a derivative names its own)
+WINDOW_CONFIG := signoff/$(TOP)_compact_window.toml
+.PHONY: power-window
+power-window: $(BUILD)/$(TOP).gds
+	signoff run $(WINDOW_CONFIG) --only power,ir --out build/signoff/$(basename $(notdir $(WINDOW_CONFIG)))
+
 # the flow part of CI
 ci-flow: place equivalence early check-floorplan
 
@@ -145,6 +154,8 @@ ECO_REVISION := eco
 # A metal-only ECO's GDS is compared with its base's layer by layer, and these must not differ:
 # the front-end layers, M1, and V7 to M9. The others are the masks that it changes.
 HELD_MASKS := well,fin,gate,gate cut,active,n select,p select,LIG,LISD,V0,M1,V7,M8,V8,M9,88,97,98,boundary
+# the low-power metal-only ECO holds these too; see its run record
+LOWPOWER_HELD_MASKS := $(HELD_MASKS)
 ECO_MASK_CHECK := true
 
 include eco/eco.mk
@@ -178,7 +189,14 @@ $(ECO)/gate_patch.tcl: $(ECO)/scan_form.v flow/settings.tcl flow/setup.tcl flow/
 	  --patch $@ --summary $(ECO)/gate_patch_summary.txt
 
 # the layout ECO and its GDS
-eco: $(ECO)/$(TOP).gds
+eco: base-locked
+	$(MAKE) $(ECO)/$(TOP).gds
+
+# The base's stages to GDS under the base folder's lock, so that two ECO builds started together on
+# one base build it once: the second waits, and then finds it current.
+.PHONY: base-locked
+base-locked:
+	flock $(BUILD).lock $(MAKE) $(BUILD)/$(TOP).gds
 
 $(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) $(ECO_SCRIPT) flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
 	BUILD=$(ECO) ECO_BASE=$(BUILD) $(LAYOUT) $(ECO_SCRIPT) > $(ECO)/logs/eco.log 2>&1 || (tail -30 $(ECO)/logs/eco.log; exit 1)
@@ -206,7 +224,8 @@ eco-equivalence: $(ECO)/routed.odb
 # Whole sign-off of the ECO revision: base and ECO rebuilt from the committed files, the command on the
 # ECO's configuration, the proof of the ECO netlist against the changed RTL, the macro and grid check,
 # and the own checks on the ECO database. A failing check lets the others run.
-signoff-eco: $(BUILD)/$(TOP).gds $(ECO)/$(TOP).gds $(ECO_PICTURE)
+signoff-eco: base-locked
+	$(MAKE) $(ECO)/$(TOP).gds $(ECO_PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
@@ -228,7 +247,8 @@ COMPACT_ECO := build/compact_eco
 COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
-  PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact
+  PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact \
+  WINDOW_CONFIG=signoff/$(TOP)_compact_window.toml
 
 # The compact derivative's metal-only ECO: the same patch, on the compact base's spare cells, in a
 # build folder of its own. Its flops are spares, so the ECO's own ungated rows do not apply.
@@ -259,16 +279,61 @@ compact-metal-%:
 compact-%:
 	$(COMPACT_MAKE) $*
 
+# Low-power revision of the compact derivative: the register files' clocks gated by their accesses
+# (lowpower/rtl.patch on a copy of the RTL), in the compact outline with its spare cells, with the
+# compact settings and its own over them. Its ECO revisions take the rule select's patches on top of
+# its own, in a copy of their own.
+LOWPOWER := build/lowpower
+LOWPOWER_ECO := build/lowpower_eco
+LOWPOWER_METAL_ECO := build/lowpower_metal_eco
+LOWPOWER_RTL := $(addprefix $(LOWPOWER_SRC_DIR)/src/,$(RTL_FILES))
+LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl" \
+  RTL="$(LOWPOWER_RTL)" TEST_SOURCES=$(LOWPOWER_SRC_DIR)/src/design.json ECO_SRC=$(LOWPOWER_ECO_SRC_DIR)/src \
+  ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml STARTING_UTILIZATION=69.0 \
+  SIGNOFF_CONFIG=signoff/$(TOP)_lowpower.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
+  PICTURE=doc/layout_lowpower.png ECO_PICTURE=doc/layout_lowpower_eco.png HANDOFF=$(HANDOFF)/lowpower \
+  WINDOW_CONFIG=signoff/$(TOP)_lowpower_window.toml
+
+# the metal-only ECO of the low-power revision, on its own base's spares; masks against its own base
+LOWPOWER_METAL_MAKE = $(LOWPOWER_MAKE) ECO=$(LOWPOWER_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_metal_eco.toml ECO_PICTURE=doc/layout_lowpower_metal_eco.png \
+  ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(LOWPOWER)/$(TOP).gds --changed $(LOWPOWER_METAL_ECO)/$(TOP).gds \
+  --top $(TOP) --held "$(LOWPOWER_HELD_MASKS)" --table $(LOWPOWER_METAL_ECO)/reports/masks.rst'
+
+.PHONY: signoff-lowpower signoff-lowpower-eco signoff-lowpower-metal-eco handoff-lowpower lowpower-% lowpower-metal-%
+
+signoff-lowpower:
+	$(LOWPOWER_MAKE) signoff
+
+signoff-lowpower-eco:
+	$(LOWPOWER_MAKE) signoff-eco
+
+signoff-lowpower-metal-eco:
+	$(LOWPOWER_METAL_MAKE) signoff-eco
+
+handoff-lowpower:
+	$(LOWPOWER_MAKE) handoff-base handoff-eco
+	$(LOWPOWER_METAL_MAKE) handoff-metal_eco
+
+lowpower-metal-%:
+	$(LOWPOWER_METAL_MAKE) $*
+
+lowpower-%:
+	$(LOWPOWER_MAKE) $*
+
 # RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
 .PHONY: lint test model ci bench-four-state
 
-lint:
+lint: $(RTL)
 	verilator --lint-only -Wall --top-module $(TOP) lint/verilator.vlt $(RTL) models/*.v tb/models/ICGx1_ASAP7_75t_L.v
 
-# The function checks need no fixed thread count, so they take every core.
+# The function checks need no fixed thread count, so they take every core. A revision whose RTL is a
+# changed copy names the copy's design description, which its configuration reads.
 TEST_THREADS := $(shell nproc)
+TEST_SOURCES :=
 
-test: lint
+test: lint $(TEST_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_THREADS) --out build/signoff/test
 
 # Every bench run in four states, outside CI: the sign-off command runs the bench in two. A run

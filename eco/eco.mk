@@ -1,33 +1,36 @@
-# ECO revision: the rule select, as patches to a copy of the RTL and bench in build/eco/src
+# Changed sources: a revision's RTL and bench patches applied to a copy of the base files, in a folder
+# of its own. The rule select ECO's copy is build/eco/src; the low-power revision's copies are
+# build/lowpower_src/src (its RTL patch) and build/lowpower_eco_src/src (its RTL patch, then the rule
+# select's patches).
+#
+# Two builds started together may need the same copy, so each copy's stamp and files are written under
+# a lock of their own (flock), and a build that waited for the lock finds the copy current and leaves it.
 
 ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_CONFIG = signoff/$(TOP)_eco.toml
+LOWPOWER_SRC_DIR := build/lowpower_src
+LOWPOWER_PATCHES := lowpower/rtl.patch
+LOWPOWER_ECO_SRC_DIR := build/lowpower_eco_src
 
-# The patches add no RTL file, so the copy holds the base files under the same names.
-ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+# the copy that the ECO revision reads; a derivative with a changed base names its own
+ECO_SRC := $(ECO_DIR)/src
+
+# The patches add no RTL file, so a copy holds the base files under the same names.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 # Bench runs of the ECO, separated by commas, added to the base runs. The bench takes twelve runs
 # at most, so the four rule-select tests run in one.
 ECO_RUNS := +test=rule_select_all
 
-ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v models/*.v)) design.json $(ECO_PATCHES) eco/eco.mk
+COPY_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v models/*.v)) design.json eco/eco.mk
 
-.PHONY: eco-src eco-lint eco-test eco-patches eco-force
-
-eco-src: $(ECO_SRC)/design.json
-
-# The stamp is rewritten only when the content of an input changes, so a touched file alone redoes nothing.
-$(ECO_DIR)/inputs.sha256: eco-force
-	@mkdir -p $(ECO_DIR)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PHONY: eco-src eco-lint eco-test eco-patches copy-force
 
 # Paths in the copy's design description point into the copy.
-define ECO_DESIGN
+define COPY_DESIGN
 import json, sys
-source, runs = sys.argv[1], sys.argv[2].split(",")
+source, runs = sys.argv[1], [run for run in sys.argv[2].split(",") if run]
 path = source + "/design.json"
 design = json.load(open(path))
 def inside(name):
@@ -40,17 +43,33 @@ design["bench"]["plusargs"] += runs
 design["model"] = inside(design["model"])
 json.dump(design, open(path, "w"), indent=1)
 endef
-export ECO_DESIGN
+export COPY_DESIGN
 
-# Any reject or fuzz stops the build.
-$(ECO_SRC)/design.json: $(ECO_DIR)/inputs.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb models design.json $(ECO_SRC)/
-	for file in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- < $$file || exit 1; \
-	done
-	python3 -c "$$ECO_DESIGN" $(ECO_SRC) '$(ECO_RUNS)'
+# One copy: $(1) its folder, $(2) its patches in order, $(3) its added bench runs. The stamp is
+# rewritten only when the content of an input changes, so a touched file alone redoes nothing. Any
+# reject or fuzz stops the build.
+define SOURCE_COPY
+$(1)/inputs.sha256: copy-force
+	@mkdir -p $(1)
+	@flock $(1).lock sh -c 'sha256sum $$(COPY_INPUTS) $(2) > $$@.new; if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi'
+
+$(1)/src/design.json: $(1)/inputs.sha256
+	flock $(1).lock sh -c 'set -e; \
+	  if [ -f $$@ ] && [ $$@ -nt $(1)/inputs.sha256 ]; then exit 0; fi; \
+	  rm -rf $(1)/src; mkdir -p $(1)/src; cp -r rtl tb models design.json $(1)/src/; \
+	  for file in $(2); do \
+	    patch -d $(1)/src -p1 --fuzz=0 --forward --no-backup-if-mismatch --reject-file=- < $$$$file; \
+	  done; \
+	  python3 -c "$$$$COPY_DESIGN" $(1)/src "$(3)"'
+
+$(addprefix $(1)/src/,$(RTL_FILES)): $(1)/src/design.json ;
+endef
+
+$(eval $(call SOURCE_COPY,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RUNS)))
+$(eval $(call SOURCE_COPY,$(LOWPOWER_SRC_DIR),$(LOWPOWER_PATCHES),))
+$(eval $(call SOURCE_COPY,$(LOWPOWER_ECO_SRC_DIR),$(LOWPOWER_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
+
+eco-src: $(ECO_SRC)/design.json
 
 eco-lint: $(ECO_SRC)/design.json
 	verilator --lint-only -Wall --top-module $(TOP) lint/verilator.vlt $(ECO_RTL) $(ECO_SRC)/models/*.v \
@@ -59,7 +78,7 @@ eco-lint: $(ECO_SRC)/design.json
 eco-test: eco-lint
 	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_THREADS) --out build/signoff/eco-test
 
-# Writes the patches again from an edited copy in $(ECO_SRC), against the base files of this checkout.
+# Writes the patches again from an edited copy in $(ECO_DIR)/src, against the base files of this checkout.
 eco-patches:
 	rm -rf $(ECO_DIR)/base
 	mkdir -p $(ECO_DIR)/base
@@ -71,3 +90,12 @@ eco-patches:
 	  sed -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' $(ECO_DIR)/rtl.diff) > eco/rtl.patch
 	(echo "Rule select ECO, bench part, written by make eco-patches and applied by make eco-src"; \
 	  sed -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' $(ECO_DIR)/tb.diff) > eco/bench.patch
+
+# Writes the low-power revision's RTL patch again from an edited copy in $(LOWPOWER_SRC_DIR)/src.
+lowpower-patches:
+	rm -rf $(LOWPOWER_SRC_DIR)/base
+	mkdir -p $(LOWPOWER_SRC_DIR)/base
+	cp -r rtl $(LOWPOWER_SRC_DIR)/base/
+	(cd $(LOWPOWER_SRC_DIR) && diff -ruN base/rtl src/rtl > rtl.diff; test $$? -le 1) || exit 1
+	(echo "Low-power revision, RTL part: the register files' clocks gated by their accesses, written by make lowpower-patches"; \
+	  sed -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' $(LOWPOWER_SRC_DIR)/rtl.diff) > $(LOWPOWER_PATCHES)

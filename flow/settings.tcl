@@ -66,6 +66,8 @@ set scan_hold_margin 12
 set port_hold_margin 0
 set shift_port_hold_margin 0
 set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
+# the register files' clocks come straight from the tree, or through their own gates (low-power revision)
+set macro_clock_gates 0
 
 # routing
 set route_adjustments {M2-M7 0.25}

@@ -1,8 +1,10 @@
 # Libraries and corners, read by every stage before the design
 
-# a derivative's own settings over the base's
-if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
-  source $::env(FLOW_VARIANT)
+# a derivative's own settings over the base's, in the order named
+if {[info exists ::env(FLOW_VARIANT)]} {
+  foreach variant $::env(FLOW_VARIANT) {
+    source $variant
+  }
 }
 
 set_thread_count $::env(THREADS)
