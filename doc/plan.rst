@@ -514,3 +514,174 @@ which carry only the power grid. Holding M5 to M7 as well would need a
 router that adds a branch to a net's existing wire rather than routing the
 net again, and saves 5 masks of the 12. The plan first allowed only M1 to M4
 with V1 to V3 (run record "Spare cells and the metal-only ECO").
+
+Macro clock gating
+------------------
+
+The low-power revision (release 1.3) is the compact derivative with its
+register files' clocks gated by their accesses. The compact base with spare
+cells draws 103.9 mW at the bench's workload (sign-off run of release 1.2), and
+64.6 mW of it is the macros' clock pins, which toggle in every cycle although a
+flow table is read and written in about 21% of the workload's cycles, a
+snoop-filter table in about 26%, and the reporter FIFO in none. The limit for
+this revision is 65 mW at the workload, with the specification's 2 mW added
+for each macro.
+
+Power by group
+~~~~~~~~~~~~~~
+
+The groups below sum to the sign-off's total. Leakage is a column across them,
+not a group of its own. The measured figures are the compact base's sign-off
+power at the workload (release 1.2). The estimate scales each macro's clock
+pins by the share of cycles in which that run held the macro's read and write
+enables high: 21.2% on average for the flow tables (20.8% to 21.5% by bank),
+26.1% for the snoop-filter tables and 0% for the FIFO. Every other group is
+taken as unchanged, since the revision adds 24 clock gates (about 0.6 uW each
+in the base's own gates) and changes no other logic.
+
+.. list-table:: Power at the workload, mW
+   :header-rows: 1
+
+   * - group
+     - measured
+     - of it leakage
+     - estimated
+   * - macro clock pins, flow tables (8)
+     - 43.08
+     - 
+     - 9.15
+   * - macro clock pins, snoop-filter tables (2)
+     - 10.77
+     - 
+     - 2.81
+   * - macro clock pins, reporter FIFO (2)
+     - 10.76
+     - 
+     - 0.00
+   * - macro leakage and other pins
+     - 1.58
+     - 1.55
+     - 1.58
+   * - 2 mW per macro
+     - 24.00
+     - 
+     - 24.00
+   * - clock tree of the logic
+     - 3.69
+     - 
+     - 3.74
+   * - flops
+     - 4.93
+     - 0.04
+     - 4.93
+   * - other logic
+     - 5.08
+     - 
+     - 5.08
+   * - total
+     - 103.89
+     - 1.66
+     - 51.3
+
+The logic's 0.11 mW of leakage lies in its three groups (0.04 mW in the flops).
+At the sustained rate of four headers in every cycle the bench's traffic
+window (254 to 3,254 ns) reads and writes each flow table in half of its
+cycles and each snoop-filter table in about 62%, so the clock pins come to
+about 28 mW there against 64.6 mW ungated. That window is measured by a
+sign-off configuration of its own for both bases.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each macro gets two gates, one per clock pin, inside its RAM wrapper: the read
+clock is gated by the read enable and the write clock by the write enable. One
+gate per macro would open on either access and give back about half of the
+saving on the flow tables, whose reads and writes fall in different cycles.
+Each gate is an integrated clock gate whose enable is the macro's own enable
+pin, so the macro sees an edge exactly in the cycles in which it acts.
+
+.. list-table:: Enables
+   :header-rows: 1
+
+   * - macros
+     - read clock enable
+     - write clock enable
+   * - flow tables
+     - ``issue``: the queue head's valid and aged registers, one AND
+     - ``update_valid``: the S4 update register
+   * - snoop-filter tables
+     - ``issue_valid``: the merge buffer's grant, an OR over its
+       registered requests
+     - ``apply_valid``: a register
+   * - reporter FIFO
+     - read pointer not equal to write pointer, and no skid entry: registers
+       and a 7-bit compare
+     - any record buffer granted: the arbiter over registered requests
+
+No enable comes from the bank's one-cycle loop. The loop starts at the
+macro's read data and at the update register, and ends at the update
+register. The enables are the same signals that reach the macros' enable
+pins, which the compact base times against the same early macro clock. At a
+gate they lose the gate's own delay, since the gate's clock pin is upstream of
+the macro's, and the gate's setup time. The record gives each gate's setup
+slack at the slow corner. If an enable came too late for its gate, that gate
+would take the enable's registered inputs one cycle earlier, which opens it
+in more cycles, and at worst its pin would stay ungated at 2.69 mW.
+
+Place and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow clocks the macros early on purpose. The register files ask 50 ps of
+hold at every input, and the loop launches from the macro's read, so each
+macro hangs on its own clock buffer a few levels above its nearest leaf
+(``macro_clock_levels``). A gate in that path would add its delay to the
+macro's clock and take it from the loop and from hold at the macros' inputs.
+
+The gates therefore sit beside the macros' clock pins on the M4 pin edge and
+take the place of each macro's clock buffer. They are off the clock net while
+the register tree is built, so the tree builder neither balances them nor
+builds a tree behind them, and then hang where the buffers hung, one level
+higher where the gate's delay needs it, so that each macro's clock arrives no
+later than in the compact base. The gate is sized for the macro pin's load.
+The record gives each macro's clock arrival beside the compact base's.
+
+Test
+~~~~
+
+Every gate's test enable is ``scan_en``, so the gates are open during shift.
+In capture a macro is clocked only when its loaded enable is 1. The logic that
+feeds a macro is observed in test only through a read of that macro, and a
+pattern that sets a read also opens the read gate, since the gate's enable is
+the same register. The gates therefore add no test blind spot beyond the one
+the macros already have as black boxes, and their own enables are tested by
+the same patterns. The flop gating figure does not change, since the flops do
+not. The targets check counts the 24 macro clock pins beside the flops, each
+gated or listed with its reason.
+
+Hold and drop
+~~~~~~~~~~~~~
+
+With each macro's clock arrival kept, hold at the macros' pins stays as in the
+compact base. The gate's enable has hold to spare, because it is launched
+from the register tree after the early gate clock. The static drop follows
+the power: the compact base dropped 2.24% at 103.9 mW, and the drop at the
+workload should fall to about half. The drop at the sustained rate is judged
+at the traffic window's power, with the compact base's feed points, and must
+stay within 3% on each rail for both bases.
+
+Keeping the releases
+~~~~~~~~~~~~~~~~~~~~
+
+The change is a patch, ``lowpower/rtl.patch``, applied to a copy of the RTL, as
+the ECO's patch is. Its ECO revisions apply the rule select's patches on top,
+in a copy of their own. The flow's handling of the gates stands behind the
+setting ``macro_clock_gates``, which only ``flow/lowpower.tcl`` turns on. The
+released RTL, settings and configurations are untouched, so releases 1.0 to
+1.2 build as before. The revision has its own build folders and make targets
+(``signoff-lowpower``, ``signoff-lowpower-eco``, ``signoff-lowpower-metal-eco``,
+``handoff-lowpower``).
+
+Because the gate's delay is kept out of the macro's clock arrival, the loop
+keeps its reserve, which rises from 60 to 75 ps in every bank before the rule
+select: the rule select took up to 63 ps from bank 2 in release 1.2. After the
+rule select each bank keeps at least 0.
