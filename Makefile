@@ -121,11 +121,18 @@ scan-shift: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/scan_chains.py scripts
 reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 	$(SIMULATE_RESET_X)
 
+# Register file clock pins that may stay ungated, with their reasons. A revision that gates every one
+# of them leaves this empty.
+MACRO_CLOCK_EXCEPTIONS := scripts/macro_clock_exceptions.csv
+# setup slack in ps that every bank's loop keeps before the ECO
+LOOP_RESERVE := 60
+
 check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv \
-  scripts/spare_register_exceptions.csv
+  scripts/spare_register_exceptions.csv $(MACRO_CLOCK_EXCEPTIONS)
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
 	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
 	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv --utilization $(STARTING_UTILIZATION) \
+	  --loop-reserve $(LOOP_RESERVE) $(MACRO_CLOCK_EXCEPTIONS:%=--macro-clock-exceptions %) \
 	  $(CHECK_TARGETS_SPARES) $(CHECK_TARGETS_ECO)
 
 own-checks: scan-shift reset-x check-targets
@@ -291,7 +298,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow
   RTL="$(LOWPOWER_RTL)" TEST_SOURCES=$(LOWPOWER_SRC_DIR)/src/design.json ECO_SRC=$(LOWPOWER_ECO_SRC_DIR)/src \
   ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_lowpower.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml \
-  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 \
   PICTURE=doc/layout_lowpower.png ECO_PICTURE=doc/layout_lowpower_eco.png HANDOFF=$(HANDOFF)/lowpower \
   WINDOW_CONFIG=signoff/$(TOP)_lowpower_window.toml
 

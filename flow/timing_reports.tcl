@@ -17,14 +17,31 @@ proc worst_slack_between {from to} {
 }
 set loop_report [open $out/reports/${stage}_loop.rpt w]
 puts $loop_report [format "%-6s %10s %10s %10s" bank into_s4 from_macro from_update]
+set loop_worst_bank none
 for {set bank 0} {$bank < 8} {incr bank} {
   set s4 [get_cells "u_bank_$bank.update_entry* u_bank_$bank.outcome_*"]
   set all [worst_slack_between [all_registers -clock core_clk] $s4]
   set macro [worst_slack_between [get_cells u_bank_$bank.u_table.u_ram] $s4]
   set update [worst_slack_between [get_cells u_bank_$bank.update_entry*] $s4]
   puts $loop_report [format "%-6s %10s %10s %10s" $bank $all $macro $update]
+  if {$all ne "none" && ($loop_worst_bank eq "none" || $all < $loop_worst_slack)} {
+    set loop_worst_bank $bank
+    set loop_worst_slack $all
+  }
 }
 close $loop_report
+
+# worst bank's loop path in full at the slow corner
+if {$loop_worst_bank eq "none"} {
+  set loop_path_report [open $out/reports/${stage}_loop_path.rpt w]
+  puts $loop_path_report "no bank has a timed loop path"
+  close $loop_path_report
+} else {
+  report_checks -from [all_registers -clock core_clk] \
+    -to [get_cells "u_bank_$loop_worst_bank.update_entry* u_bank_$loop_worst_bank.outcome_*"] \
+    -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap input_pins nets fanout} \
+    > $out/reports/${stage}_loop_path.rpt
+}
 
 # cells by threshold voltage, and utilization; fill and taps apart, as sign-off counts them
 set block [ord::get_db_block]

@@ -20,7 +20,7 @@ PORT_SKEW_PS = 30.0
 # The tree's insertion at the port registers, latest at the slow corner, within 40% of the core period,
 # so that a top can balance this block against its neighbours without a deep tree of its own.
 INSERTION_PS = 400.0
-# setup slack that the loop of each bank keeps for the planned change of its rule
+# setup slack that the loop of each bank keeps for the planned change of its rule, where a revision sets none
 LOOP_RESERVE_PS = 60.0
 # cells that the functional ECO may add, resize and move in all, as the frozen check counts them
 ECO_CELL_FIGURES = ("cells_added", "cells_resized", "cells_moved")
@@ -31,6 +31,9 @@ CLOCK_PORTS = ("core_clk", "ring_clk")
 FLOP_CELLS = ("DFF", "SDF")
 CLOCK_GATE_CELLS = ("ICG",)
 MACRO_CELLS = ("fakeregfile_",)
+MACRO_CLOCK_PINS = ("rclk", "wclk")
+# twelve register files, each with a read and a write clock
+MACRO_CLOCK_PIN_COUNT = 24
 # cells the clock tree may pass between a port or gate and a clock pin, all from A to Y
 CLOCK_REPEATER_CELLS = ("BUF", "HB", "INV", "CKINV")
 EXCEPTION_CHECKS = ("gating", "scan")
@@ -112,6 +115,25 @@ def read_exceptions(path):
     return exceptions
 
 
+def read_macro_exceptions(path):
+    """Register file clock pins left ungated, as (instance, pin): reason."""
+    try:
+        lines = [line for line in open(path) if line.strip() and not line.startswith("#")]
+    except OSError as fault:
+        raise ValueError(f"{path}: {fault.strerror}")
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != ["instance", "pin", "reason"]:
+        raise ValueError(f"{path}: no header line instance,pin,reason")
+    exceptions = {}
+    for row in rows[1:]:
+        if len(row) != 3 or not row[0].strip() or row[1] not in MACRO_CLOCK_PINS or not row[2].strip():
+            raise ValueError(f"{path}: unparsed line: {','.join(row)}")
+        if (row[0], row[1]) in exceptions:
+            raise ValueError(f"{path}: {row[0]} {row[1]} given twice")
+        exceptions[(row[0], row[1])] = row[2].strip()
+    return exceptions
+
+
 def register_group(name):
     """A flop's register with bits, array indexes and instance numbers folded (u_bank_*.u_slots.mark)."""
     parts = name.split("$")[0].split(".")
@@ -120,7 +142,8 @@ def register_group(name):
 
 
 def clock_sources(instances):
-    """Each flop's and macro's clock port and the clock gate nearest its clock pin, or None."""
+    """Each flop's clock port and the clock gate nearest its clock pin, or None, and the same for each
+    register file clock pin, by (instance, pin)."""
     drivers = {}
     for name, (cell, pins) in instances.items():
         if cell.startswith(CLOCK_GATE_CELLS) and "GCLK" in pins:
@@ -140,9 +163,9 @@ def clock_sources(instances):
             net = pins.get("CLK" if cell.startswith(CLOCK_GATE_CELLS) else "A")
         return net, gate
 
-    sources = {}
+    sources, macro_sources = {}, {}
     for name, (cell, pins) in instances.items():
-        if cell.startswith(FLOP_CELLS) or cell.startswith(MACRO_CELLS):
+        if cell.startswith(FLOP_CELLS):
             clock_pins = [pin for pin in pins if "clk" in pin.lower()]
             if not clock_pins:
                 raise ValueError(f"{name}: {cell} has no clock pin")
@@ -150,7 +173,12 @@ def clock_sources(instances):
             if len(found) != 1:
                 raise ValueError(f"{name}: clock pins on different clocks or gates")
             sources[name] = found.pop()
-    return sources
+        elif cell.startswith(MACRO_CELLS):
+            for pin in MACRO_CLOCK_PINS:
+                if not pins.get(pin):
+                    raise ValueError(f"{name}: {cell} has no net on {pin}")
+                macro_sources[(name, pin)] = source(pins[pin], f"{name}/{pin}")
+    return sources, macro_sources
 
 
 def scan_members(instances):
@@ -200,6 +228,10 @@ def main():
     parser.add_argument("--more-exceptions", action="append", default=[],
                         help="rows of a revision or of its spare cells, added to the exceptions (may be repeated)")
     parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
+    parser.add_argument("--macro-clock-exceptions",
+                        help="register file clock pins left ungated, with reasons; without it every such pin must be gated")
+    parser.add_argument("--loop-reserve", type=float, default=LOOP_RESERVE_PS,
+                        help=f"setup slack in ps that every bank's loop keeps before the ECO, {LOOP_RESERVE_PS:g} unless given")
     arguments = parser.parse_args()
 
     results = []
@@ -224,7 +256,8 @@ def main():
             instances = scan_chains.read_netlist(arguments.netlist)
         except OSError as fault:
             raise ValueError(f"{arguments.netlist}: {fault.strerror}")
-        sources = clock_sources(instances)
+        macro_exceptions = read_macro_exceptions(arguments.macro_clock_exceptions) if arguments.macro_clock_exceptions else {}
+        sources, macro_sources = clock_sources(instances)
     except ValueError as fault:
         print(f"FAIL  reports: {fault}")
         print("targets: FAIL")
@@ -245,9 +278,15 @@ def main():
         mean = sum(register[0] for register in registers) / len(registers)
         judge(f"insertion {clock}", mean <= INSERTION_PS, f"{mean:.1f} ps at the slow corner, at most {INSERTION_PS:.0f}")
     worst = min(loop, key=loop.get)
+
+    def loop_text(bar):
+        short = [bank for bank in sorted(loop) if loop[bank] < bar]
+        return (f"worst bank {worst} at {loop[worst]:.1f} ps, at least {bar:g} in every bank, "
+                + (f"banks under it: {' '.join(str(bank) for bank in short)}" if short else "none under it"))
+
     if arguments.eco_report:
         # the ECO spends the reserve: its loop must meet timing, and its cells stay within the limit
-        judge("loop after the ECO", loop[worst] >= 0.0, f"worst bank {worst} at {loop[worst]:.1f} ps, at least 0")
+        judge("loop after the ECO", loop[worst] >= 0.0, loop_text(0.0))
         try:
             figures = json.load(open(arguments.eco_report))["figures"]
             changed = {figure: int(figures[figure]) for figure in ECO_CELL_FIGURES}
@@ -259,11 +298,9 @@ def main():
                   ", ".join(f"{figure} {count}" for figure, count in changed.items())
                   + f", {total} in all, at most {ECO_CELL_LIMIT}")
     else:
-        judge("loop reserve", loop[worst] >= LOOP_RESERVE_PS,
-              f"worst bank {worst} at {loop[worst]:.1f} ps, at least {LOOP_RESERVE_PS:.0f}")
+        judge("loop reserve", loop[worst] >= arguments.loop_reserve, loop_text(arguments.loop_reserve))
 
-    flops = {name: instances[name][0] for name in sources if instances[name][0].startswith(FLOP_CELLS)}
-    macros = [name for name in sources if name not in flops]
+    flops = {name: instances[name][0] for name in sources}
     used = set()
 
     def explained(check, groups):
@@ -294,15 +331,34 @@ def main():
                 [(unit, unit_count, unit_gated, f"{100.0 * unit_gated / unit_count:.1f}%")
                  for unit, (unit_count, unit_gated) in sorted(units.items())]
                 + [("all", count, gated, f"{100.0 * gated / count:.1f}%")]))
-    macro_clocks = collections.Counter(f"{clock}, {'gated' if gate else 'ungated'}" for clock, gate in
-                                       (sources[name] for name in macros))
-    print("macros: " + ", ".join(f"{number} on {clock}" for clock, number in sorted(macro_clocks.items())))
     print("\nungated registers")
     missing = explained("gating", ungated)
     judge("clock gating", not missing,
           f"{gated} of {count} flops behind a clock gate ({100.0 * gated / count:.1f}%), "
           f"{len(ungated)} ungated groups, {len(missing)} without a reason"
           + "".join(f"\n      {group}" for group in missing))
+
+    # register file clock pins, each gated or listed with its reason
+    gated_pins = {key for key, (_, gate) in macro_sources.items() if gate}
+    print("\nregister file clock pins")
+    print(table(("pin", "pins", "gated", "listed"),
+                [(pin, sum(1 for key in macro_sources if key[1] == pin), sum(1 for key in gated_pins if key[1] == pin),
+                  sum(1 for key in macro_exceptions if key[1] == pin)) for pin in MACRO_CLOCK_PINS]
+                + [("all", len(macro_sources), len(gated_pins), len(macro_exceptions))]))
+    macro_clocks = collections.Counter(clock for clock, _ in macro_sources.values())
+    print("clocks: " + ", ".join(f"{number} pins on {clock}" for clock, number in sorted(macro_clocks.items())))
+    unlisted = sorted(key for key in macro_sources if key not in gated_pins and key not in macro_exceptions)
+    listed_gated = sorted(key for key in macro_exceptions if key in gated_pins)
+    listed_missing = sorted(key for key in macro_exceptions if key not in macro_sources)
+    faults = ([f"{name}/{pin} ungated and not listed" for name, pin in unlisted]
+              + [f"{name}/{pin} listed but gated by {macro_sources[(name, pin)][1]}" for name, pin in listed_gated]
+              + [f"{name}/{pin} listed but not in the netlist" for name, pin in listed_missing])
+    if len(macro_sources) != MACRO_CLOCK_PIN_COUNT:
+        faults.insert(0, f"{len(macro_sources)} clock pins in the netlist, {MACRO_CLOCK_PIN_COUNT} expected")
+    judge("register file clock gating", not faults,
+          f"{len(gated_pins)} of {len(macro_sources)} clock pins behind a clock gate, "
+          f"{len(macro_exceptions)} listed"
+          + "".join(f"\n      {fault}" for fault in faults))
 
     # full scan
     # We walk the chains back from scan_out for their members. The shift simulation's tracer walks
