@@ -343,6 +343,10 @@ TEST_SOURCES :=
 test: lint $(TEST_SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(TEST_THREADS) --out build/signoff/test
 
+# the bench alone, for a revision whose RTL differs from the base's only where the bench shows it
+test-bench: lint $(TEST_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(TEST_THREADS) --out build/signoff/bench-$(basename $(notdir $(SIGNOFF_CONFIG)))
+
 # Every bench run in four states, outside CI: the sign-off command runs the bench in two. A run
 # passes on a zero exit and BENCH PASS as its last line.
 bench-four-state:
@@ -361,6 +365,23 @@ bench-four-state:
 model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
-# everything CI runs: the RTL tests, and the flow through placement with its checks, for the base
-# and the compact derivative
-ci: test bench-random-start eco-test ci-flow compact-ci-flow
+# Everything CI runs, in two lanes side by side. The RTL lane: the base's function checks, the
+# random-start run and the ECO's function checks, then the low-power RTL's bench, whose only change
+# is the register files' clock gates (mutants and coverage of the shared RTL come from the base and ECO
+# runs), and the low-power ECO's copy with both patches, linted. The layout lane: the flow through
+# placement with its checks for the base, and for the low-power revision, whose settings are the
+# compact derivative's with its own, which act only at the tree; that covers the compact flow up to
+# placement as well.
+.PHONY: ci-rtl ci-layout
+ci:
+	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-rtl ci-layout
+
+ci-rtl:
+	$(MAKE) test
+	$(MAKE) bench-random-start
+	$(MAKE) eco-test
+	$(LOWPOWER_MAKE) test-bench eco-lint
+
+ci-layout:
+	$(MAKE) ci-flow
+	$(LOWPOWER_MAKE) ci-flow
