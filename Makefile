@@ -57,11 +57,11 @@ $(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl
 
 # The tree and both modes' repairs run in two sessions, func first, because one session reads one
 # mode's constraints.
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/timing_reports.tcl
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC) $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/shift_hold.tcl flow/timing_reports.tcl flow/macro_gate_report.tcl
 	$(LAYOUT) flow/cts.tcl > $(BUILD)/logs/cts.log 2>&1 || (tail -30 $(BUILD)/logs/cts.log; exit 1)
 	$(LAYOUT) flow/shift_hold.tcl > $(BUILD)/logs/shift_hold.log 2>&1 || (tail -30 $(BUILD)/logs/shift_hold.log; exit 1)
 
-$(BUILD)/routed.odb: $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_reports.tcl flow/routed_reports.tcl
+$(BUILD)/routed.odb: $(BUILD)/cts.odb $(SDC) $(FLOW_COMMON) flow/route.tcl flow/timing_reports.tcl flow/routed_reports.tcl flow/macro_gate_report.tcl
 	$(LAYOUT) flow/route.tcl > $(BUILD)/logs/route.log 2>&1 || (tail -30 $(BUILD)/logs/route.log; exit 1)
 
 $(BUILD)/$(TOP).gds: $(BUILD)/routed.odb flow/gds.py

@@ -14,11 +14,33 @@ set block [ord::get_db_block]
 # The tree builder would give the register files a tree of their own, clocked well ahead of the
 # flops that feed them, so we build the register tree alone and hang the macros on it after.
 set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin $macro_clocks {
-    lappend macro_clock_pins [list $inst $pin]
-    [$inst findITerm $pin] disconnect
+if {$macro_clock_gates} {
+  # Where the register files have clock gates of their own, the gates come off the clock instead and
+  # keep their macro pins, so that each gate later hangs where the macro's buffer would.
+  set macro_gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set macro_loads [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+    if {![llength $macro_loads]} continue
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ni $macro_clocks} {
+      error "clock gate [$inst getName] drives [llength $loads] pins, not one macro clock pin"
+    }
+    set pin [lindex $loads 0]
+    lappend macro_clock_pins [list [$pin getInst] [[$pin getMTerm] getName]]
+    dict set macro_gates [[$pin getInst] getName]/[[$pin getMTerm] getName] $inst
+    [$inst findITerm CLK] disconnect
+  }
+} else {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin $macro_clocks {
+      lappend macro_clock_pins [list $inst $pin]
+      [$inst findITerm $pin] disconnect
+    }
   }
 }
 if {[llength $macro_clock_pins] != 24} {
@@ -99,6 +121,22 @@ foreach macro [lsort -unique [lmap entry $macro_clock_pins { lindex $entry 0 }]]
     set sibling [$driver getInst]
     set feed [[$sibling findITerm A] getNet]
   }
+  if {$macro_clock_gates} {
+    # The gates take the buffer's place on the feed net, each beside its own pin. A buffer ahead of
+    # them would add a stage and need a level more to keep the macro's clock as early.
+    foreach pin $pins {
+      set gate [dict get $macro_gates [$macro getName]/[[$pin getMTerm] getName]]
+      $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate_cell]
+      [$gate findITerm CLK] connect $feed
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      lassign [centre_of [$pin getBBox]] x y
+      $gate setLocation [expr {round($x)}] [expr {round($y)}]
+      $gate setPlacementStatus PLACED
+    }
+    puts [format "%s: gated beside %s, %d levels above the leaf %s, %.1f um away" [$macro getName] \
+      [$sibling getName] $level [$nearest getName] [expr {$best / double($dbu)}]]
+    continue
+  }
   set name "[string map {. _} [$macro getName]]_clock"
   set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
   set net [odb::dbNet_create $block $name]
@@ -112,6 +150,20 @@ foreach macro [lsort -unique [lmap entry $macro_clock_pins { lindex $entry 0 }]]
     [$sibling getName] $level [$nearest getName] [expr {$best / double($dbu)}]]
 }
 detailed_placement
+
+# The gates stay where the legalizer put them, beside their pins, and keep their size: later
+# legalization and repair would otherwise move them to make room or size them for the enable.
+if {$macro_clock_gates} {
+  dict for {name gate} $macro_gates {
+    $gate setPlacementStatus LOCKED
+    $gate setDoNotTouch 1
+    lassign [split $name /] macro pin
+    lassign [centre_of [[[$block findInst $macro] findITerm $pin] getBBox]] pin_x pin_y
+    lassign [centre_of [$gate getBBox]] x y
+    puts [format "%s: %s, %.1f um from %s" [$gate getName] [[$gate getMaster] getName] \
+      [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}] $name]
+  }
+}
 
 source flow/scan_reorder.tcl
 
@@ -136,5 +188,6 @@ check_constraints
 estimate_parasitics -placement
 set stage cts
 source flow/timing_reports.tcl
+if {$macro_clock_gates} { source flow/macro_gate_report.tcl }
 
 write_db $out/cts_func.odb

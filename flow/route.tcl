@@ -19,6 +19,7 @@ global_route -congestion_report_file $out/reports/congestion.rpt -critical_nets_
 estimate_parasitics -global_routing
 set stage global_route
 source flow/timing_reports.tcl
+if {$macro_clock_gates} { source flow/macro_gate_report.tcl }
 
 # repair on the global routes, rerouting only what it touched
 global_route -start_incremental
@@ -131,6 +132,7 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $out/routed.v
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set stage routed
 source flow/timing_reports.tcl
+if {$macro_clock_gates} { source flow/macro_gate_report.tcl }
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 3 -format end > $out/reports/routed_${corner}.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end >> $out/reports/routed_${corner}.rpt

@@ -68,7 +68,14 @@ set shift_port_hold_margin 0
 set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 2}
 # the register files' clocks come straight from the tree, or through their own gates (low-power revision)
 set macro_clock_gates 0
+# A gate drives one macro clock pin of 25 fF. The ICGx1 of the netlist would give that pin about 200 ps
+# of slew at the typical corner, and an ICGx5 gives 46 ps and about the delay of the buffer it replaces.
+set macro_clock_gate_cell ICGx5_ASAP7_75t_L
 
 # routing
 set route_adjustments {M2-M7 0.25}
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# metal-only ECO
+# a changed net keeps the wire that still joins its kept pins, and only its new connections are routed
+set eco_keep_wires 0
