@@ -307,11 +307,20 @@ proc output_net {inst pin} {
   }
   return $net
 }
+# pins of each changed net before the patch, for cutting back its wire
+set base_pins [dict create]
+proc remember {net} {
+  global base_pins
+  if {![dict exists $base_pins [$net getName]]} {
+    dict set base_pins [$net getName] [$net getITerms]
+  }
+}
 # Tie nets and kept port nets are dont_touch, which only the ECO's own edits may pass.
 proc release {iterm} {
   global released_nets
   set net [$iterm getNet]
   if {$net ne "NULL"} {
+    remember $net
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
     $iterm disconnect
@@ -321,6 +330,7 @@ proc release {iterm} {
   }
 }
 proc join_net {iterm net} {
+  remember $net
   set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
@@ -528,16 +538,287 @@ if {[$block getInsts] ne "" && [llength [$block getInsts]] != [dict size $start_
 }
 if {$faults} { error "$faults cells differ from the base" }
 
-# route every net whose pins changed
-set rerouted 0
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr rerouted
+# Rectangles of a wire's part on the routing layers, as {layer xl yl xh yh}.
+proc part_shapes {part} {
+  lassign $part kind layer type rule from extra
+  lassign $from x y
+  switch $kind {
+    segment {
+      set half [expr {($rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]) / 2}]
+      lassign $extra x2 y2
+      return [list [list $layer [expr {min($x, $x2) - $half}] [expr {min($y, $y2) - $half}] \
+        [expr {max($x, $x2) + $half}] [expr {max($y, $y2) + $half}]]]
+    }
+    via {
+      set shapes {}
+      foreach box [[lindex $extra 0] getBoxes] {
+        set box_layer [$box getTechLayer]
+        if {[$box_layer getType] ne "ROUTING"} continue
+        lappend shapes [list $box_layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+      }
+      return $shapes
+    }
+    patch {
+      lassign $extra x1 y1 x2 y2
+      return [list [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]]
+    }
+  }
 }
-puts "metal ECO: $rerouted nets to route again"
+
+proc overlap {a b} {
+  expr {[lindex $a 0] eq [lindex $b 0] && [lindex $a 1] <= [lindex $b 3] && [lindex $b 1] <= [lindex $a 3] &&
+    [lindex $a 2] <= [lindex $b 4] && [lindex $b 2] <= [lindex $a 4]}
+}
+
+proc pin_shapes {iterm} {
+  lmap geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  }
+}
+
+# A net's wire as single parts (segment, via or patch), each with the point it starts from.
+proc wire_parts {net} {
+  set parts {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set rule NULL
+  set from {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    switch $op \
+      $odb::dbWireDecoder_PATH {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set rule NULL
+        set from {}
+      } $odb::dbWireDecoder_RULE {
+        set rule [$decoder getRule]
+      } $odb::dbWireDecoder_POINT {
+        set point [$decoder getPoint]
+        if {[llength $from]} { lappend parts [list segment $layer $type $rule $from $point] }
+        set from $point
+      } $odb::dbWireDecoder_TECH_VIA {
+        lappend parts [list via $layer $type $rule $from [list [$decoder getTechVia] tech]]
+        set layer [$decoder getLayer]
+      } $odb::dbWireDecoder_VIA {
+        lappend parts [list via $layer $type $rule $from [list [$decoder getVia] block]]
+        set layer [$decoder getLayer]
+      } $odb::dbWireDecoder_RECT {
+        lappend parts [list patch $layer $type $rule $from [$decoder getRect]]
+      } $odb::dbWireDecoder_ITERM - $odb::dbWireDecoder_BTERM {
+      } default {
+        error "the wire of [$net getName] holds a kind of part (code $op) that the ECO does not copy"
+      }
+  }
+  return $parts
+}
+
+# Writes parts as a net's wire, one path a part.
+proc write_wire {net parts} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach part $parts {
+    lassign $part kind layer type rule from extra
+    if {$rule eq "NULL"} {
+      $encoder newPath $layer $type
+    } else {
+      $encoder newPath $layer $type $rule
+    }
+    $encoder addPoint {*}$from
+    switch $kind {
+      segment { $encoder addPoint {*}$extra }
+      via { if {[lindex $extra 1] eq "tech"} { $encoder addTechVia [lindex $extra 0] } else { $encoder addVia [lindex $extra 0] } }
+      patch { $encoder addRect {*}$extra }
+    }
+  }
+  $encoder end
+}
+
+# The parts of a changed net's wire that still serve its kept pins. A branch that ends on a removed
+# pin goes, with all that hangs on it. Other parts stay, min-area stubs and patches included. Returns
+# nothing where no part touches a kept pin, or where one part touches a kept pin and a removed one.
+proc trim_parts {net parts removed_pins} {
+  # parts that touch each other, and those on kept and on removed pins
+  set shapes {}
+  foreach part $parts { lappend shapes [part_shapes $part] }
+  set count [llength $parts]
+  set neighbours [lrepeat $count {}]
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      foreach a [lindex $shapes $i] {
+        if {[lsearch -exact -index 0 [lindex $shapes $j] [lindex $a 0]] < 0} continue
+        set touching 0
+        foreach b [lindex $shapes $j] { if {[overlap $a $b]} { set touching 1; break } }
+        if {$touching} {
+          lset neighbours $i end+1 $j
+          lset neighbours $j end+1 $i
+          break
+        }
+      }
+    }
+  }
+  set kept_pins {}
+  foreach iterm [$net getITerms] { lappend kept_pins {*}[pin_shapes $iterm] }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend kept_pins [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set gone_pins {}
+  foreach iterm $removed_pins { lappend gone_pins {*}[pin_shapes $iterm] }
+  set on_kept [lrepeat $count 0]
+  set on_gone [lrepeat $count 0]
+  for {set i 0} {$i < $count} {incr i} {
+    foreach a [lindex $shapes $i] {
+      foreach pin $kept_pins { if {[overlap $a $pin]} { lset on_kept $i 1 } }
+      foreach pin $gone_pins { if {[overlap $a $pin]} { lset on_gone $i 1 } }
+    }
+  }
+
+  # Strip parts that nothing needs: those off the kept pins whose neighbours still meet without them.
+  # Loose ends go, and so does a via to a removed pin where the wire runs on past it. Parts on removed
+  # pins are tried first, because a redundant neighbour stripped ahead of them could make them needed.
+  set stripped [lrepeat $count 0]
+  set queue [concat [lsearch -all -exact $on_gone 1] [lsearch -all -exact $on_gone 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue i]
+    if {[lindex $stripped $i] || [lindex $on_kept $i]} continue
+    set around [lmap j [lindex $neighbours $i] { expr {[lindex $stripped $j] ? [continue] : $j} }]
+    if {[llength $around] > 1} {
+      # the neighbours must still meet within two steps of the part
+      set near [dict create]
+      foreach j $around {
+        dict set near $j 1
+        foreach k [lindex $neighbours $j] {
+          if {$k != $i && ![lindex $stripped $k]} { dict set near $k 1 }
+        }
+      }
+      set reached [dict create [lindex $around 0] 1]
+      set front [list [lindex $around 0]]
+      while {[llength $front]} {
+        set front [lassign $front j]
+        foreach k [lindex $neighbours $j] {
+          if {[dict exists $near $k] && ![dict exists $reached $k]} {
+            dict set reached $k 1
+            lappend front $k
+          }
+        }
+      }
+      if {[llength [lmap j $around { expr {[dict exists $reached $j] ? [continue] : $j} }]]} continue
+    }
+    lset stripped $i 1
+    lappend queue {*}$around
+  }
+  if {[lsearch -exact $stripped 0] < 0} { return {} }
+
+  # A stripped piece goes if it reaches a removed pin. The rest (min-area stubs, patches) stays.
+  set remove [lrepeat $count 0]
+  set seen [lrepeat $count 0]
+  for {set start 0} {$start < $count} {incr start} {
+    if {![lindex $stripped $start] || [lindex $seen $start]} continue
+    set piece {}
+    set reaches 0
+    set queue [list $start]
+    lset seen $start 1
+    while {[llength $queue]} {
+      set queue [lassign $queue i]
+      lappend piece $i
+      if {[lindex $on_gone $i]} { set reaches 1 }
+      foreach j [lindex $neighbours $i] {
+        if {[lindex $stripped $j] && ![lindex $seen $j]} {
+          lset seen $j 1
+          lappend queue $j
+        }
+      }
+    }
+    if {$reaches} { foreach i $piece { lset remove $i 1 } }
+  }
+
+  # a part that touches a kept pin and a removed one as well cannot stay: route the net anew
+  foreach gone $on_gone drop $remove {
+    if {$gone && !$drop} { return {} }
+  }
+  lmap part $parts drop $remove { if {$drop} continue; set part }
+}
+
+# Route every net whose pins changed: anew, or on from the part of its wire that still serves.
+if {$eco_keep_wires} {
+  file mkdir $out/reports
+  set wire_report [open $out/reports/eco_wires.rpt w]
+  puts $wire_report "# net wire: kept, cut (parts taken off), anew, emptied (no pins left) or none (new net)"
+  set wire_counts [dict create kept 0 cut 0 anew 0 emptied 0 none 0]
+  set kept_wires [dict create]
+  set low_nets {}
+  foreach name [lsort [dict keys $touched_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set kept {}
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      set status emptied
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    } elseif {[$net getWire] eq "NULL"} {
+      set status none
+    } else {
+      set parts [wire_parts $net]
+      set removed_pins {}
+      if {[dict exists $base_pins $name]} {
+        set removed_pins [lmap iterm [dict get $base_pins $name] { expr {[$iterm getNet] eq $net ? [continue] : $iterm} }]
+      }
+      set kept [expr {[llength $removed_pins] ? [trim_parts $net $parts $removed_pins] : $parts}]
+      if {![llength $kept]} {
+        set status anew
+        odb::dbWire_destroy [$net getWire]
+      } elseif {[llength $kept] < [llength $parts]} {
+        set status "cut [expr {[llength $parts] - [llength $kept]}]"
+      } else {
+        set status kept
+      }
+    }
+    puts $wire_report "$name $status"
+    dict incr wire_counts [lindex $status 0]
+    if {$status eq "emptied"} continue
+    if {[llength $kept]} { dict set kept_wires $name $kept }
+
+    # The new connections go on M2 to M4 where the wire kept stays there. A net held there with
+    # wire above would be routed anew, so a net that keeps wire on V4 or above is left free.
+    set high 0
+    foreach part $kept {
+      lassign $part kind layer type rule from extra
+      if {$kind eq "via"} { set layer [[lindex $extra 0] getTopLayer] }
+      if {[$layer getRoutingLevel] > 4} {
+        set high 1
+        break
+      }
+    }
+    if {!$high} { lappend low_nets $name }
+  }
+  close $wire_report
+  puts "metal ECO: wires of the changed nets: $wire_counts; [llength $low_nets] nets held to M2-M4"
+  set_net_routing -layers M2-M4 [get_nets $low_nets]
+} else {
+  set rerouted 0
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rerouted
+  }
+  puts "metal ECO: $rerouted nets to route again"
+}
 global_route -end_incremental
+
+# The global route takes the changed nets' wires off, and the router would take back only what its
+# new guides cover. The kept parts are written back whole.
+if {$eco_keep_wires} {
+  dict for {name parts} $kept_wires {
+    write_wire [$block findNet $name] $parts
+  }
+}
 estimate_parasitics -global_routing
 set stage eco_global_route
 source flow/timing_reports.tcl
@@ -549,6 +830,10 @@ check_router_markers
 set opens [check_wiring]
 if {$opens} {
   error "$opens faults in the wiring"
+}
+if {$eco_keep_wires} {
+  report_net_routing -violators > $out/reports/eco_net_layers.rpt
+  set_net_routing -reset [get_nets $low_nets]
 }
 check_placement -verbose
 global_connect
@@ -567,3 +852,25 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -group_path_count 3 -format end >> $out/reports/routed_${corner}.rpt
 }
 source flow/routed_reports.tcl
+
+# A metal-only change cannot resize or add cells, so a bank whose loop misses timing stops the stage.
+set loop_file [open $out/reports/routed_loop.rpt]
+set lines [split [string trim [read $loop_file]] "\n"]
+close $loop_file
+if {[lrange [lindex $lines 0] 0 1] ne {bank into_s4}} { error "$out/reports/routed_loop.rpt holds no table of the loop" }
+set short {}
+foreach line [lrange $lines 1 end] {
+  lassign $line bank into_s4 from_macro from_update
+  if {[llength $line] != 4 || ![string is integer -strict $bank]} { error "unparsed line of the loop report: $line" }
+  foreach slack [lrange $line 1 end] {
+    if {![string is double -strict $slack]} { error "bank $bank has no timed loop path: $line" }
+  }
+  set worst [expr {min($into_s4, $from_macro, $from_update)}]
+  if {$worst < 0} { lappend short "bank $bank at $worst ps" }
+}
+if {[llength $lines] != 9} { error "the loop report has [expr {[llength $lines] - 1}] banks, 8 expected" }
+# The database is moved aside, so that make does not take it as built next time.
+if {[llength $short]} {
+  file rename -force $out/routed.odb $out/routed_loop_failed.odb
+  error "the loop misses timing after the metal-only ECO: [join $short {, }]"
+}
