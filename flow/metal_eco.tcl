@@ -217,13 +217,111 @@ foreach cell [lsort $flops] {
 }
 
 
+# fallback forms from the settings, checked against the masters' pins
+set fallback_forms [dict create]
+foreach {master form} $spare_fallbacks {
+  set gate_master [$db findMaster $master]
+  if {$gate_master eq "NULL"} { error "spare fallback for $master, which the library lacks" }
+  set gate_inputs [lmap mterm [$gate_master getMTerms] { expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]} }]
+  if {[llength $form] ni {2 4}} { error "spare fallback for $master is not one spare or two: $form" }
+  set served {}
+  set stage 0
+  foreach {stage_master pins} $form {
+    set spare_master [$db findMaster $stage_master]
+    if {$spare_master eq "NULL" || [$spare_master findMTerm Y] eq "NULL"} { error "spare fallback for $master names $stage_master, which has no output Y" }
+    set series 0
+    foreach {spare_pin gate_pin} $pins {
+      set mterm [$spare_master findMTerm $spare_pin]
+      if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} { error "spare fallback for $master: $stage_master has no input $spare_pin" }
+      if {$gate_pin eq "series"} {
+        incr series
+      } elseif {$gate_pin ni $gate_inputs} {
+        error "spare fallback for $master: $gate_pin is no input of $master"
+      } else {
+        lappend served $gate_pin
+      }
+    }
+    if {$series != ($stage ? 1 : 0)} { error "spare fallback for $master: only the second spare takes the first one's output, once" }
+    incr stage
+  }
+  foreach gate_pin $gate_inputs {
+    if {$gate_pin ni $served} { error "spare fallback for $master leaves its input $gate_pin unconnected" }
+  }
+  dict lappend fallback_forms $master $form
+}
+
+# The cheapest fallback form for a gate at x y, by the summed distance of its spares from there:
+# the cost and a list of spare and pin map, one pair a stage. No form with free spares gives inf.
+proc fallback_choice {master x y} {
+  global fallback_forms free
+  set best_cost inf
+  set best {}
+  foreach form [dict get $fallback_forms $master] {
+    set cost 0
+    set stages {}
+    foreach {stage_master pins} $form {
+      set nearest ""
+      set nearest_distance inf
+      foreach spare [expr {[dict exists $free $stage_master] ? [dict get $free $stage_master] : {}}] {
+        if {[lsearch -exact -index 0 $stages $spare] >= 0} continue
+        lassign [centre $spare] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $spare
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        set cost inf
+        break
+      }
+      lappend stages [list $nearest $pins]
+      set cost [expr {$cost + $nearest_distance}]
+    }
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $stages
+    }
+  }
+  list $best_cost $best
+}
+
 # Gates are matched to spares in rounds: in each round every gate with a known place is matched to
 # the nearest free spare of its master, the loop's gates first (those nearest a bank's spares), then
-# closest pairs first.
+# closest pairs first. A gate whose master and substitute have no free spare left is then built from
+# a fallback form, one spare of another function or two in series.
+set fallback_of [dict create]
+# A gate whose place falls outside the banks waits while fewer than half of its connections are
+# placed: one placed connection (the rule select from the die's centre) would otherwise take a
+# bank's loop gate to a general site. Where every gate waits, the round takes them all. Only a
+# revision with fallback forms matches this way, because release 1.2's compact ECO must rebuild as
+# released.
+proc placed_share {cell} {
+  global connections new_cells spare_of
+  set known 0
+  set total 0
+  foreach entry $connections {
+    lassign $entry to pin from from_pin
+    if {$to eq $cell} {
+      set other $from
+    } elseif {$from eq $cell} {
+      set other $to
+    } else {
+      continue
+    }
+    if {$other eq "port:" || $pin eq "CLK"} continue
+    incr total
+    if {![dict exists $new_cells $other] || [dict exists $spare_of $other]} { incr known }
+  }
+  expr {$total ? double($known) / $total : 1.0}
+}
 set waiting $gates
+set patient_matching [expr {[dict size $fallback_forms] > 0}]
+set patient $patient_matching
 while {[llength $waiting]} {
   set pairs {}
   set later {}
+  set short {}
   foreach cell $waiting {
     set place [wanted_place $cell]
     if {![llength $place]} {
@@ -241,24 +339,43 @@ while {[llength $waiting]} {
       if {$distance < $nearest} {
         set nearest $distance
         set rank [expr {[string match spares.bank_* [[lindex $entry 0] getName]] ? 0 : 1}]
+        set site [lindex [split [[lindex $entry 0] getName] .] 1]
       }
+    }
+    if {$patient && $rank && [placed_share $cell] < 0.5} {
+      lappend later $cell
+      continue
     }
     # A spare of a wider function serves when its extra inputs, left on the tie, drop out of it. It
     # is taken only where it lies 5 um nearer than a spare of the gate's own master.
     set options [list $master 0]
     if {[dict exists $spare_substitutes $master]} { lappend options [dict get $spare_substitutes $master] 5000 }
+    # A gate with fallback forms takes a spare of its own function only at its own site. One from
+    # another bank put a bank's loop gate 30 um or more from its loads in the low-power revision.
+    set own_site [dict exists $fallback_forms $master]
     set found 0
     foreach {option penalty} $options {
       if {![dict exists $free $option]} continue
       foreach spare [dict get $free $option] {
+        if {$own_site && [lindex [split [$spare getName] .] 1] ne $site} continue
         lassign [centre $spare] spare_x spare_y
         lappend pairs [list $rank [expr {abs($spare_x - $x) + abs($spare_y - $y) + $penalty}] $cell $spare]
         incr found
       }
     }
-    if {!$found} { error "no spare $master for $cell" }
+    if {!$found} {
+      if {![dict exists $fallback_forms $master]} { error "no spare $master for $cell, and the settings give no fallback form for $master" }
+      lappend short [list $rank [lindex [fallback_choice $master $x $y] 0] $cell $x $y]
+    }
   }
-  if {![llength $pairs]} { error "new cells connect to nothing placed: $later" }
+  if {![llength $pairs] && ![llength $short]} {
+    if {$patient} {
+      set patient 0
+      continue
+    }
+    error "new cells connect to nothing placed: $later"
+  }
+  set patient $patient_matching
   set taken [dict create]
   set matched [dict create]
   foreach pair [lsort -integer -index 0 [lsort -integer -index 1 $pairs]] {
@@ -270,6 +387,23 @@ while {[llength $waiting]} {
   }
   dict for {master spares} $free {
     dict set free $master [lmap spare $spares { expr {[dict exists $taken $spare] ? [continue] : $spare} }]
+  }
+
+  # fallback forms, loop's gates and nearest first, each from what is free after the one before
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $short]] {
+    lassign $entry rank cost cell x y
+    set master [dict get $new_cells $cell]
+    lassign [fallback_choice $master $x $y] cost stages
+    if {![llength $stages]} { error "no spare $master for $cell, and no fallback form of it has free spares" }
+    foreach stage $stages {
+      set spare [lindex $stage 0]
+      set spare_master [[$spare getMaster] getName]
+      dict set free $spare_master [lsearch -all -inline -not -exact [dict get $free $spare_master] $spare]
+    }
+    dict set matched $cell [lindex $stages end 0]
+    dict set spare_of $cell [lindex $stages end 0]
+    dict set fallback_of $cell $stages
+    puts "metal ECO: $cell ($master) as [join [lmap stage $stages { [lindex $stage 0] getName }] { then }]"
   }
   foreach cell $waiting {
     if {![dict exists $matched $cell] && [lsearch -exact $later $cell] < 0} { lappend later $cell }
@@ -284,7 +418,9 @@ dict for {cell spare} $spare_of {
   lassign [centre $spare] x y
   set place [wanted_place $cell]
   set distance [expr {[llength $place] ? (abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu) : 0}]
-  puts $map_file [format "%s %s %s %.1f" $cell [dict get $new_cells $cell] [$spare getName] $distance]
+  set spares [$spare getName]
+  if {[dict exists $fallback_of $cell]} { set spares [join [lmap stage [dict get $fallback_of $cell] { [lindex $stage 0] getName }]] }
+  puts $map_file [format "%s %s %s %.1f" $cell [dict get $new_cells $cell] $spares $distance]
 }
 close $map_file
 
@@ -358,6 +494,37 @@ proc source_net {cell pin} {
 dict for {cell spare} $spare_of {
   $spare setDoNotTouch 0
 }
+
+# Fallback forms: the pins that the form leaves out must be on their cluster's tie, and a series
+# form's first spare drives the second on a net named from the gate.
+dict for {cell stages} $fallback_of {
+  foreach stage $stages {
+    lassign $stage spare pins
+    $spare setDoNotTouch 0
+    foreach iterm [$spare getITerms] {
+      if {![$iterm isInputSignal] || [dict exists $pins [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match spares.*.tie_* [$net getName]]} {
+        error "pin [[$iterm getMTerm] getName] of [$spare getName] is not on a spare tie, so it cannot serve $cell"
+      }
+    }
+  }
+  if {[llength $stages] < 2} continue
+  set first [lindex $stages 0 0]
+  lassign [lindex $stages 1] second pins
+  set output [$first findITerm Y]
+  if {[$output getNet] ne "NULL"} { error "spare [$first getName] already drives [[$output getNet] getName]" }
+  set net [odb::dbNet_create $block "${cell}_series"]
+  $output connect $net
+  touch $net
+  foreach {spare_pin gate_pin} $pins {
+    if {$gate_pin ne "series"} continue
+    set iterm [$second findITerm $spare_pin]
+    release $iterm
+    join_net $iterm $net
+  }
+}
+
 set hold_ends {}
 foreach entry $connections {
   lassign $entry cell pin source_cell source_pin
@@ -369,17 +536,30 @@ foreach entry $connections {
     set inst [$block findInst $cell]
     if {$inst eq "NULL"} { error "patch connects $cell, which the routed design lacks" }
   }
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "patch connects pin $pin of [$inst getName], which its cell lacks" }
-  set net [source_net $source_cell $source_pin]
-  if {$net eq ""} {
-    lassign [centre $inst] x y
-    set net [nearest_tie $x $y]
+  # a gate built from a fallback form takes the connection on the spare pins that its map names
+  set targets [list $inst $pin]
+  if {[dict exists $fallback_of $cell]} {
+    set targets {}
+    foreach stage [dict get $fallback_of $cell] {
+      foreach {spare_pin gate_pin} [lindex $stage 1] {
+        if {$gate_pin eq $pin} { lappend targets [lindex $stage 0] $spare_pin }
+      }
+    }
+    if {![llength $targets]} { error "the fallback form of $cell has no pin for its $pin" }
   }
-  $inst setDoNotTouch 0
-  release $iterm
-  join_net $iterm $net
-  if {$pin in {D SI} && [$inst findITerm CLK] ne "NULL"} { lappend hold_ends [list [$inst getName] $pin] }
+  foreach {inst pin} $targets {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "patch connects pin $pin of [$inst getName], which its cell lacks" }
+    set net [source_net $source_cell $source_pin]
+    if {$net eq ""} {
+      lassign [centre $inst] x y
+      set net [nearest_tie $x $y]
+    }
+    $inst setDoNotTouch 0
+    release $iterm
+    join_net $iterm $net
+    if {$pin in {D SI} && [$inst findITerm CLK] ne "NULL"} { lappend hold_ends [list [$inst getName] $pin] }
+  }
 }
 
 # Cells out of use stay in place: outputs open, inputs on the nearest spare tie. Those that drove
