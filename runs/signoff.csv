@@ -89,3 +89,21 @@ bi_flow_checker_eco,setup_slack_ns,0.060463
 bi_flow_checker_eco,synth_cells,60860
 bi_flow_checker_eco,timed_endpoints,71586
 bi_flow_checker_eco,wire_length_um,525319
+bi_flow_checker_lowpower,bench_cycles,7063
+bi_flow_checker_lowpower,bench_headers_per_cycle,4
+bi_flow_checker_lowpower,bench_traffic_end_ns,3254
+bi_flow_checker_lowpower,bench_traffic_start_ns,254
+bi_flow_checker_lowpower,bench_verdict_latency_cycles,7
+bi_flow_checker_lowpower,cell_area_um2,11025.2
+bi_flow_checker_lowpower,core_area_um2,19222
+bi_flow_checker_lowpower,die_area_um2,19837.7
+bi_flow_checker_lowpower,excepted_endpoints,28956
+bi_flow_checker_lowpower,exceptions,11
+bi_flow_checker_lowpower,hold_slack_ns,0.007737
+bi_flow_checker_lowpower,max_delays_ns,11
+bi_flow_checker_lowpower,period_ns,1
+bi_flow_checker_lowpower,power_mw,51.426
+bi_flow_checker_lowpower,setup_slack_ns,0.057031
+bi_flow_checker_lowpower,synth_cells,60421
+bi_flow_checker_lowpower,timed_endpoints,71727
+bi_flow_checker_lowpower,wire_length_um,489314
