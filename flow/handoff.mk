@@ -1,4 +1,4 @@
-# Hand-off views of both revisions, from their routed databases; the compact derivative's in a folder of its own
+# Hand-off views of every revision, from their routed databases; each derivative's in a folder of its own
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-base handoff-eco handoff-recheck
 
-handoff: handoff-base handoff-eco handoff-compact
+handoff: handoff-base handoff-eco handoff-compact handoff-lowpower
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a view is
 # made again on new content and not on a new file time alone.
