@@ -139,9 +139,17 @@ own-checks: scan-shift reset-x check-targets
 
 # Whole sign-off from the committed files: every stage to GDS, the command, then the own checks.
 # A failing check of either kind still lets the others run, and the target fails at the end.
+# A revision whose RTL differs from the base's also has its routed netlist proved by the equivalence tool.
+SIGNOFF_PROOF :=
+.PHONY: routed-equivalence
+routed-equivalence: EQUIVALENCE_DB = $(BUILD)/routed.odb
+routed-equivalence: $(BUILD)/routed.odb
+	$(PROVE_EQUIVALENCE)
+
 signoff: $(BUILD)/$(TOP).gds $(PICTURE)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(SIGNOFF_PROOF),$(MAKE) routed-equivalence || status=1;) \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) check-targets || status=1; \
@@ -298,7 +306,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow
   RTL="$(LOWPOWER_RTL)" TEST_SOURCES=$(LOWPOWER_SRC_DIR)/src/design.json ECO_SRC=$(LOWPOWER_ECO_SRC_DIR)/src \
   ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_lowpower.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml \
-  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
   PICTURE=doc/layout_lowpower.png ECO_PICTURE=doc/layout_lowpower_eco.png HANDOFF=$(HANDOFF)/lowpower \
   WINDOW_CONFIG=signoff/$(TOP)_lowpower_window.toml
 
