@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work, from the requirements and the plan
-alone. A second review of the plan added cases C1 to C5. Each row gives the
+alone. A second review of the plan added cases C1 to C5. The review of the
+low-power revision's plan (section "Macro clock gating" of the plan) found P1
+to P5. Each row gives the
 failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (see the verification plan).
 
@@ -150,3 +152,53 @@ it. Bench runs are named by their plusargs (see the verification plan).
        update pipeline and returns the count and high-water mark over the
        core-domain access.
      - ``test=snoop``
+   * - P1
+     - The workload's average holds about 4 us of idle, so with gated macro
+       clocks the drop judged at that average understates the drop at four
+       headers per cycle. An analysis of the project's own would repeat the
+       sign-off's power and drop checks.
+     - high
+     - A configuration of the traffic window (254 to 3,254 ns) for the
+       low-power revision and for the compact base, with the compact limits,
+       whose power and drop checks give both figures.
+     - ``make compact-power-window``, ``make lowpower-power-window``: drop at
+       most 3% per rail (run record "Low-power revision")
+   * - P2
+     - A frozen table that starts from the compact base's routed DEF fails on
+       ``base_layers`` and ``clock_tree`` against the low-power base, whose
+       cells were placed again and whose macro clock nets are new, and it
+       says nothing about the low-power masks.
+     - high
+     - The metal-only ECO's table starts from the low-power base's own
+       routed DEF with the same keeps, and its masks are counted against the
+       low-power base's GDS.
+     - the frozen check of ``make signoff-lowpower-metal-eco`` and its GDS
+       comparison by layer
+   * - P3
+     - The rule select took up to 63 ps from bank 2's loop in release 1.2,
+       and a gate in the macro's clock path delays the loop's launch, so a
+       base at 61 ps can end below 0 after the ECO.
+     - high
+     - At least 75 ps in every bank before the rule select, and each gate's
+       clock arrival at its macro reported beside the compact base's.
+     - the targets check's loop reserve of 75 ps on ``make signoff-lowpower``,
+       its loop of 0 or more after both ECOs, and the macro gate report
+   * - P4
+     - With the test enable on ``scan_en`` a gate opens during shift only. In
+       capture it follows its loaded enable, so a macro whose enable loads 0
+       takes no edge.
+     - medium
+     - The plan and the integration notes state it, and the targets check
+       counts the gates among the clock gates.
+     - ``make scan-shift`` through every chain, and the register-file clock
+       pins in the targets check (24 of 24 gated)
+   * - P5
+     - Macro 90.2 + clock 3.7 + flops 4.9 + other logic 5.1 + leakage 1.7 is
+       105.6 mW against a total of 103.9 mW, since 1.55 mW of the leakage is
+       inside the macros.
+     - medium
+     - Groups that sum to the sign-off's total (macro clock pins, macro
+       leakage, the 2 mW per macro, clock tree, flops, other logic), with
+       leakage as a column.
+     - the power record's breakdown (``scripts/power_table.py``, which fails
+       when the groups miss the run's ``power_mw``)

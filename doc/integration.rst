@@ -60,6 +60,44 @@ their whole sign-off runs on commits ``bcaf76b`` (base), ``c0438b4``
 and the metal-only ECO". Every run named here ended in SIGNOFF PASS with the
 project's own checks passing.
 
+Low-power revision
+------------------
+
+Release 1.3 adds a low-power revision of the compact derivative, with its
+ECO revisions: the same block, outline, pins, pin order, power grid, feed
+points and spare cells, with each register file's read and write clocks
+gated by the macro's own read and write enables. Its views have the compact
+derivative's pins, clocks, budgets and modes, so a chip can take it into the
+compact floorplan in place of the compact base. Only the power, the drop, the
+clock arrivals and the margins differ, as given below. Its build folders are
+``build/lowpower``, ``build/lowpower_eco`` (the rule select by the all-layer
+ECO) and ``build/lowpower_metal_eco`` (the rule select on the spares, metal
+and via layers only), and its views are in ``build/handoff/lowpower``.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the 24 register-file clock pins has a clock gate of its own
+(``u_gate_read.u_icg`` on ``rclk`` and ``u_gate_write.u_icg`` on ``wclk``
+inside each RAM wrapper), an ICGx5 placed 3 to 4 um from its pin. A gate's
+enable is the macro's own read or write enable, so the macro sees an edge
+exactly in the cycles in which it reads or writes. Every gate's test enable
+is ``scan_en``, as for the block's other clock gates. During shift the gates
+are open and every macro is clocked. In capture a macro takes an edge only
+when the enable loaded into its gate is 1, so a pattern that reads or writes
+a macro must load that access's enable, which it does anyway, since the same
+register drives the macro's enable pin.
+
+The gates take the place of the clock buffer that each macro had in the
+compact base, on the same branch of the tree, so the macros keep their early
+clock. At the slow corner the latest clock at a flow table's pins is 164 to
+214 ps, at the FIFO's 250 to 251 ps and at the snoop-filter tables' 275 ps,
+against 155 to 216 ps, 232 ps and 258 to 267 ps in the compact base, while
+the port registers' mean is 296.3 ps (286.4 ps in the compact base). The
+enables meet their gates with 321 ps or more of setup at the slow corner and
+113 ps or more of hold at the fast corner (macro gate report of the routed
+low-power base, commit ``86f2ab2``).
+
 Hand-off views
 --------------
 
@@ -186,6 +224,12 @@ and 66.0 ps with 1.0 ps and 0.9 ps.
 The compact ECO adds three sinks to existing leaves: there ``core_clk`` arrives
 at 279.7 ps slow and 145.0 ps fast with 11.4 ps and 6.2 ps of skew, and
 ``ring_clk`` at 132.9 ps and 66.1 ps with 0.9 ps and 1.1 ps.
+
+In the low-power revision (targets check on the routed database of commit
+``86f2ab2``), whose register tree is built to a 15 ps skew bound, ``core_clk``
+arrives at 296.3 ps slow and 152.5 ps fast at the port registers with 17.0 ps
+and 9.7 ps of skew, and ``ring_clk`` at 107.8 ps and 52.1 ps with 0.8 ps and
+1.2 ps.
 
 The two clocks are asynchronous to each other. Their uncertainties are in
 the SDCs (setup 30 ps on ``core_clk`` and 300 ps on ``ring_clk``, hold 10 ps).
@@ -494,6 +538,39 @@ four VSS straps and five VDD straps, the last at the east edge:
 
 There the block drops 2.27% on VDD and 1.98% on VSS at 103.5 mW (the compact
 base revision's run), and the same in the compact ECO revision. The specification's
+Release 1.3 gives both compact-outline bases a second figure, at the
+sustained rate of four headers in every cycle, measured over the bench's
+traffic window (254 to 3,254 ns) by the sign-off's power and drop checks with
+the same feed points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, rate
+     - power
+     - drop on ``VDD``
+     - drop on ``VSS``
+   * - compact base, workload
+     - 103.9 mW
+     - 2.24%
+     - 1.98%
+   * - compact base, sustained rate
+     - 109.2 mW
+     - 2.28%
+     - 2.02%
+   * - low-power revision, workload
+     - 51.4 mW
+     - 0.93%
+     - 0.93%
+   * - low-power revision, sustained rate
+     - 73.3 mW
+     - 1.24%
+     - 1.35%
+
+The low-power figures are those of its base (commit ``86f2ab2``), and its two
+ECO revisions draw 51.4 mW at the workload with the same drop. Every figure
+includes the specification's 2 mW for each macro. The chip should budget its
+own grid for the sustained rate. The specification's
 3% is shared between the levels because their drops add, so the chip's grid
 from its bumps down to these areas may take only what the block leaves of
 the 3%. A chip grid that feeds the straps elsewhere or more sparsely
@@ -535,6 +612,12 @@ sign-off figures below are on the extracted wires.
      - +19.1 ps (layout tool, extracted), ``ring_in_data`` into the ring
        station; +16.2 ps for the removal check of ``core_rst_n`` in
        ``shift`` (sign-off)
+
+The low-power revision keeps the compact derivative's margins. Its worst
+hold end at sign-off is +7.7 ps at the fast corner, on a path inside bank 3
+(``lookup_timestamp[4]`` to ``outcome_timestamp[4]``), and its worst setup
++57.0 ps at the slow corner, from a snoop-filter table's read (commit
+``86f2ab2``).
 
 Timing the chip flat reads hold inside a block a few picoseconds worse than
 the block alone, 4 to 6 ps on this kit. The first whole sign-off run, for

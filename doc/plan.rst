@@ -644,6 +644,10 @@ builds a tree behind them, and then hang where the buffers hung, one level
 higher where the gate's delay needs it, so that each macro's clock arrives no
 later than in the compact base. The gate is sized for the macro pin's load.
 The record gives each macro's clock arrival beside the compact base's.
+In the runs no level was added, since the gate is no slower than the buffer
+it replaces, and the register tree of this revision is built to a 15 ps skew
+bound, because at 25 ps a group of ingress registers ended 30.2 ps from the
+port registers' mean (run record "Low-power revision: macro clock gating").
 
 Test
 ~~~~

@@ -30,3 +30,8 @@ release runs of all four configurations,2026-12-23,092e77d,signed off (release 1
 "compact all-layer ECO on the spare-cell base, signed off",2026-12-23,c0438b4,signed off (compact ECO on spares),70.6,0,10.1,0,0,10925,71742,spare_cells.rst
 "compact metal-only ECO on spare cells, signed off",2026-12-23,576f87f,signed off (metal-only ECO run 1),70.9,0,10.1,0,0,10913,71603,spare_cells.rst
 release runs of all five configurations,2026-12-23,358bbfb,signed off (release 1.2),70.9,0,10.1,0,0,10913,71603,release_1.2.rst
+"low-power base, first run (25 ps tree bound)",2026-12-23,c3c2589,sign-off passed; targets check failed (port skew 30.2 ps),27.4,0,6.7,0,0,,71765,lowpower.rst
+"low-power base, 15 ps tree bound (trial)",2026-12-23,,routed (layout tool),53.1,0,9.9,0,,,,lowpower.rst
+"low-power base, signed off",2026-12-23,86f2ab2,signed off (low-power base),57.0,0,7.7,0,0,11025,71765,lowpower.rst
+"low-power all-layer ECO, signed off",2026-12-23,c72ca92,signed off (low-power ECO),57.0,0,7.9,0,0,,71948,lowpower.rst
+"low-power metal-only ECO, signed off",2026-12-23,c72ca92,signed off (low-power metal-only ECO),57.0,0,7.8,0,0,11025,71765,lowpower.rst

@@ -25,6 +25,25 @@ the snoop-filter macros at the south centre, with the clock nets.*
 *The compact derivative's metal-only ECO revision: every cell where the
 compact base has it, the rule select built from spare cells.*
 
+![Routed layout of the low-power revision](doc/layout_lowpower.png)
+
+*The low-power revision of the compact derivative: the compact outline, pins
+and spares, with each register file's two clock gates beside its clock pins.*
+
+**Release 1.3.** Release 1.3 adds a low-power revision of the compact
+derivative, in which each register file's read and write clocks are gated by
+the macro's own read and write enables (plan, section "Macro clock gating").
+It draws 51.4 mW at the bench's workload against 103.9 mW for the compact
+base with spares, and 73.3 mW against 109.2 mW at the sustained rate of four
+headers per cycle, in the same outline, pin order, power grid and spare
+cells. Its three revisions, the base, the rule select by the all-layer ECO
+and the rule select on the spares by a metal-only ECO, were signed off on
+commit `86f2ab2` (base) and from `c72ca92` (both ECOs), each SIGNOFF PASS with
+the project's own checks passing (`runs/lowpower.rst`). RELEASE_RUNS
+Releases 1.0 to 1.2 are unchanged: their five configurations rebuild from
+this checkout to routed DEFs and GDS byte-identical to release 1.2's
+(`runs/release_1.3.rst`).
+
 **Release 1.2.** Release 1.2 gives the compact base 904 spare cells (94.8
 um2, 0.87% of its cell area) in the same 171.666 x 115.56 um outline, and
 adds a third compact revision: the rule select as a metal-only ECO on those
@@ -119,6 +138,33 @@ the all-layer ECO on it on `c0438b4`, and the metal-only ECO on `576f87f`.
 | equivalence | layout equal to the RTL | proved (sign-off; the equivalence tool on the placed design) | proved against the changed RTL (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make eco-equivalence` |
 | coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | 99.46%, 97.20%; 30 of 30, 20 of 20 | the same as the all-layer ECO | sign-off |
 
+Release 1.3's three low-power revisions, from their whole sign-off runs
+(`runs/lowpower.rst`): the base on commit `86f2ab2`, and the all-layer and
+metal-only ECOs started from `c72ca92` on that base. Power and drop at the
+sustained rate come from the traffic window configurations' power and drop
+checks on the same base.
+
+| target | specification | low-power base | low-power all-layer ECO | low-power metal-only ECO | source |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 1.0 GHz, 30 ps uncertainty | +57.0 ps | +57.0 ps | +57.0 ps | sign-off |
+| hold at FF and SS | 10 ps uncertainty | +7.7 ps (FF), +21.3 ps (SS) | +7.9 ps (FF), +21.2 ps (SS) | +7.8 ps (FF), +21.4 ps (SS) | sign-off |
+| ring clock and scan shift, setup | 100 MHz | +5.09 ns (`shift`, SS) | +5.09 ns | +5.09 ns | sign-off |
+| loop setup slack at SS | at least 75 ps before the rule select, at least 0 after it | +126.6 ps by the layout tool (bank 7) | +102.4 ps (bank 1) | +88.2 ps (bank 1) | targets check, `runs/lowpower_loop.rst` |
+| sustained rate, header to verdict | 4 headers per cycle, at most 7 cycles | 4.00, 7 | 4.00, 7 | 4.00, 7 | sign-off |
+| power at the workload | at most 65 mW, 2 mW per macro | 51.4 mW | 51.4 mW | 51.4 mW | sign-off |
+| power at the sustained rate | (measured) | 73.3 mW over the traffic window (compact base: 109.2 mW) | | | sign-off, window configuration |
+| static IR drop | 3% per rail, 2 mW per macro | 0.93% VDD, 0.93% VSS at the workload; 1.24% and 1.35% at the sustained rate | 0.93%, 0.93% | 0.93%, 0.93% | sign-off |
+| cells | about 50,000 planned, at most 100,000 | 60,421 synthesized, 71,765 placed, 904 of them spares | 71,948 placed | 71,765 placed, 221 spares in use | sign-off, targets check |
+| ECO cells added, resized, moved | at most 400 in all; 0 for the metal-only ECO | | 199, 0, 0 | 0, 0, 0 | frozen check, targets check |
+| frozen | unchanged by the ECO | | macros, pins, pin order, outline, power grid, clock tree (3 new flops on existing leaves) | every cell and fill in place (`base_layers`), pins, pin order, outline, clock tree, V7 to M9, from the low-power base's own routed DEF; front end and M1 by the GDS comparison | frozen check, `scripts/check_frozen.py`, `scripts/gds_layer_diff.py` |
+| starting utilization, outline | 171.666 x 115.56 um, at most 20,698 um2 | 68.7% with the spares and gates, 19,838 um2 | the same outline | the same outline | targets check, goals |
+| SLVT share | at most 32% of cells | 1.6% | 1.6% | 1.6% | targets check |
+| clock gating | clock gating | 86.8% of 13,959 flops; 24 of 24 register-file clock pins gated | 86.7% of 13,962; 24 of 24 | 86.8% of 13,959; 24 of 24 | targets check |
+| full scan | full scan, 16 chains | 13,955 of 13,959 | 13,958 of 13,962 | 13,955 of 13,959 | targets check, scan shift |
+| port register skew, insertion delay | 30 ps, 400 ps | 17.0 ps, 296.3 ps | 17.0 ps, 296.5 ps | 17.0 ps, 296.4 ps | targets check |
+| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool on the routed netlist) | proved against the changed RTL (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make lowpower-eco-equivalence` |
+| coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | 99.46%, 97.20%; 30 of 30, 20 of 20 | the same as the all-layer ECO | sign-off |
+
 The compact derivative's starting utilization is its own figure, 68.5%, and
 not the specification's 56%: the derivative exists to put the same block in
 less area. With the spares of release 1.2 it is 69.0%, which the targets
@@ -131,10 +177,27 @@ the specification's 2 mW to each macro's Liberty power.
 ## Closed and open
 
 Closed: the configurations sign off, every ECO netlist is proved equal to
-the changed RTL, `make handoff` builds the views of all five, and every
+the changed RTL, `make handoff` builds the views of all eight, and every
 layout ECO stays within its cells with macros, pins, power grid and clock
-tree unchanged. Nothing stands in `signoff/pending`. For release 1.2 in
+tree unchanged. Nothing stands in `signoff/pending`. For release 1.3 in
 particular:
+
+- The register files' 24 clock pins are gated by their accesses, and the
+  power at the workload falls from 103.9 to 51.4 mW, under the 65 mW limit.
+  The drop stays within 3% per rail at the workload and at the sustained
+  rate in the compact base and in the low-power revision
+  (`runs/lowpower.rst`, `runs/lowpower_power.rst`).
+- Two ECO builds started together on one base pass: each revision's changed
+  sources have their own folder and lock, and the base is built under its
+  own lock.
+- The metal-only ECO keeps the wire of each changed net and routes only the
+  new connections (low-power revision), and builds a gate that the spare mix
+  lacks from spares of other functions.
+- The loop keeps at least 75 ps in every bank before the rule select and
+  stays positive after both ECOs, and the metal-only ECO stops if a bank
+  would go below 0.
+
+For release 1.2:
 
 - The compact base carries 904 spares in its release 1.1 outline, and the
   rule select goes in as a metal-only ECO on them: no cell added, moved or
@@ -176,9 +239,16 @@ Open, and listed where they are measured:
   loop pin onto a late net (bank 2 in both ECOs of release 1.2). Nothing in
   the flow steers it, and only the targets check's loop of 0 or more guards
   it.
-- The metal-only ECO changes M5 to M7 too, because the router routes a
-  changed net whole. A second metal-only change on top of the rule select
-  is described in the integration notes but the Makefile does not build it.
+- The metal-only ECO still changes 12 masks (M2 to M7, V1 to V6). In the
+  low-power revision it keeps each changed net's wire, which cut the changed
+  upper-layer wire by about 90%, but new branches of nets whose kept wire
+  runs above M4 still reach M5 to M7 (`runs/lowpower.rst`). A second
+  metal-only change on top of the rule select is described in the
+  integration notes but the Makefile does not build it.
+- The next power items after the macro gates were listed and none was taken:
+  the flow-table write gate needs a compare on the loop's latest nets and a
+  count of unchanged updates that the bench does not give, and the others
+  save under 1 mW (`runs/lowpower.rst`, "Further recovery").
 - Some register groups stay without a clock gate for the reasons that the
   targets check lists, among them a few that load rarely but need an enable
   that the RTL does not have (the banks' copies of the coarse time, the
@@ -207,12 +277,15 @@ cannot name, are compared with the base by `scripts/check_frozen.py`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, and the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and the compact derivative |
+| `make ci` | the test command, in two lanes side by side. The RTL lane: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, the low-power RTL's bench, and the low-power ECO's source copy linted. The layout lane: the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and for the low-power revision, whose settings are the compact derivative's with its own (which act only at the tree), so it covers the compact flow through placement too. Mutants and coverage of the RTL that the revisions share come from the base and ECO runs. The compact derivative's own pass through placement is no longer run, since the low-power pass runs the same scripts and settings |
 | `make signoff` | the base revision from a clean checkout to GDS, its whole sign-off run and the project's own checks |
 | `make signoff-eco` | the base and the ECO revision rebuilt, the ECO's whole sign-off run, the equivalence proof of the ECO netlist against the changed RTL, the macro and grid check, and the own checks on the ECO database |
 | `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-metal-eco` | the same for the compact derivative's three revisions, in `build/compact`, `build/compact_eco` and `build/compact_metal_eco`; the metal-only one also compares its GDS with the base's by layer |
-| `make handoff` | the hand-off views of all five configurations (`handoff-base`, `handoff-eco`, `handoff-compact`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff` and `build/handoff/compact` |
+| `make signoff-lowpower`, `make signoff-lowpower-eco`, `make signoff-lowpower-metal-eco` | the same for the low-power revision's three revisions, in `build/lowpower`, `build/lowpower_eco` and `build/lowpower_metal_eco`; the metal-only one compares its GDS with the low-power base's by layer |
+| `make compact-power-window`, `make lowpower-power-window` | the sign-off's power and drop checks at the sustained rate, over the workload's traffic window, for the compact base and the low-power base |
+| `make handoff` | the hand-off views of all eight configurations (`handoff-base`, `handoff-eco`, `handoff-compact`, `handoff-lowpower`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff`, `build/handoff/compact` and `build/handoff/lowpower` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the base revision each, with its database and DEF in `build/flow` |
+| `make lowpower-STAGE`, `lowpower-metal-STAGE` | the same for the low-power revision (`flow/compact.tcl`, then `flow/lowpower.tcl`) and its metal-only ECO |
 | `make compact-STAGE` | any of these targets for the compact derivative, for example `compact-route` or `compact-eco`, with its settings (`flow/compact.tcl`) over the base's; `compact-metal-STAGE` for the metal-only ECO, for example `compact-metal-eco` |
 | `make eco-src`, `eco-test`, `eco-synth`, `eco-patch`, `eco` | the ECO revision's sources, function checks, synthesis, gate-level patch and layout, in `build/eco` |
 | `make own-checks` | the project's own checks of the base layout: scan shift, reset from X, targets |
@@ -261,14 +334,15 @@ with the chip's feed points assumed on every fourth M9 strap
 | folder | content |
 |---|---|
 | `rtl/` | the RTL of the base revision, one module per file, with `bfc_pkg` holding the formats |
-| `eco/` | the ECO revision's RTL and bench patches and their make targets |
+| `eco/` | the ECO revision's RTL and bench patches, and the make rules that apply every revision's patches to copies |
+| `lowpower/` | the low-power revision's RTL patch |
 | `models/` | simulation models of the register-file macros, written from their Liberty views |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models |
 | `constraints/` | SDC by mode (`func`, `shift`) and interface |
 | `flow/` | the layout scripts, by stage, the compact derivative's settings, the layout ECO and the hand-off views |
 | `scripts/` | the project's own checks and the ECO's patch scripts |
-| `signoff/` | the sign-off configurations of all five configurations and the locked limits |
+| `signoff/` | the sign-off configurations of all eight configurations and the two traffic windows, and the locked limits |
 | `doc/` | the plan, the interface specification, the design review, the verification plan and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
