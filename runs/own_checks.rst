@@ -74,6 +74,38 @@ The bad input is ``tests/cases/targets_bad``, whose reports miss each target::
   FAIL  loop reserve: worst bank 3 at 40.0 ps, at least 60
   targets: FAIL
 
+Since release 1.3 the loop reserve is a setting (60 ps in the released
+revisions, 75 ps in the low-power revision), and the check also counts the 24
+register-file clock pins: each must be behind a clock gate, directly or
+through clock buffers and inverters, or listed with its reason
+(``scripts/macro_clock_exceptions.csv``, the released revisions' 24 pins).
+It was seen to fail on these bad inputs, all taken from release 1.2's compact
+base or the low-power revision's synthesized netlist::
+
+  tests/cases/macro_clock_bypassed.sed (bank 3's read clock taken from core_clk):
+    FAIL register file clock gating: 23 of 24 clock pins behind a clock gate, 0 listed
+  the exceptions file without one row:
+    u_reporter.u_fifo_low.u_ram/wclk ungated and not listed
+  the gated netlist with the released exceptions:
+    u_bank_0.u_table.u_ram/rclk listed but gated by u_bank_0.u_table.u_gate_read.u_icg
+  tests/cases/macro_removed.sed (one FIFO macro left out):
+    22 clock pins in the netlist, 24 expected
+  a loop report with bank 3 at 70.0 ps, at a reserve of 75 ps:
+    FAIL loop reserve: worst bank 3 at 70.0 ps, at least 75 in every bank, banks under it: 3
+  an ECO loop report with bank 2 at -2.0 ps:
+    FAIL loop after the ECO: worst bank 2 at -2.0 ps, at least 0 in every bank, banks under it: 2
+
+The generators of the run records fail in the same way. ``scripts/loop_table.py``
+stops on a missing report, an unparsed line or a bank without a timed path,
+and ``scripts/power_table.py`` stops when a run's power table holds 11 macros
+or when its groups sum to 52.067 mW against the run's 51.067 mW (a copy of the
+low-power base's report with the clock group raised by 1 mW). The metal-only
+ECO's loop guard stopped a scratch run whose threshold was raised to 100 ps
+(``bank 2 at 83.6 ps``), and its fallback forms stopped on an empty table, an
+unmapped input, no free spare and a misplaced series pin. A wrong form (an AND2
+as an AO21x1 with its B pin on the gate's B) routed and was then refused by
+the equivalence proof (``NOT-EQUIVALENT``).
+
 Not checked: the simulations have no delays but the 10 ps of each flop, so
 they show function, not timing, and the reset check covers one start state
 with all inputs at rest.

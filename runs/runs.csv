@@ -35,3 +35,4 @@ release runs of all five configurations,2026-12-23,358bbfb,signed off (release 1
 "low-power base, signed off",2026-12-23,86f2ab2,signed off (low-power base),57.0,0,7.7,0,0,11025,71765,lowpower.rst
 "low-power all-layer ECO, signed off",2026-12-23,c72ca92,signed off (low-power ECO),57.0,0,7.9,0,0,,71948,lowpower.rst
 "low-power metal-only ECO, signed off",2026-12-23,c72ca92,signed off (low-power metal-only ECO),57.0,0,7.8,0,0,11025,71765,lowpower.rst
+release runs of the three low-power configurations,2026-12-23,df577f7,signed off (release 1.3),57.0,0,7.7,0,0,11025,71765,release_1.3.rst

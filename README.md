@@ -39,7 +39,9 @@ headers per cycle, in the same outline, pin order, power grid and spare
 cells. Its three revisions, the base, the rule select by the all-layer ECO
 and the rule select on the spares by a metal-only ECO, were signed off on
 commit `86f2ab2` (base) and from `c72ca92` (both ECOs), each SIGNOFF PASS with
-the project's own checks passing (`runs/lowpower.rst`). RELEASE_RUNS
+the project's own checks passing (`runs/lowpower.rst`). The release runs (`--release`) of all three passed from
+one clean checkout (layouts at `9048f8e`, pulled to `df577f7`), and nothing
+stands in `signoff/pending`.
 Releases 1.0 to 1.2 are unchanged: their five configurations rebuild from
 this checkout to routed DEFs and GDS byte-identical to release 1.2's
 (`runs/release_1.3.rst`).
