@@ -208,9 +208,11 @@ eco: base-locked
 	$(MAKE) $(ECO)/$(TOP).gds
 
 # The base's stages to GDS under the base folder's lock, so that two ECO builds started together on
-# one base build it once: the second waits, and then finds it current.
+# one base build it once: the second waits, and then finds it current. The lock's folder is made
+# first, since a fresh clone has no build folder.
 .PHONY: base-locked
 base-locked:
+	mkdir -p $(dir $(BUILD))
 	flock $(BUILD).lock $(MAKE) $(BUILD)/$(TOP).gds
 
 $(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) $(ECO_SCRIPT) flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
