@@ -339,6 +339,65 @@ lowpower-metal-%:
 lowpower-%:
 	$(LOWPOWER_MAKE) $*
 
+# 1.1 GHz speed grade of the low-power revision: the same RTL and outline, timed and laid out with the
+# core clock at 909 ps (constraints/func_fast.sdc), with settings of its own over the low-power ones
+# and its own spare mix. Its ECO revisions take the rule select's patches on top, as the low-power ones do.
+FAST := build/fast
+FAST_ECO := build/fast_eco
+FAST_METAL_ECO := build/fast_metal_eco
+FAST_RTL := $(addprefix $(FAST_SRC_DIR)/src/,$(RTL_FILES))
+FAST_MAKE = $(MAKE) BUILD=$(FAST) ECO=$(FAST_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl flow/fast.tcl" \
+  RTL="$(FAST_RTL)" TEST_SOURCES=$(FAST_SRC_DIR)/src/design.json ECO_SRC=$(FAST_ECO_SRC_DIR)/src \
+  ECO_CONFIG=signoff/$(TOP)_fast_eco.toml STARTING_UTILIZATION=69.0 SYNTH_CONSTRAINTS=constraints/func_fast.sdc \
+  SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_eco.toml \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
+  PICTURE=doc/layout_fast.png ECO_PICTURE=doc/layout_fast_eco.png HANDOFF=$(HANDOFF)/fast \
+  WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml
+
+# the speed grade's metal-only ECO, on its own base's spares; masks against its own base
+FAST_METAL_MAKE = $(FAST_MAKE) ECO=$(FAST_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_metal_eco.toml ECO_PICTURE=doc/layout_fast_metal_eco.png \
+  ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(FAST)/$(TOP).gds --changed $(FAST_METAL_ECO)/$(TOP).gds \
+  --top $(TOP) --held "$(FAST_HELD_MASKS)" --table $(FAST_METAL_ECO)/reports/masks.rst'
+FAST_HELD_MASKS := $(HELD_MASKS)
+
+.PHONY: signoff-fast signoff-fast-eco signoff-fast-metal-eco handoff-fast fast-% fast-metal-%
+
+signoff-fast:
+	$(FAST_MAKE) signoff
+
+signoff-fast-eco:
+	$(FAST_MAKE) signoff-eco
+
+signoff-fast-metal-eco:
+	$(FAST_METAL_MAKE) signoff-eco
+
+handoff-fast:
+	$(FAST_MAKE) handoff-base handoff-eco
+	$(FAST_METAL_MAKE) handoff-metal_eco
+
+fast-metal-%:
+	$(FAST_METAL_MAKE) $*
+
+# The loop's budget by bank and every endpoint by class on a routed database, under the variant's
+# func constraints; speed-grade-figures gives them for the low-power base at 909 ps.
+.PHONY: loop-budget endpoints speed-grade-figures
+REPORT_DB = $(BUILD)/routed.odb
+loop-budget: $(REPORT_DB)
+	$(LAYOUT) flow/loop_budget.tcl > $(BUILD)/logs/loop_budget.log 2>&1 || (tail -30 $(BUILD)/logs/loop_budget.log; exit 1)
+
+endpoints: $(REPORT_DB)
+	ENDPOINT_STAGE=routed_$(ENDPOINT_PERIOD) $(LAYOUT) flow/endpoint_report.tcl > $(BUILD)/logs/endpoints.log 2>&1 \
+	  || (tail -30 $(BUILD)/logs/endpoints.log; exit 1)
+ENDPOINT_PERIOD := own
+
+speed-grade-figures:
+	$(LOWPOWER_MAKE) $(LOWPOWER)/routed.odb
+	$(LOWPOWER_MAKE) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl flow/fast.tcl" ENDPOINT_PERIOD=909 REPORT_DB= loop-budget endpoints
+
+fast-%:
+	$(FAST_MAKE) $*
+
 # RTL tests: lint, then the sign-off command's function checks on the RTL, the bench, mutants and coverage
 .PHONY: lint test model ci bench-four-state
 

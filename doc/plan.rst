@@ -689,3 +689,371 @@ Because the gate's delay is kept out of the macro's clock arrival, the loop
 keeps its reserve, which rises from 60 to 75 ps in every bank before the rule
 select: the rule select took up to 63 ps from bank 2 in release 1.2. After the
 rule select each bank keeps at least 0.
+
+1.1 GHz speed grade
+-------------------
+
+The speed grade (release 1.4) is the low-power revision with the core clock at
+909 ps. Function, outline, pins, power grid and the 24 macro clock gates stay
+as they are, and so do the port budgets in absolute time (host and device lanes
+400 ps, event stream 500 ps out and 550 ps for ready, ring 4.0 ns), because the
+block's neighbours are no faster in a faster part. The ring and scan shift stay
+at 100 MHz. The figures below were read from the low-power base's routed
+database (the layout of release 1.3) timed at 909 ps, before any layout run of
+the speed grade.
+
+Constraints
+~~~~~~~~~~~
+
+``constraints/func_fast.sdc`` is the speed grade's ``func`` mode file. It sets
+``core_period`` to 909 ps and reads the same clock, port, scan, reset and
+crossing files as ``func.sdc``, which releases 1.0 to 1.3 keep. The crossing
+bounds and the core reset's bound follow ``core_period`` and so tighten to
+909 ps. ``shift`` keeps its 10 ns. The flow reads the mode file that the
+setting ``func_constraints`` names, synthesis the one that the make variable
+``SYNTH_CONSTRAINTS`` names, and the speed grade's design description gives
+0.909 ns, so the bench and the workload run at 1.1 GHz.
+
+Where it fails first
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing of the low-power base at 909 ps (``signoff run
+signoff/bi_flow_checker_fast.toml -D build=build/lowpower --only timing``) has
+121 setup misses at the slow corner and none in hold. By path class, from the
+ends of that run:
+
+.. list-table:: Setup at 909 ps on the low-power base, sign-off's timing
+   :header-rows: 1
+
+   * - class
+     - ends under 0
+     - worst, ps
+     - worst path
+   * - snoop-filter macro reads
+     - 24
+     - -34.0
+     - table 0 ``rdata_out[33]`` to ``apply_count[18]``
+   * - crossbar and queues
+     - 87
+     - -16.7
+     - ``u_ingress.lane_header[66]`` to bank 1's queue entries
+   * - clock gate enables
+     - 1
+     - -16.1
+     - ``event_ready`` to the reporter's skid clock gate
+   * - reporter
+     - 8
+     - -8.0
+     - ``u_reporter.request[0]`` to ``request[7]``
+   * - snoop-filter counters
+     - 1
+     - -7.7
+     - ``event_pending[0]`` to ``u_record.lost_count[14]``
+   * - loop
+     - 0
+     - +49.5
+     - bank 7, ``lookup_select_memory`` to ``outcome_rule[1]``
+
+The layout tool's report of every end on its own extraction
+(``flow/endpoint_report.tcl``, which the speed grade's flow also writes at
+placement, after the tree, at global route and after routing) is more
+pessimistic by up to 16 ps and has 327 ends under 0: 278 in the queues, 25 in
+the snoop-filter reads, 9 in the counters, 9 in the reporter, 5 clock gate
+enables and one counter read. Port paths keep 56 ps or more apart from the
+ready path, the macros' inputs 21 ps, the macro gates' enables 230 ps, and hold
+is at least 9.9 ps at the fast corner in every class.
+
+Causes and fixes:
+
+- Snoop-filter reads. The table's read clock arrives at 274.7 ps, later than in
+  any bank (164 to 214 ps), and 239.8 ps of clock to output follow by the
+  macro's typical view. The read data runs through a ripple of eight full
+  adders and then through two hold buffers (60 ps) at the counter's pin, which
+  another path into the same pin needs (``read_end_from_zero[8]`` to
+  ``apply_count[18]``, +33.3 ps of hold at the fast corner with them). The
+  tables' inputs keep 105 ps. Fix: the snoop-filter tables hang one level
+  higher in the tree (``macro_clock_levels``), about 40 ps earlier, and the
+  hold delay goes onto the flop's branch (below).
+- Queues. One ingress register drives the bank select of bank 1's queue
+  entries, 62 ends in a group. Fix: repair at 909 ps, which splits the net.
+- Ready into the skid clock gate. The input budget counts from the mean
+  register clock, while the gate's own clock pin arrives earlier, so the path
+  has less than 909 - 550 ps. Fix: repair at 909 ps on that path. The budget
+  stays at 550 ps.
+- Reporter and counters: short misses, repaired at 909 ps.
+
+No class calls for a change of the RTL, so none is planned. Synthesis runs at
+909 ps (worst slack by its own estimate -75 ps, against -68 ps for the
+low-power netlist at 1.0 ns).
+
+The loop at 909 ps
+~~~~~~~~~~~~~~~~~~
+
+Each bank's worst path into its update registers, timed by the layout tool on
+its extraction (``flow/loop_budget.tcl``). Launch and capture are the clock
+arrivals at the two registers, skew is their difference, and select is the
+buffers and inverters right behind the launch register. The stages sum to the
+slack:
+
+.. list-table:: Loop budget at 909 ps, low-power base, ps
+   :header-rows: 1
+
+   * - bank
+     - launch
+     - clock to output
+     - select
+     - rule logic
+     - capture
+     - skew
+     - reconvergence
+     - setup
+     - uncertainty
+     - slack
+   * - 0
+     - 300.9
+     - 95.8
+     - 62.0
+     - 625.4
+     - 256.5
+     - 44.4
+     - 28.0
+     - 18.3
+     - 30.0
+     - 61.1
+   * - 1
+     - 303.3
+     - 77.6
+     - 40.8
+     - 672.3
+     - 254.5
+     - 48.8
+     - 19.4
+     - 21.4
+     - 30.0
+     - 37.6
+   * - 2
+     - 201.8
+     - 239.8
+     - 0.2
+     - 569.1
+     - 236.1
+     - -34.2
+     - 11.1
+     - 29.9
+     - 30.0
+     - 85.3
+   * - 3
+     - 314.0
+     - 123.2
+     - 115.1
+     - 529.8
+     - 258.9
+     - 55.2
+     - 27.2
+     - 20.1
+     - 30.0
+     - 62.8
+   * - 4
+     - 294.7
+     - 67.6
+     - 157.2
+     - 550.6
+     - 251.0
+     - 43.7
+     - 26.8
+     - 25.1
+     - 30.0
+     - 61.7
+   * - 5
+     - 295.5
+     - 107.6
+     - 66.5
+     - 621.5
+     - 251.9
+     - 43.5
+     - 26.8
+     - 16.8
+     - 30.0
+     - 49.8
+   * - 6
+     - 299.6
+     - 95.2
+     - 80.9
+     - 593.1
+     - 250.8
+     - 48.9
+     - 18.0
+     - 25.3
+     - 30.0
+     - 53.6
+   * - 7
+     - 303.1
+     - 96.3
+     - 153.8
+     - 514.9
+     - 238.4
+     - 64.8
+     - 11.1
+     - 24.6
+     - 30.0
+     - 35.6
+
+Bank 2's worst path starts at its table, the others at a lookup register. The
+skew of 44 to 65 ps comes from the tree: the lookup registers sit behind the
+lookup clock gate, whose clock pin hangs at a later leaf than the update gate's.
+Seven banks fall under the 75 ps reserve here; by sign-off's extraction bank 7
+keeps 49.5 ps, bank 1 60.0 ps, bank 5 64.8 ps and bank 6 72.8 ps, so up to
+26 ps are missing.
+
+Planned measure: repair holds the loop's ends 75 ps above the common setup
+margin. During each setup repair the loop registers' clock pins carry 75 ps
+more setup uncertainty (``loop_setup_margin``), so that sizing, SLVT and
+buffering go into the rule logic and the select until every bank shows 85 ps
+in the layout tool. The rule logic is 515 to 672 ps of LVT cells and the
+select's 44-load net has one ``BUFx4``, so these have room. The skew is left as
+it is: recovering it would move the lookup registers' clock, and hold on the
+same register groups is the block's tightest (``u_bank_3.lookup_timestamp[4]``
+to ``outcome_timestamp[4]``, +7.7 ps at the fast corner by sign-off), so any ps
+taken from the skew would need as much hold delay on those paths. It stays
+the next measure if repair falls short. The loop is not pipelined and no RTL
+changes.
+
+Clock tree
+~~~~~~~~~~
+
+The register files are clocked ahead of the flops that capture their data:
+
+.. list-table:: Read clock against the capturing flops, slow corner, low-power base at 909 ps
+   :header-rows: 1
+
+   * - register file
+     - read clock, ps
+     - capturing flops, mean late arrival, ps
+     - worst read path, ps
+   * - flow tables, banks 0 to 7
+     - 164.3 to 214.0
+     - 279.9 to 308.0
+     - +58.1 (bank 1)
+   * - reporter FIFO
+     - 250.1 to 251.1
+     - 305.1
+     - +435.0
+   * - snoop-filter table 0
+     - 274.7
+     - 307.0
+     - -37.9
+   * - snoop-filter table 1
+     - 275.1
+     - 307.7
+     - -22.0
+
+The snoop-filter tables get their clock one level above their nearest leaf's
+feed, as the reporter FIFO does, which should bring them to about 230 ps. Their
+inputs then lose as much and keep about 65 ps, and their hold improves.
+
+Hold delay is put where it is needed. Before the hold repair, every end whose
+setup path starts at a register file with under 100 ps of slack is checked at
+the fast corner, and where its hold path comes from a flop, buffers go onto the
+input pin where that path joins the setup path's cone (``flow/branch_hold.tcl``).
+For ``apply_count[18]`` that is the gate input that ``read_end_from_zero[8]``
+drives, so the 60 ps leave the macro's path. The general hold repair then finds
+these ends met. Both paths into each such pin are read out in the run record.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops, clock gates and clock buffers stay LVT. Every logic cell may become
+SLVT in synthesis and repair, which choose it by slack. Synthesis at 909 ps
+gives 4,258 SLVT cells of 60,421 (7.0%), against 3,207 at 1.0 ns, and the
+low-power base has 1.6% after layout. We expect 8 to 15% after repair, well
+under the 32% allowed, with the loop's rule logic the largest share. Standard
+cell leakage at the workload was 0.12 mW in the low-power base (1.67 mW with
+the macros'), and SLVT leaks about ten times as much as LVT at the typical
+corner, so 10% SLVT adds about 0.1 mW.
+
+Spare cells
+~~~~~~~~~~~
+
+The speed grade is a new set of masks, so its spare mix is derived from its own
+rule-select patch, with release 1.2's sites. The patch is computed by the
+all-layer ECO on a first routed base of the speed grade, and its summary gives
+the most of each function that one bank took. Each bank site holds that set
+twice, as in release 1.2, with its buffers and flops, and the ring and general
+sites keep their sets. From the low-power revision's patch the bank set would
+be INVx1 9, AND2x2 7, AND4x1 4, AND3x1 3, OR4x1 3, OA211x2 3, two each of
+NOR2x1, AO221x1, OR2x2, AO21x1, OR3x1 and NOR3x1, and one each of NAND2x1,
+OA331x1, OA21x2, OA332x1, OA33x2, AO32x1 and AO331x1. Release 1.2's set has no
+NOR3x1 and one AND2x2 and AND4x1 each, which is why release 1.3's metal-only ECO
+built those gates from other spares.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The workload runs the same cycles at 1.1 GHz, so the switching groups scale by
+1.1 and the fixed ones stay:
+
+.. list-table:: Power at 1.1 GHz, estimate from the low-power base's sign-off (release 1.3), mW
+   :header-rows: 1
+
+   * - group
+     - workload, 1.0 GHz
+     - workload, 1.1 GHz
+     - traffic window, 1.0 GHz
+     - traffic window, 1.1 GHz
+   * - macro clock pins
+     - 12.00
+     - 13.20
+     - 28.22
+     - 31.04
+   * - macro leakage and other pins
+     - 1.57
+     - 1.57
+     - 1.61
+     - 1.61
+   * - 2 mW per macro
+     - 24.00
+     - 24.00
+     - 24.00
+     - 24.00
+   * - clock tree of the logic
+     - 3.60
+     - 3.96
+     - 5.03
+     - 5.53
+   * - flops
+     - 4.95
+     - 5.45
+     - 7.63
+     - 8.39
+   * - other logic, with 10% for repair
+     - 5.30
+     - 6.41
+     - 6.80
+     - 8.23
+   * - total
+     - 51.43
+     - 54.6
+     - 73.28
+     - 78.8
+
+That leaves 10 mW under the 65 mW limit at the workload. The drop follows the
+power on the same feed points: 0.93% on each rail at the workload becomes
+about 1.0%, and 1.24% (VDD) and 1.35% (VSS) in the window become about 1.3% and
+1.5%, all within 3%.
+
+The traffic window is not a fixed span of cycles, because it starts after the
+ring transfers at 10 ns. The window configuration takes its times from the
+figures that the bench prints (``traffic_start_ns`` and ``traffic_end_ns``)
+and includes the speed grade's limits without the workload's power goal.
+
+Keeping the releases
+~~~~~~~~~~~~~~~~~~~~
+
+The speed grade has its own design description (a patch on the low-power
+copy), mode file, settings (``flow/fast.tcl``), spare file, configurations,
+build folders and make targets (``signoff-fast``, ``signoff-fast-eco``,
+``signoff-fast-metal-eco``, ``handoff-fast``, ``fast-power-window``). Every new
+setting is off in ``flow/settings.tcl``, so releases 1.0 to 1.3 build to the
+same databases. Each idea is judged at placement and global route on the
+layout tool's reports at 909 ps; sign-off runs on the layouts that look
+closed.

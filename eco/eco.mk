@@ -1,7 +1,8 @@
 # Changed sources: a revision's RTL and bench patches applied to a copy of the base files, in a folder
 # of its own. The rule select ECO's copy is build/eco/src; the low-power revision's copies are
 # build/lowpower_src/src (its RTL patch) and build/lowpower_eco_src/src (its RTL patch, then the rule
-# select's patches).
+# select's patches). The 1.1 GHz speed grade's are build/fast_src/src and build/fast_eco_src/src, the
+# low-power copies with the core clock's period at 0.909 ns in the design description.
 #
 # Two builds started together may need the same copy, so each copy's stamp and files are written under
 # a lock of their own (flock), and a build that waited for the lock finds the copy current and leaves it.
@@ -12,6 +13,9 @@ ECO_CONFIG = signoff/$(TOP)_eco.toml
 LOWPOWER_SRC_DIR := build/lowpower_src
 LOWPOWER_PATCHES := lowpower/rtl.patch
 LOWPOWER_ECO_SRC_DIR := build/lowpower_eco_src
+FAST_SRC_DIR := build/fast_src
+FAST_PATCHES := $(LOWPOWER_PATCHES) fast/design.patch
+FAST_ECO_SRC_DIR := build/fast_eco_src
 
 # the copy that the ECO revision reads; a derivative with a changed base names its own
 ECO_SRC := $(ECO_DIR)/src
@@ -68,6 +72,8 @@ endef
 $(eval $(call SOURCE_COPY,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RUNS)))
 $(eval $(call SOURCE_COPY,$(LOWPOWER_SRC_DIR),$(LOWPOWER_PATCHES),))
 $(eval $(call SOURCE_COPY,$(LOWPOWER_ECO_SRC_DIR),$(LOWPOWER_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
+$(eval $(call SOURCE_COPY,$(FAST_SRC_DIR),$(FAST_PATCHES),))
+$(eval $(call SOURCE_COPY,$(FAST_ECO_SRC_DIR),$(FAST_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
 
 eco-src: $(ECO_SRC)/design.json
 

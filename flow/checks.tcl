@@ -1,5 +1,17 @@
 # Checks that stop the flow
 
+# Setup uncertainty on the loop's capture registers raised by margin ps, so that repair keeps the
+# loop's reserve; a margin of 0 gives them the clock's own again.
+proc set_loop_margin {margin} {
+  set pins [get_pins -of_objects [get_cells {u_bank_*.update_entry* u_bank_*.outcome_*}] -filter "is_clock == 1"]
+  if {![llength $pins]} { error "no loop registers found" }
+  if {$margin > 0} {
+    set_clock_uncertainty -setup [expr {$::core_setup_uncertainty + $margin}] $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+}
+
 # Reads an SDC file and fails on any warning, such as a name that matches nothing.
 proc read_constraints {file} {
   utl::teeStringBegin

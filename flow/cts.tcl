@@ -7,7 +7,7 @@ source flow/checks.tcl
 
 read_db $out/placed.odb
 source flow/wires.tcl
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 set block [ord::get_db_block]
 
 # macros off the clock before the tree
@@ -169,15 +169,21 @@ source flow/scan_reorder.tcl
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 estimate_parasitics -placement
 report_clock_skew -setup > $out/reports/cts_skew.rpt
 report_clock_skew -hold >> $out/reports/cts_skew.rpt
 
 # setup, hold at the fast corner, and setup again where the hold buffers took slack
+if {$loop_setup_margin > 0} { set_loop_margin $loop_setup_margin }
 repair_timing -setup -setup_margin $setup_margin
+if {$branch_hold} {
+  set branch_estimate -placement
+  source flow/branch_hold.tcl
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $setup_margin
+if {$loop_setup_margin > 0} { set_loop_margin 0 }
 detailed_placement
 check_placement -verbose
 check_macros

@@ -12,7 +12,7 @@ source flow/checks.tcl
 read_db $base/routed.odb
 source flow/wires.tcl
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

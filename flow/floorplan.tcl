@@ -13,7 +13,7 @@ source flow/checks.tcl
 
 read_verilog $out/synth/bi_flow_checker.v
 link_design bi_flow_checker
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 
 source flow/scan_swap.tcl
 if {$spare_sites_file ne ""} { source flow/spare_cells.tcl }

@@ -6,7 +6,7 @@ HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-base handoff-eco handoff-recheck
 
-handoff: handoff-base handoff-eco handoff-compact handoff-lowpower
+handoff: handoff-base handoff-eco handoff-compact handoff-lowpower handoff-fast
 
 # A stamp holds the checksums of its inputs and is rewritten only when they change, so a view is
 # made again on new content and not on a new file time alone.

@@ -16,7 +16,11 @@ set top [[ord::get_db_block] getName]
 # before the constraints are read.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+if {$mode eq "func"} {
+  read_constraints $func_constraints
+} else {
+  read_constraints constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 
 write_sdc -digits 6 $views/${top}_$mode.sdc

@@ -7,7 +7,7 @@ source flow/checks.tcl
 
 read_db $out/floorplan.odb
 source flow/wires.tcl
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 
 global_placement -timing_driven -density $place_density
 
@@ -113,7 +113,9 @@ if {$keep_port_buffers} {
 }
 
 repair_design
+if {$loop_setup_margin > 0} { set_loop_margin $loop_setup_margin }
 repair_timing -setup
+if {$loop_setup_margin > 0} { set_loop_margin 0 }
 detailed_placement
 global_connect
 

@@ -8,7 +8,7 @@ source flow/checks.tcl
 read_db $out/cts.odb
 source flow/wires.tcl
 set ::clock_tree_built 1
-read_constraints constraints/func.sdc
+read_constraints $func_constraints
 set_propagated_clock [all_clocks]
 
 # global route, judged before any detailed routing
@@ -24,8 +24,14 @@ if {$macro_clock_gates} { source flow/macro_gate_report.tcl }
 # repair on the global routes, rerouting only what it touched
 global_route -start_incremental
 repair_design
+if {$loop_setup_margin > 0} { set_loop_margin $loop_setup_margin }
 repair_timing -setup -setup_margin $setup_margin
+if {$branch_hold} {
+  set branch_estimate -global_routing
+  source flow/branch_hold.tcl
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {$loop_setup_margin > 0} { set_loop_margin 0 }
 
 # Scan inputs get a wider hold margin than the other ends, because their links end most of the
 # worst hold paths at the fast corner and have setup to spare. The other ends are taken out of hold

@@ -1,5 +1,8 @@
 # Flow settings by stage
 
+# constraints of mode func, which a speed grade names for its own period
+set func_constraints constraints/func.sdc
+
 # kit
 set platform $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
@@ -71,6 +74,16 @@ set macro_clock_gates 0
 # A gate drives one macro clock pin of 25 fF. The ICGx1 of the netlist would give that pin about 200 ps
 # of slew at the typical corner, and an ICGx5 gives 46 ps and about the delay of the buffer it replaces.
 set macro_clock_gate_cell ICGx5_ASAP7_75t_L
+# extra setup margin that repair keeps on the loop's ends, in ps (0: the loop gets the common margin)
+set loop_setup_margin 0
+# hold delay on the flop branch of ends whose setup comes from a register file, not at their pins
+set branch_hold 0
+set branch_hold_setup 100
+set branch_hold_rounds 4
+set branch_hold_buffer BUFx2_ASAP7_75t_L
+
+# reports of every endpoint by class and of the macros' capturing flops at each stage
+set speed_reports 0
 
 # routing
 set route_adjustments {M2-M7 0.25}

@@ -74,3 +74,8 @@ puts $size_report [format "cells %d, LVT %d, SLVT %d (%.1f%%), taps %d, macros %
 puts $size_report [format "utilization %.1f%% of the core, cells, taps and macros" \
   [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]]
 close $size_report
+
+if {$speed_reports} {
+  source flow/endpoint_classes.tcl
+  source flow/macro_capture_report.tcl
+}

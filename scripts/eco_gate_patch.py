@@ -167,6 +167,7 @@ def main():
             if pin not in outputs[master]:
                 loads[net].append(name)
     by_unit = collections.Counter()
+    by_unit_function = collections.defaultdict(collections.Counter)
     for name in added:
         unit, seen, front = "none", {name}, [name]
         while front and unit == "none":
@@ -183,11 +184,22 @@ def main():
                             following.append(load)
             front = following
         by_unit[unit] += 1
+        by_unit_function[unit][changed[name][0].rsplit("_ASAP7", 1)[0]] += 1
+    # the most of each function that any one bank took, the measure of a bank's spare set
+    most_in_bank = collections.Counter()
+    for unit, functions in by_unit_function.items():
+        if unit.startswith("u_bank_"):
+            for function, count in functions.items():
+                most_in_bank[function] = max(most_in_bank[function], count)
     summary = [
         f"cells added {len(added)}, cells removed {len(removed)}, pins of staying cells moved {moved}, "
         f"pins of added cells connected {connections}",
         "added by master: " + ", ".join(f"{master} {count}" for master, count in by_master.most_common()),
         "added by the unit that they feed: " + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items())),
+        "most in one bank by function: " + " ".join(f"{function} {count}" for function, count in most_in_bank.most_common()),
+        "outside the banks by function: " + "; ".join(
+            f"{unit} " + " ".join(f"{function} {count}" for function, count in functions.most_common())
+            for unit, functions in sorted(by_unit_function.items()) if not unit.startswith("u_bank_")),
     ]
     open(arguments.summary, "w").write("\n".join(summary) + "\n")
     print("\n".join(summary))

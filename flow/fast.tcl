@@ -1,0 +1,15 @@
+# 1.1 GHz speed grade: the low-power settings, read before, with these changes
+
+# constraints
+set func_constraints constraints/func_fast.sdc
+
+# clock tree and repair
+# The snoop-filter tables hang a level higher, so that their read clock comes about 40 ps earlier:
+# at 909 ps their reads miss by up to 38 ps, while their inputs keep 105 ps.
+set macro_clock_levels {u_bank_* 4 u_reporter* 3 u_snoop_filter* 3}
+# Repair keeps the loop 75 ps above the common margin, the reserve for the rule select.
+set loop_setup_margin 75
+set branch_hold 1
+
+# reports
+set speed_reports 1
