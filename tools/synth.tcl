@@ -29,7 +29,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top bi_flow_checker $sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_CONSTRAINTS)
 
 synthesize -stages $out_dir/stages
 

@@ -2,8 +2,10 @@
 
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# synthesis; the run record turns a constraint that fails into a failed run
-SYNTHESIZE = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl $(BUILD)/synth $(RTL) \
+# synthesis; the run record turns a constraint that fails into a failed run. A speed grade names its
+# own func constraints.
+SYNTH_CONSTRAINTS := constraints/func.sdc
+SYNTHESIZE = SYNTH_CONSTRAINTS=$(SYNTH_CONSTRAINTS) gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl $(BUILD)/synth $(RTL) \
   > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; exit 1)
 
 # layout: one Tcl script of the flow, with its log
