@@ -48,11 +48,11 @@ $(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(SYNTHESIZE)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/grid.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/grid.tcl
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spare_place.tcl flow/compact_spares.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spare_place.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
 	$(LAYOUT) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
 
 # The tree and both modes' repairs run in two sessions, func first, because one session reads one
@@ -435,12 +435,12 @@ model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
 # Everything CI runs, in two lanes side by side. The RTL lane: the base's function checks, the
-# random-start run and the ECO's function checks, then the low-power RTL's bench, whose only change
-# is the register files' clock gates (mutants and coverage of the shared RTL come from the base and ECO
-# runs), and the low-power ECO's copy with both patches, linted. The layout lane: the flow through
-# placement with its checks for the base, and for the low-power revision, whose settings are the
-# compact derivative's with its own, which act only at the tree; that covers the compact flow up to
-# placement as well.
+# random-start run and the ECO's function checks, then the low-power RTL's bench at 1.0 and 1.1 GHz,
+# whose only change is the register files' clock gates (mutants and coverage of the shared RTL come
+# from the base and ECO runs), and the ECO copies with both patches, linted. The layout lane: the flow
+# through placement with its checks for the base, and for the speed grade, whose settings are the
+# compact derivative's with the low-power revision's, which act only at the tree, and its own; that
+# covers the compact and low-power flows up to placement as well, at 909 ps.
 .PHONY: ci-rtl ci-layout
 ci:
 	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-rtl ci-layout
@@ -450,7 +450,8 @@ ci-rtl:
 	$(MAKE) bench-random-start
 	$(MAKE) eco-test
 	$(LOWPOWER_MAKE) test-bench eco-lint
+	$(FAST_MAKE) test-bench eco-lint
 
 ci-layout:
 	$(MAKE) ci-flow
-	$(LOWPOWER_MAKE) ci-flow
+	$(FAST_MAKE) ci-flow

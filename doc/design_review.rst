@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. A second review of the plan added cases C1 to C5. The review of the
 low-power revision's plan (section "Macro clock gating" of the plan) found P1
-to P5. Each row gives the
+to P5, and the review of the 1.1 GHz speed grade's plan (section "1.1 GHz speed
+grade") F1 to F5. Each row gives the
 failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (see the verification plan).
 
@@ -202,3 +203,64 @@ it. Bench runs are named by their plusargs (see the verification plan).
        leakage as a column.
      - the power record's breakdown (``scripts/power_table.py``, which fails
        when the groups miss the run's ``power_mw``)
+   * - F1
+     - ``constraints/func.sdc`` sets a 1000 ps core period and releases 1.0 to
+       1.3 share it. Left alone, the speed grade closes at 1.0 GHz and fails
+       the locked 0.909 ns and the power check (bench at 0.909 ns against a
+       1.0 ns SDC). Edited, the released benches run at 1.0 ns against a
+       0.909 ns SDC.
+     - high
+     - The speed grade has its own mode file, ``constraints/func_fast.sdc``
+       (909 ps), over the shared clock, port, reset and crossing files, named
+       by its configurations, its flow settings and its synthesis. Shift stays
+       at 10 ns, and the crossing and reset bounds tighten with the period.
+     - sign-off of ``make signoff-fast`` (clock periods, bench period,
+       power), and the byte-identical rebuilds of the released configurations
+   * - F2
+     - Bank 7's launch clock arrives at 303.2 ps, the data takes 765.1 ps and
+       the capture clock arrives at 238.4 ps with 11.1 ps of reconvergence
+       credit. A budget of the launch side alone overstates the path by the
+       53.7 ps of skew. At 0.909 ns seven of the eight banks fall under 75 ps.
+     - high
+     - The budget by bank lists capture arrival and reconvergence credit,
+       with the skew on its own line (``make speed-grade-figures``). Repair
+       holds the loop 75 ps over the common margin. The skew is left, because
+       the same register groups carry the block's tightest hold.
+     - the loop table by bank before and after both ECOs, the targets
+       check's 75 ps reserve on ``make signoff-fast``, and fast-corner hold
+       by sign-off
+   * - F3
+     - The worst path (table 0 read to ``apply_count[18]``) ends through two
+       hold buffers of 60 ps, which the flop path ``read_end_from_zero[8]`` to
+       the same pin needs. Retiming the clocks alone frees none of them.
+     - medium
+     - Hold delay goes on the flop's branch, before the gate input where the
+       hold path joins the macro path's cone (``flow/branch_hold.tcl``), and
+       the snoop-filter tables are clocked a level earlier, judged on their
+       own.
+     - the snoop-filter class's worst path read out before and after, with
+       the fast-corner hold of both paths into the pin (run record of the
+       speed grade)
+   * - F4
+     - The traffic window starts after the ring transfers at 10 ns, so release
+       1.3's 254 to 3,254 ns scaled by 0.909 starts early and ends before the
+       traffic does. The window draws about 78 mW, so a configuration with the
+       speed grade's limits fails their 65 mW goal, and one with the compact
+       limits judges a 1.0 ns period.
+     - medium
+     - The window is given by the figures that the bench prints
+       (``traffic_start_ns``, ``traffic_end_ns``), and its configuration
+       includes the speed grade's limits without the workload's power goal.
+     - ``make fast-power-window``: power and drop at most 3% per rail
+   * - F5
+     - The routed reports list three ends per group, so the plan named only
+       the snoop-filter path and the loop. About 120 ends lie within 91 ps at
+       1.0 GHz, among them ``event_ready`` into the reporter's skid clock gate
+       at its absolute 550 ps budget, bank 1's queue entries from
+       ``lane_header[66]`` and the reporter's request registers.
+     - high
+     - Every end is reported by class at 909 ps (``flow/endpoint_classes.tcl``)
+       at each stage of the speed grade, and the ready path has its own cause
+       and fix with its budget unchanged.
+     - the placed, global-route and routed class reports, and the sign-off's
+       slack and port checks on ``make signoff-fast``

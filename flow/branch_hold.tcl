@@ -10,7 +10,7 @@ proc path_pins {path} {
 }
 
 set branch_ends {}
-set macros [get_cells -filter "is_macro == 1" *]
+set macros [get_cells [lmap inst [[ord::get_db_block] getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]]
 foreach path [find_timing_paths -from $macros -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1] {
   if {[get_property $path slack] < $branch_hold_setup} {
     lappend branch_ends [get_property $path endpoint]

@@ -15,3 +15,4 @@ set_propagated_clock [all_clocks]
 set stage $::env(ENDPOINT_STAGE)
 source flow/endpoint_classes.tcl
 source flow/macro_capture_report.tcl
+source flow/branch_report.tcl

@@ -3,6 +3,9 @@
 # constraints
 set func_constraints constraints/func_fast.sdc
 
+# spare cells, by site
+set spare_sites_file flow/fast_spares.tcl
+
 # clock tree and repair
 # The snoop-filter tables hang a level higher, so that their read clock comes about 40 ps earlier:
 # at 909 ps their reads miss by up to 38 ps, while their inputs keep 105 ps.

@@ -78,4 +78,5 @@ close $size_report
 if {$speed_reports} {
   source flow/endpoint_classes.tcl
   source flow/macro_capture_report.tcl
+  source flow/branch_report.tcl
 }
