@@ -16,3 +16,8 @@ set branch_hold 1
 
 # reports
 set speed_reports 1
+
+# spare fallbacks
+# Synthesis at 909 ps gives the rule select's patch one SLVT gate, and every spare is LVT, so that
+# gate takes an LVT spare of its function; the loop check at the end of the ECO judges the delay.
+set spare_fallbacks [concat $spare_fallbacks {OR2x2_ASAP7_75t_SL {OR2x2_ASAP7_75t_L {A A B B}}}]

@@ -680,7 +680,10 @@ foreach name [dict keys $touched_nets] {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set spare [spare_buffer $site $x $y]
+    # a site whose buffers are all in use lends the nearest free one of another site
+    if {[catch {spare_buffer $site $x $y} spare]} {
+      set spare [spare_buffer "" $x $y]
+    }
     buffer_loads $net $loads $spare
     dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [$spare findITerm A]
   }
