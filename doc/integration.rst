@@ -98,6 +98,67 @@ enables meet their gates with 321 ps or more of setup at the slow corner and
 113 ps or more of hold at the fast corner (macro gate report of the routed
 low-power base, commit ``86f2ab2``).
 
+1.1 GHz speed grade
+-------------------
+
+Release 1.4 adds a 1.1 GHz speed grade of the low-power revision, with its
+ECO revisions: the same function, outline, pins, pin order, power grid, feed
+points and macro clock gates, built and timed with the core clock at 909 ps.
+Its build folders are ``build/fast``, ``build/fast_eco`` (the rule select by
+the all-layer ECO) and ``build/fast_metal_eco`` (the rule select on the
+speed grade's own spares, metal and via layers only), and its views are in
+``build/handoff/fast``. Its spare cells sit on release 1.2's sites with a mix
+of its own, so its metal-only ECO is a change of its own masks.
+
+To run the part at 1.1 GHz, the chip must:
+
+- drive ``core_clk`` at 909 ps and time the block with
+  ``bi_flow_checker_func.sdc`` of ``build/handoff/fast``, or with
+  ``constraints/func_fast.sdc``, and the speed grade's Liberty views, not
+  those of another revision;
+- keep the port budgets in absolute time: the host and device lanes arrive
+  within 400 ps of the core clock edge, ``event_ready`` within 550 ps, and the
+  block gives ``event_valid`` and ``event_data`` 500 ps (409 ps of the 909 ps
+  cycle are the block's own); the ring's 4.0 ns and the scan ports stay;
+- keep ``ring_clk`` and the scan shift clock at 100 MHz, with ``shift``
+  unchanged;
+- bound the crossings between ``core_clk`` and ``ring_clk`` and the core
+  reset's wire to 909 ps, as the speed grade's SDC does;
+- allow the power and drop below.
+
+.. list-table:: Speed grade at 1.1 GHz against the low-power revision at 1.0 GHz
+   :header-rows: 1
+
+   * - figure
+     - low-power, 1.0 GHz (release 1.3)
+     - speed grade, 1.1 GHz
+   * - core clock mean arrival at the port registers, slow corner
+     - 296.3 ps
+     - 280.0 ps
+   * - port register skew, ``core_clk`` slow
+     - 17.0 ps
+     - 16.3 ps
+   * - power at the workload
+     - 51.4 mW
+     - 53.1 mW
+   * - drop at the workload, VDD and VSS
+     - 0.93%, 0.93%
+     - 1.06%, 0.98%
+   * - power over the traffic window
+     - 73.3 mW
+     - 78.0 mW (254 to 2,984 ns)
+   * - drop over the traffic window, VDD and VSS
+     - 1.24%, 1.35%
+     - 1.31%, 1.43%
+
+The speed grade's figures come from its record run (``make signoff-fast``,
+commit ``c7d92f3``) and its traffic window configuration
+(``make fast-power-window``). The register files' read clocks arrive at 177
+to 194 ps (flow tables), 249 to 251 ps (reporter FIFO) and 230 ps
+(snoop-filter tables) at the slow corner, against 264 to 295 ps at the flops
+that capture their data. The macro gates' enables keep 194 ps of setup at
+the slow corner and 132 ps of hold at the fast corner.
+
 Hand-off views
 --------------
 
