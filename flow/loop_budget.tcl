@@ -36,8 +36,8 @@ proc figure {text label} {
 set period [get_property [get_clocks core_clk] period]
 set report [open $out/reports/loop_budget_[format %.0f $period].rpt w]
 puts $report [format "# loop budget at the slow corner, core_clk period %.1f ps, in ps" $period]
-puts $report [format "%-4s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %6s  %s" bank launch clk_q select rule capture \
-  skew crpr setup uncert slack check select_cells startpoint]
+puts $report [format "%-4s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %8s %6s %6s %6s  %s" bank launch clk_q select rule capture \
+  skew crpr setup uncert slack check select_cells cells slvt startpoint]
 for {set bank 0} {$bank < 8} {incr bank} {
   set s4 [get_cells "u_bank_$bank.update_entry* u_bank_$bank.outcome_*"]
   utl::teeStringBegin
@@ -70,6 +70,14 @@ for {set bank 0} {$bank < 8} {incr bank} {
     incr select_cells
   }
   set select_input [lindex $points [expr {$launch_index + 2 + 2 * $select_cells}] 3]
+
+  # cells of the data path and how many of them are SLVT
+  set path_cells 0
+  set slvt_cells 0
+  for {set index [expr {$launch_index + 2}]} {$index < $data_index} {incr index 2} {
+    incr path_cells
+    if {[string match *_SL [lindex $points $index 1]]} { incr slvt_cells }
+  }
   if {$select_input eq ""} { set select_input $select_end }
 
   set capture [expr {[lindex $points $capture_index 3] - $period}]
@@ -80,9 +88,9 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set select [expr {$select_input - $output}]
   set rule [expr {$arrival - $select_input}]
   set check [expr {$period + $capture + $uncertainty + $crpr + $setup - $arrival}]
-  puts $report [format "%-4d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d  %s" $bank \
+  puts $report [format "%-4d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d %6d %6d  %s" $bank \
     $launch [expr {$output - $launch}] $select $rule $capture [expr {$launch - $capture}] $crpr [expr {-$setup}] \
-    [expr {-$uncertainty}] $slack $check $select_cells $start]
+    [expr {-$uncertainty}] $slack $check $select_cells $path_cells $slvt_cells $start]
   if {abs($check - $slack) > 0.1} {
     error "bank $bank: the stages sum to $check ps, the report gives $slack ps"
   }
