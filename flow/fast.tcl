@@ -21,3 +21,9 @@ set speed_reports 1
 # Synthesis at 909 ps gives the rule select's patch one SLVT gate, and every spare is LVT, so that
 # gate takes an LVT spare of its function; the loop check at the end of the ECO judges the delay.
 set spare_fallbacks [concat $spare_fallbacks {OR2x2_ASAP7_75t_SL {OR2x2_ASAP7_75t_L {A A B B}}}]
+
+# metal-only ECO
+# The rule select after its synchronizer reaches ten sites. With one spare BUFx2 for the east side,
+# its wires to banks 2, 3, 6 and 7 gave 350 ps of slew at the far buffers, against 320 allowed, so
+# the driver's buffers serve a quadrant each.
+set eco_fanout_quadrants 1

@@ -685,7 +685,11 @@ foreach name [dict keys $touched_nets] {
       set spare [spare_buffer "" $x $y]
     }
     buffer_loads $net $loads $spare
-    dict lappend sides [expr {$x < $driver_x ? "west" : "east"}] [$spare findITerm A]
+    set side [expr {$x < $driver_x ? "west" : "east"}]
+    if {$eco_fanout_quadrants} {
+      set side [expr {$y < $driver_y ? "south" : "north"}]-$side
+    }
+    dict lappend sides $side [$spare findITerm A]
   }
   set driver_site [site_of $driver_x $driver_y]
   dict for {side inputs} $sides {

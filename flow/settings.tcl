@@ -92,5 +92,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # metal-only ECO
 # a changed net keeps the wire that still joins its kept pins, and only its new connections are routed
 set eco_keep_wires 0
+# a spare-driven net with loads at many sites gets one spare buffer at the driver for each side,
+# west and east, or for each quadrant
+set eco_fanout_quadrants 0
 # gate forms built from spares of other functions where a gate's own spares have run out (none here)
 set spare_fallbacks {}

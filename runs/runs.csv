@@ -36,3 +36,7 @@ release runs of all five configurations,2026-12-23,358bbfb,signed off (release 1
 "low-power all-layer ECO, signed off",2026-12-23,c72ca92,signed off (low-power ECO),57.0,0,7.9,0,0,,71948,lowpower.rst
 "low-power metal-only ECO, signed off",2026-12-23,c72ca92,signed off (low-power metal-only ECO),57.0,0,7.8,0,0,11025,71765,lowpower.rst
 release runs of the three low-power configurations,2026-12-23,df577f7,signed off (release 1.3),57.0,0,7.7,0,0,11025,71765,release_1.3.rst
+"speed grade at 909 ps, run 1 (release 1.2 spare mix, trial)",2026-12-24,22f5347,routed (layout tool),26.7,0,10.3,0,0,,71669,fast.rst
+"speed grade at 909 ps, run 2 (own spare mix)",2026-12-24,9337a2c,routed (layout tool),31.1,0,8.2,0,0,,71987,fast.rst
+"speed grade base, signed off",2026-12-24,c7d92f3,signed off (speed grade base),23.0,0,7.6,0,0,11042,71987,fast.rst
+"speed grade all-layer ECO, not signed off (locked bench test open)",2026-12-24,73f5b98,sign-off with open items (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast.rst
