@@ -1,5 +1,3 @@
-.. Written by scripts/gds_layer_diff.py from build/fast/bi_flow_checker.gds and build/fast_metal_eco/bi_flow_checker.gds during make signoff-fast-metal-eco; do not edit.
-
 .. Written by scripts/gds_layer_diff.py from build/fast/bi_flow_checker.gds and build/fast_metal_eco/bi_flow_checker.gds; do not edit.
 
 .. list-table::

@@ -30,6 +30,28 @@ compact base has it, the rule select built from spare cells.*
 *The low-power revision of the compact derivative: the compact outline, pins
 and spares, with each register file's two clock gates beside its clock pins.*
 
+![Routed layout of the 1.1 GHz speed grade](doc/layout_fast.png)
+
+*The 1.1 GHz speed grade of the low-power revision: the same outline, pins
+and macro clock gates, with its own spare mix, laid out at 909 ps.*
+
+**Release 1.4.** Release 1.4 adds a 1.1 GHz speed grade of the low-power
+revision (plan, section "1.1 GHz speed grade"): the same function, outline,
+pins, power grid and macro clock gates, with the core clock at 909 ps, the
+port budgets at their absolute values and its own spare mix. Its base was
+signed off on commit `c7d92f3` (SIGNOFF PASS, setup +23.0 ps at 909 ps, 53.1
+mW at the workload, 78.0 mW at the sustained rate), with the project's own
+checks and the equivalence tool's proof passing (`runs/fast.rst`). Its two
+ECO revisions are not signed off: at 909 ps the locked ECO bench's
+`test=rule_select_all` stops on its own precondition (a header still in the
+reference model's bank 4 queue when the test checks that bank's slot before
+its trace), so their bench, coverage, mutant and gate-level runs of that test
+stand in `signoff/pending`. Every other check of both ECOs passes, and both
+are proved equal to the changed RTL. RELEASE_RUNS_14
+Releases 1.0 to 1.3 are unchanged: their eight configurations rebuild from
+this checkout to routed DEFs and GDS byte-identical to release 1.3's
+(`runs/release_1.4.rst`).
+
 **Release 1.3.** Release 1.3 adds a low-power revision of the compact
 derivative, in which each register file's read and write clocks are gated by
 the macro's own read and write enables (plan, section "Macro clock gating").
@@ -167,6 +189,33 @@ checks on the same base.
 | equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool on the routed netlist) | proved against the changed RTL (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make lowpower-eco-equivalence` |
 | coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | 99.46%, 97.20%; 30 of 30, 20 of 20 | the same as the all-layer ECO | sign-off |
 
+Release 1.4's speed grade at 909 ps, from its record runs (`runs/fast.rst`):
+the base on commit `c7d92f3`, the all-layer ECO on `73f5b98`, and the
+metal-only ECO on `METAL_COMMIT`, on that base. Power and drop at the
+sustained rate come from its traffic window configuration on the same base.
+
+| target | specification | speed grade base | speed grade all-layer ECO | speed grade metal-only ECO | source |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | PASS | not signed off: 25 checks pass, bench, coverage, mutants and gate-level runs of `test=rule_select_all` pending (locked bench, see above) | METAL_VERDICT_README | sign-off |
+| core clock, setup at SS with 5% OCV | 1.1 GHz (0.909 ns), 30 ps uncertainty | +23.0 ps | +23.0 ps | METAL_SETUP | sign-off |
+| hold at FF and SS | 10 ps uncertainty | +7.6 ps (FF), +25.2 ps (SS) | +7.7 ps (FF) | METAL_HOLD | sign-off |
+| ring clock and scan shift, setup | 100 MHz | +5.10 ns (`shift`, SS) | | | sign-off |
+| port budgets | 400 ps lanes, 550 ps ready, 500 ps event out, 4.0 ns ring, absolute | met; the worst path is `event_ready` to the reporter, +23.0 ps | met | met | sign-off |
+| loop setup slack at SS | at least 75 ps before the rule select, at least 0 after it | +126.5 ps by the layout tool (bank 7), +146.3 ps by sign-off | +100.5 ps (bank 0) | +22.6 ps (bank 7) | targets check, `runs/fast_loop.rst` |
+| sustained rate, header to verdict | 4 headers per cycle, at most 7 cycles | 4.00, 7 at 1.1 GHz | 4.00, 7 | 4.00, 7 | sign-off |
+| power at the workload | at most 65 mW, 2 mW per macro | 53.1 mW | 53.1 mW | METAL_POWER | sign-off |
+| power at the sustained rate | (measured) | 78.0 mW over the traffic window | | | sign-off, window configuration |
+| static IR drop | 3% per rail, 2 mW per macro | 1.06% VDD, 0.98% VSS at the workload; 1.31% and 1.43% at the sustained rate | 1.06%, 0.99% | METAL_DROP | sign-off |
+| cells | about 50,000 planned, at most 100,000 | 60,409 synthesized, 71,987 placed | 72,170 placed | METAL_CELLS | sign-off, targets check |
+| ECO cells added, resized, moved | at most 400 in all; 0 for the metal-only ECO | | 219, 0, 0 | METAL_ECO_CELLS | frozen check, targets check |
+| outline | 171.666 x 115.56 um, at most 20,698 um2 | 68.7% starting utilization with spares and gates, 19,838 um2 | the same outline | the same outline | targets check, goals |
+| SLVT share | at most 32% of cells | 1.2% | 1.2% | METAL_SLVT | targets check |
+| clock gating | clock gating | 86.8% of 13,959 flops; 24 of 24 register-file clock pins gated | | | targets check |
+| full scan | full scan, 16 chains | 13,955 of 13,959 | | | targets check, scan shift |
+| port register skew, insertion delay | 30 ps, 400 ps | 16.3 ps, 280.0 ps | 16.3 ps, 280.1 ps | METAL_SKEW | targets check |
+| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool on the routed netlist) | proved against the changed RTL (sign-off and the equivalence tool) | METAL_EQUIV | sign-off, `make fast-eco-equivalence` |
+| coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | open (see above); the ECO's RTL has its figures at 1.0 GHz in release 1.3 | open | sign-off |
+
 The compact derivative's starting utilization is its own figure, 68.5%, and
 not the specification's 56%: the derivative exists to put the same block in
 less area. With the spares of release 1.2 it is 69.0%, which the targets
@@ -178,11 +227,35 @@ the specification's 2 mW to each macro's Liberty power.
 
 ## Closed and open
 
-Closed: the configurations sign off, every ECO netlist is proved equal to
-the changed RTL, `make handoff` builds the views of all eight, and every
-layout ECO stays within its cells with macros, pins, power grid and clock
-tree unchanged. Nothing stands in `signoff/pending`. For release 1.3 in
-particular:
+Closed: the configurations of releases 1.0 to 1.3 and the speed grade's
+base sign off, every ECO netlist is proved equal to the changed RTL, `make
+handoff` builds the views of all eleven, and every layout ECO stays within
+its cells with macros, pins, power grid and clock tree unchanged. For release
+1.4 in particular:
+
+- The speed grade meets 909 ps at the slow corner (+23.0 ps by sign-off) with
+  every port budget at its absolute value, and its loop keeps 126.5 ps or
+  more in every bank by the layout tool before the rule select and stays
+  positive after both ECOs (`runs/fast.rst`, `runs/fast_loop.rst`).
+- It draws 53.1 mW at the workload and 78.0 mW at the sustained rate, with
+  at most 1.43% drop (`runs/fast_power.rst`). SLVT is 1.2% of its cells.
+- ECO targets start from a fresh clone with no `build` folder, and two ECO
+  targets started together pass (`runs/release_1.4.rst`).
+
+Open in release 1.4:
+
+- The speed grade's two ECO revisions are not signed off. At 909 ps the
+  locked ECO bench's `test=rule_select_all` stops on its own precondition
+  before a trace: the reference model still holds a header in bank 4's queue
+  when the rule-select sweep checks that bank's slot. The model and the
+  scoreboard report no error, and the run passes at 1.0 ns on the same RTL.
+  The bench, coverage, mutant and gate-level runs of that test stand in
+  `signoff/pending` for both ECO configurations until the locked bench is
+  changed by its owner, and their release runs cannot pass until then.
+- The launch-to-capture skew of the loop (33 to 51 ps by bank) is left in
+  the tree. Repair gave the reserve without it.
+
+For release 1.3 in particular:
 
 - The register files' 24 clock pins are gated by their accesses, and the
   power at the workload falls from 103.9 to 51.4 mW, under the 65 mW limit.
@@ -279,15 +352,18 @@ cannot name, are compared with the base by `scripts/check_frozen.py`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side. The RTL lane: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, the low-power RTL's bench, and the low-power ECO's source copy linted. The layout lane: the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and for the low-power revision, whose settings are the compact derivative's with its own (which act only at the tree), so it covers the compact flow through placement too. Mutants and coverage of the RTL that the revisions share come from the base and ECO runs. The compact derivative's own pass through placement is no longer run, since the low-power pass runs the same scripts and settings |
+| `make ci` | the test command, in two lanes side by side. The RTL lane: lint, the sign-off command's function checks on the base, a bench run from random register values, the ECO revision's function checks, the low-power RTL's bench at 1.0 GHz and at 1.1 GHz, and the low-power and speed-grade ECO source copies linted. The layout lane: the flow through placement with equivalence, the early sign-off run and the floorplan check, for release 1.0's outline and for the 1.1 GHz speed grade, whose settings are the compact derivative's with the low-power revision's (which act only at the tree) and its own, so it covers the compact and low-power flows through placement too, at 909 ps. Mutants and coverage of the RTL that the revisions share come from the base and ECO runs |
 | `make signoff` | the base revision from a clean checkout to GDS, its whole sign-off run and the project's own checks |
 | `make signoff-eco` | the base and the ECO revision rebuilt, the ECO's whole sign-off run, the equivalence proof of the ECO netlist against the changed RTL, the macro and grid check, and the own checks on the ECO database |
 | `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-metal-eco` | the same for the compact derivative's three revisions, in `build/compact`, `build/compact_eco` and `build/compact_metal_eco`; the metal-only one also compares its GDS with the base's by layer |
 | `make signoff-lowpower`, `make signoff-lowpower-eco`, `make signoff-lowpower-metal-eco` | the same for the low-power revision's three revisions, in `build/lowpower`, `build/lowpower_eco` and `build/lowpower_metal_eco`; the metal-only one compares its GDS with the low-power base's by layer |
-| `make compact-power-window`, `make lowpower-power-window` | the sign-off's power and drop checks at the sustained rate, over the workload's traffic window, for the compact base and the low-power base |
-| `make handoff` | the hand-off views of all eight configurations (`handoff-base`, `handoff-eco`, `handoff-compact`, `handoff-lowpower`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff`, `build/handoff/compact` and `build/handoff/lowpower` |
+| `make signoff-fast`, `make signoff-fast-eco`, `make signoff-fast-metal-eco` | the same for the 1.1 GHz speed grade's three revisions, in `build/fast`, `build/fast_eco` and `build/fast_metal_eco`, timed at 909 ps (`constraints/func_fast.sdc`); the metal-only one compares its GDS with the speed grade's base by layer |
+| `make compact-power-window`, `make lowpower-power-window`, `make fast-power-window` | the sign-off's power and drop checks at the sustained rate, over the workload's traffic window, for the compact base, the low-power base and the speed grade's base |
+| `make speed-grade-figures`, `make fast-loop-budget` | the loop's budget by bank and every endpoint by class, for the low-power base timed at 909 ps and for the speed grade's base |
+| `make handoff` | the hand-off views of all eleven configurations (`handoff-base`, `handoff-eco`, `handoff-compact`, `handoff-lowpower`, `handoff-fast`): GDS, LEF, Liberty at three corners, netlists with and without supplies, SPEF, and the SDC of each mode, into `build/handoff`, `build/handoff/compact`, `build/handoff/lowpower` and `build/handoff/fast` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | one stage of the base revision each, with its database and DEF in `build/flow` |
 | `make lowpower-STAGE`, `lowpower-metal-STAGE` | the same for the low-power revision (`flow/compact.tcl`, then `flow/lowpower.tcl`) and its metal-only ECO |
+| `make fast-STAGE`, `fast-metal-STAGE` | the same for the speed grade (`flow/compact.tcl`, `flow/lowpower.tcl`, then `flow/fast.tcl`) and its metal-only ECO |
 | `make compact-STAGE` | any of these targets for the compact derivative, for example `compact-route` or `compact-eco`, with its settings (`flow/compact.tcl`) over the base's; `compact-metal-STAGE` for the metal-only ECO, for example `compact-metal-eco` |
 | `make eco-src`, `eco-test`, `eco-synth`, `eco-patch`, `eco` | the ECO revision's sources, function checks, synthesis, gate-level patch and layout, in `build/eco` |
 | `make own-checks` | the project's own checks of the base layout: scan shift, reset from X, targets |
@@ -338,13 +414,14 @@ with the chip's feed points assumed on every fourth M9 strap
 | `rtl/` | the RTL of the base revision, one module per file, with `bfc_pkg` holding the formats |
 | `eco/` | the ECO revision's RTL and bench patches, and the make rules that apply every revision's patches to copies |
 | `lowpower/` | the low-power revision's RTL patch |
+| `fast/` | the speed grade's patch of the design description (the core clock at 0.909 ns) |
 | `models/` | simulation models of the register-file macros, written from their Liberty views |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models |
-| `constraints/` | SDC by mode (`func`, `shift`) and interface |
+| `constraints/` | SDC by mode (`func`, `shift`, and the speed grade's `func_fast`) and interface |
 | `flow/` | the layout scripts, by stage, the compact derivative's settings, the layout ECO and the hand-off views |
 | `scripts/` | the project's own checks and the ECO's patch scripts |
-| `signoff/` | the sign-off configurations of all eight configurations and the two traffic windows, and the locked limits |
+| `signoff/` | the sign-off configurations of all eleven configurations and the three traffic windows, the locked limits, and the pending list |
 | `doc/` | the plan, the interface specification, the design review, the verification plan and the integration notes |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
