@@ -191,29 +191,29 @@ checks on the same base.
 
 Release 1.4's speed grade at 909 ps, from its record runs (`runs/fast.rst`):
 the base on commit `c7d92f3`, the all-layer ECO on `73f5b98`, and the
-metal-only ECO on `METAL_COMMIT`, on that base. Power and drop at the
+metal-only ECO on `bb61647`, on that base. Power and drop at the
 sustained rate come from its traffic window configuration on the same base.
 
 | target | specification | speed grade base | speed grade all-layer ECO | speed grade metal-only ECO | source |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | not signed off: 25 checks pass, bench, coverage, mutants and gate-level runs of `test=rule_select_all` pending (locked bench, see above) | METAL_VERDICT_README | sign-off |
-| core clock, setup at SS with 5% OCV | 1.1 GHz (0.909 ns), 30 ps uncertainty | +23.0 ps | +23.0 ps | METAL_SETUP | sign-off |
-| hold at FF and SS | 10 ps uncertainty | +7.6 ps (FF), +25.2 ps (SS) | +7.7 ps (FF) | METAL_HOLD | sign-off |
-| ring clock and scan shift, setup | 100 MHz | +5.10 ns (`shift`, SS) | | | sign-off |
+| sign-off | SIGNOFF PASS | PASS | not signed off: 25 checks pass, bench, coverage, mutants and gate-level runs of `test=rule_select_all` pending (locked bench, see above) | not signed off: SIGNOFF OPEN, 25 checks pass, only the same locked-bench rows open | sign-off |
+| core clock, setup at SS with 5% OCV | 1.1 GHz (0.909 ns), 30 ps uncertainty | +23.0 ps | +23.0 ps | +23.0 ps | sign-off |
+| hold at FF and SS | 10 ps uncertainty | +7.6 ps (FF), +25.2 ps (SS) | +7.7 ps (FF), +25.3 ps (SS) | +7.8 ps (FF), +25.1 ps (SS) | sign-off |
+| ring clock and scan shift, setup | 100 MHz | +5.10 ns (`shift`, SS) | +5.07 ns | +5.06 ns | sign-off |
 | port budgets | 400 ps lanes, 550 ps ready, 500 ps event out, 4.0 ns ring, absolute | met; the worst path is `event_ready` to the reporter, +23.0 ps | met | met | sign-off |
 | loop setup slack at SS | at least 75 ps before the rule select, at least 0 after it | +126.5 ps by the layout tool (bank 7), +146.3 ps by sign-off | +100.5 ps (bank 0) | +22.6 ps (bank 7) | targets check, `runs/fast_loop.rst` |
 | sustained rate, header to verdict | 4 headers per cycle, at most 7 cycles | 4.00, 7 at 1.1 GHz | 4.00, 7 | 4.00, 7 | sign-off |
-| power at the workload | at most 65 mW, 2 mW per macro | 53.1 mW | 53.1 mW | METAL_POWER | sign-off |
+| power at the workload | at most 65 mW, 2 mW per macro | 53.1 mW | 53.1 mW | 53.1 mW | sign-off |
 | power at the sustained rate | (measured) | 78.0 mW over the traffic window | | | sign-off, window configuration |
-| static IR drop | 3% per rail, 2 mW per macro | 1.06% VDD, 0.98% VSS at the workload; 1.31% and 1.43% at the sustained rate | 1.06%, 0.99% | METAL_DROP | sign-off |
-| cells | about 50,000 planned, at most 100,000 | 60,409 synthesized, 71,987 placed | 72,170 placed | METAL_CELLS | sign-off, targets check |
-| ECO cells added, resized, moved | at most 400 in all; 0 for the metal-only ECO | | 219, 0, 0 | METAL_ECO_CELLS | frozen check, targets check |
+| static IR drop | 3% per rail, 2 mW per macro | 1.06% VDD, 0.98% VSS at the workload; 1.31% and 1.43% at the sustained rate | 1.06%, 0.99% | 1.06%, 0.98% | sign-off |
+| cells | about 50,000 planned, at most 100,000 | 60,409 synthesized, 71,987 placed | 72,170 placed | 71,987 placed, spares in use for the patch | sign-off, targets check |
+| ECO cells added, resized, moved | at most 400 in all; 0 for the metal-only ECO | | 219, 0, 0 | 0, 0, 0; 12 masks changed (M2 to M7, V1 to V6) | frozen check, targets check |
 | outline | 171.666 x 115.56 um, at most 20,698 um2 | 68.7% starting utilization with spares and gates, 19,838 um2 | the same outline | the same outline | targets check, goals |
-| SLVT share | at most 32% of cells | 1.2% | 1.2% | METAL_SLVT | targets check |
+| SLVT share | at most 32% of cells | 1.2% | 1.2% | 1.2% | targets check |
 | clock gating | clock gating | 86.8% of 13,959 flops; 24 of 24 register-file clock pins gated | | | targets check |
 | full scan | full scan, 16 chains | 13,955 of 13,959 | | | targets check, scan shift |
-| port register skew, insertion delay | 30 ps, 400 ps | 16.3 ps, 280.0 ps | 16.3 ps, 280.1 ps | METAL_SKEW | targets check |
-| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool on the routed netlist) | proved against the changed RTL (sign-off and the equivalence tool) | METAL_EQUIV | sign-off, `make fast-eco-equivalence` |
+| port register skew, insertion delay | 30 ps, 400 ps | 16.3 ps, 280.0 ps | 16.3 ps, 280.1 ps | 16.2 ps, 280.1 ps | targets check |
+| equivalence | layout equal to the RTL | proved (sign-off and the equivalence tool on the routed netlist) | proved against the changed RTL (sign-off and the equivalence tool) | proved against the changed RTL (sign-off and the equivalence tool) | sign-off, `make fast-eco-equivalence` |
 | coverage, mutants | 90% each; 85% and 70% | 99.46%, 97.15%; 30 of 30, 20 of 20 | open (see above); the ECO's RTL has its figures at 1.0 GHz in release 1.3 | open | sign-off |
 
 The compact derivative's starting utilization is its own figure, 68.5%, and
