@@ -329,6 +329,16 @@ byte-identical with and without it). ``make bench-random-start``, part of
 ``+verilator+rand+reset+2``, seed 7). Before the flag, the queue-order
 assertion fired at its first edge.
 
+At the 1.1 GHz speed grade's period (909 ps, which the bench's 1 ps
+precision runs as 0.910 ns) every base run passes, with 4.00 headers per
+cycle and 7 cycles to a verdict. The rule-select run ``+test=rule_select_all``
+stops on its own precondition there: when the sweep checks bank 4's slot 100
+before its trace, the reference model still holds a header in bank 4's
+queue, because the ring writes before it take more core cycles at the faster
+clock. The model and the scoreboard report no error in that run. The locked
+bench keeps the check as it is, so the speed grade's ECO revisions list the
+run as open, and their coverage and mutant figures stand at 1.0 ns.
+
 The bench does not cover scan and test mode, queue depths other than the
 design's default, the wrap of the coarse time at 256, the saturation of counts
 at 65,535, or records lost by the snoop filter itself (kind 10 from source 8).
