@@ -334,8 +334,8 @@ precision runs as 0.910 ns) every base run passes, with 4.00 headers per
 cycle and 7 cycles to a verdict. The rule-select run ``+test=rule_select_all``
 stops on its own precondition there: when the sweep checks bank 4's slot 100
 before its trace, the reference model still holds a header in bank 4's
-queue, because the ring writes before it take more core cycles at the faster
-clock. The model and the scoreboard report no error in that run. The locked
+queue. The same run passes at 1.0 ns, and the cause inside the bench's
+timing was not traced further. The model and the scoreboard report no error in that run. The locked
 bench keeps the check as it is, so the speed grade's ECO revisions list the
 run as open, and their coverage and mutant figures stand at 1.0 ns.
 
