@@ -83,10 +83,12 @@ equivalence: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
+# faults of the floorplan check that a configuration accepts, each with its reason
+FLOORPLAN_WAIVERS :=
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_VARIANT:%=--settings %) \
 	  --utilization $(STARTING_UTILIZATION) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
-	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def
+	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def $(FLOORPLAN_WAIVERS:%=--waivers %)
 
 # Power and static drop at the sustained rate: the sign-off command's power and drop checks on a
 # configuration that measures the workload's traffic window (a derivative names its own)
@@ -352,7 +354,7 @@ FAST_MAKE = $(MAKE) BUILD=$(FAST) ECO=$(FAST_ECO) FLOW_VARIANT="flow/compact.tcl
   SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
   PICTURE=doc/layout_fast.png ECO_PICTURE=doc/layout_fast_eco.png HANDOFF=$(HANDOFF)/fast \
-  WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml
+  WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml FLOORPLAN_WAIVERS=scripts/fast_floorplan_waivers.csv
 
 # the speed grade's metal-only ECO, on its own base's spares; masks against its own base
 FAST_METAL_MAKE = $(FAST_MAKE) ECO=$(FAST_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \

@@ -106,6 +106,17 @@ unmapped input, no free spare and a misplaced series pin. A wrong form (an AND2
 as an AO21x1 with its B pin on the gate's B) routed and was then refused by
 the equivalence proof (``NOT-EQUIVALENT``).
 
+Release 1.4's additions were seen to fail on bad inputs as well. The floorplan
+check's waiver file fails the check when a waiver meets no fault (the speed
+grade's waiver on the low-power base's placement: ``FAIL waivers: no fault
+starts with 'macros: u_bank_5.u_table.u_ram faces east'``). The loop budget
+(``flow/loop_budget.tcl``) stops when its stages do not sum to the report's
+slack within 0.1 ps, and stopped on its first try, when the path report was
+not captured (``bank 0: no loop path``). The endpoint class report stops on an
+end that no class matches and on fewer than 10,000 timed ends, and the branch
+step stopped on its first try, when its query for the register files found
+none (``find_timing_paths has nothing to report on``).
+
 Not checked: the simulations have no delays but the 10 ps of each flop, so
 they show function, not timing, and the reset check covers one start state
 with all inputs at rest.

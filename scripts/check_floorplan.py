@@ -2,6 +2,7 @@
 """Holds the floorplan, the placed design and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import glob
 import os
 import re
@@ -432,6 +433,7 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--waivers", help="CSV of faults that a configuration accepts (fault,reason), each by its text's start")
     arguments = parser.parse_args()
 
     faults = []
@@ -446,10 +448,35 @@ def main():
     check_macros(placed, sizes, faults)
     check_pins(placed, faults)
     check_scan(placed, settings, outputs, faults)
+    # A waived fault is printed with its reason and does not fail the check; a waiver that meets no
+    # fault fails it, so that none outlives its case.
+    waivers = []
+    if arguments.waivers:
+        with open(arguments.waivers, newline="") as file:
+            rows = [row for row in csv.reader(line for line in file if not line.startswith("#"))]
+        if not rows or rows[0] != ["fault", "reason"]:
+            fail(faults, f"waivers: {arguments.waivers} has no header fault,reason")
+        for row in rows[1:]:
+            if len(row) != 2 or not row[0] or not row[1]:
+                fail(faults, f"waivers: unparsed row {row}")
+            else:
+                waivers.append(row)
+    used = set()
+    failing = []
     for fault in faults:
+        reasons = [(start, reason) for start, reason in waivers if fault.startswith(start)]
+        if reasons:
+            used.add(reasons[0][0])
+            print("WAIVED", fault, f"({reasons[0][1]})")
+        else:
+            failing.append(fault)
+    for start, reason in waivers:
+        if start not in used:
+            failing.append(f"waivers: no fault starts with '{start}'")
+    for fault in failing:
         print("FAIL", fault)
-    print("floorplan check:", "FAIL" if faults else "PASS")
-    return 1 if faults else 0
+    print("floorplan check:", "FAIL" if failing else "PASS")
+    return 1 if failing else 0
 
 
 if __name__ == "__main__":
