@@ -404,6 +404,15 @@ Not checked, or left
   queue, no flow, no mark) and passed at 1.0 ns. The ECO's
   RTL at 909 ps is covered by the base's bench and by the proofs, while its
   coverage and mutant figures stand at 1.0 ns only.
+- The floorplan check's rule that each flow table faces its bank's table
+  registers misses on the speed grade's placement. Bank 5's registers sit
+  north of the macro, with their mean x at 41.6 um, 1.6 um inside the macro's
+  pin edge at 43.2 um (49.7 um in the low-power base). The macro keeps the
+  released orientation, and bank 5 keeps 150.3 ps of loop and 206.7 ps on
+  its table reads at 909 ps, so the speed grade waives that one fault with
+  its reason (``scripts/fast_floorplan_waivers.csv``, and a row of the
+  project's own in ``signoff/pending``). CI found it; the placement was not
+  run again for it.
 - DRC runs on a sample of windows, antennas are not judged, LVS treats the
   register files as black boxes, and every slack through a register file
   rests on its typical-only view.

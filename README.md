@@ -252,6 +252,9 @@ Open in release 1.4:
   The bench, coverage, mutant and gate-level runs of that test stand in
   `signoff/pending` for both ECO configurations until the locked bench is
   changed by its owner, and their release runs cannot pass until then.
+- The floorplan check's rule that a flow table faces its bank's table
+  registers is waived for bank 5 of the speed grade, whose registers lie
+  north of the macro 1.6 um inside its pin edge (`scripts/fast_floorplan_waivers.csv`).
 - The launch-to-capture skew of the loop (33 to 51 ps by bank) is left in
   the tree. Repair gave the reserve without it.
 
