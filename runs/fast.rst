@@ -96,6 +96,47 @@ cycle and 7 cycles from header to verdict, over 7,444 cycles. The bench's own
 clock is 0.910 ns, because its 1 ps time precision rounds the half period, and
 the sign-off's power check accepts that against the 909 ps mode.
 
+Plan against the runs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan (section "1.1 GHz speed grade")
+     - speed grade base
+   * - power at the workload
+     - 54.6 mW
+     - 53.1 mW
+   * - power over the traffic window
+     - 78.8 mW
+     - 78.0 mW
+   * - drop at the workload, VDD and VSS
+     - about 1.0% each
+     - 1.06%, 0.98%
+   * - drop over the window, VDD and VSS
+     - about 1.3%, 1.5%
+     - 1.31%, 1.43%
+   * - SLVT share
+     - 8 to 15%
+     - 1.2% (3.4% in run 1); the final repair took most SLVT back where
+       slack allowed
+   * - snoop-filter read clock
+     - about 230 ps
+     - 230.0 and 230.1 ps
+   * - loop, worst bank by the layout tool
+     - at least 85 ps
+     - 126.5 ps
+   * - launch-to-capture skew of the loop
+     - left as it is
+     - 33 to 51 ps (-43 ps in bank 7, whose worst path now starts at its table)
+   * - RTL change
+     - none
+     - none
+   * - hold buffers off the macro path
+     - on the flop's branch
+     - none needed (see "Snoop-filter counters")
+
 Attempts
 --------
 
