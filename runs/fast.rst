@@ -119,8 +119,9 @@ Plan against the runs
      - 1.31%, 1.43%
    * - SLVT share
      - 8 to 15%
-     - 1.2% (3.4% in run 1); the final repair took most SLVT back where
-       slack allowed
+     - 1.2% (3.4% in run 1); it was 5.7% after the tree and fell in the
+       repairs on the global routes, which size cells for slack and area
+       together
    * - snoop-filter read clock
      - about 230 ps
      - 230.0 and 230.1 ps
