@@ -98,7 +98,19 @@ other check passed, with the record check and the project's own checks::
   frozen macros and grid: PASS
   targets: PASS
 
-METAL_RELEASE_TEXT
+The metal-only ECO's release run failed on the same open rows alone::
+
+  SIGNOFF FAIL bi_flow_checker_fast_metal_eco (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+  PASS  record       20 of 20 items passed
+  Verdict: EQUIVALENT (exit 0)
+  frozen macros and grid: PASS
+  layers that differ: 12 (M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7)
+  targets: PASS
+
+So the speed grade's base is released, and its two ECO revisions are
+delivered with their open rows until the locked ECO bench passes at 909 ps.
+Apart from ``floorplan-fast``, a row of the project's own with a written
+waiver, nothing else stands in ``signoff/pending``.
 
 CI
 --
@@ -114,4 +126,21 @@ waiver.
 Hand-off views
 --------------
 
-HANDOFF_TEXT
+``make handoff-fast`` built the views of the speed grade's three revisions in
+the clone (``build/handoff/fast/base``, ``eco`` and ``metal_eco``), each
+timing model in a layout session of its own corner, and the ``func`` SDC with
+the 909 ps core clock. As ``scripts/release_files.py`` listed them:
+
+============================  =========  ================================================================
+file                          bytes      sha256
+============================  =========  ================================================================
+base/bi_flow_checker.gds      103892678  fe1e258181f89e320468d53d67809038ee52f726729009b959254879aa63f705
+base/bi_flow_checker.lef         689172  94d0a9aa32cb474e3157c90d1af28ea074f0d691a11019efd42fc99a4cee958e
+base/bi_flow_checker.v          9521557  fbf1afba1b61a38fc6e9d0add1f33db2d47a97412740712a96d55f51fefa567c
+eco/bi_flow_checker.gds       104255314  4f56d02278f3d54954c6a2f1922fe115ea2aa8a8b91eead6e8a41767be8b18fe
+eco/bi_flow_checker.lef          685301  9fe2af22ee343bab8d7d502627cc35c78c3b34854647195129ea0a6bd39a4dd5
+eco/bi_flow_checker.v           9542844  109e4c2628d8f3061134bca9a72664f6e1f5ca2dc71b00cd6e42389a23f4abe9
+metal_eco/bi_flow_checker.gds 104361946  a74ca9f69900658fd54972cc47004c7829718ffe161e3427f91f56bab50115cf
+metal_eco/bi_flow_checker.lef    683146  216aa72533d28e36d1429d7299fcd8fb7fb6360ea1df20381be0ab44d2dd530a
+metal_eco/bi_flow_checker.v     9523871  920a30a06fa3b2d2766eb7deef9008345417d1e9bc40c7329a63a20edf42d2fb
+============================  =========  ================================================================

@@ -40,3 +40,5 @@ release runs of the three low-power configurations,2026-12-23,df577f7,signed off
 "speed grade at 909 ps, run 2 (own spare mix)",2026-12-24,9337a2c,routed (layout tool),31.1,0,8.2,0,0,,71987,fast.rst
 "speed grade base, signed off",2026-12-24,c7d92f3,signed off (speed grade base),23.0,0,7.6,0,0,11042,71987,fast.rst
 "speed grade all-layer ECO, not signed off (locked bench test open)",2026-12-24,73f5b98,sign-off with open items (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast.rst
+"speed grade metal-only ECO, not signed off (locked bench test open)",2026-12-24,bb61647,sign-off with open items (speed grade metal-only ECO),23.0,0,7.8,0,0,11042,71987,fast.rst
+release runs of the three speed-grade configurations,2026-12-24,c49ffa6,base signed off (release 1.4); ECOs open,23.0,0,7.6,0,0,11042,71987,release_1.4.rst

@@ -47,7 +47,10 @@ ECO revisions are not signed off: at 909 ps the locked ECO bench's
 reference model's bank 4 queue when the test checks that bank's slot before
 its trace), so their bench, coverage, mutant and gate-level runs of that test
 stand in `signoff/pending`. Every other check of both ECOs passes, and both
-are proved equal to the changed RTL. RELEASE_RUNS_14
+are proved equal to the changed RTL.
+The release runs (`--release`) of the three speed-grade configurations ran
+from one fresh clone with no `build` folder: the base passed, and both ECOs
+failed only on those open rows (`runs/release_1.4.rst`).
 Releases 1.0 to 1.3 are unchanged: their eight configurations rebuild from
 this checkout to routed DEFs and GDS byte-identical to release 1.3's
 (`runs/release_1.4.rst`).
