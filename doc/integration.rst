@@ -162,7 +162,8 @@ the slow corner and 132 ps of hold at the fast corner.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, ``make handoff-base``
+``make handoff-fast`` writes the speed grade's views into
+``build/handoff/fast``, in the same form as below. ``make handoff`` writes the views of both revisions, ``make handoff-base``
 from ``build/flow`` and ``make handoff-eco`` from ``build/eco``, into
 ``build/handoff/base`` and ``build/handoff/eco``. The routed databases are
 built first where they are missing. The views are build products and are not

@@ -7,7 +7,8 @@ headers per core cycle, two from the host and two from the device, tracks each
 address in eight flow-table banks and a snoop-filter model, and sends its
 verdicts as 128-bit records on a valid/ready event stream. Settings and
 counters are reached over a 100 MHz register ring. The block is built flat in
-ASAP7 at 1.0 GHz, with 12 register-file macros.
+ASAP7 at 1.0 GHz, with 12 register-file macros, and in a 1.1 GHz speed grade
+of its low-power revision.
 
 ![Routed layout](doc/layout.png)
 
@@ -47,8 +48,7 @@ ECO revisions are not signed off: at 909 ps the locked ECO bench's
 reference model's bank 4 queue when the test checks that bank's slot before
 its trace), so their bench, coverage, mutant and gate-level runs of that test
 stand in `signoff/pending`. Every other check of both ECOs passes, and both
-are proved equal to the changed RTL.
-The release runs (`--release`) of the three speed-grade configurations ran
+are proved equal to the changed RTL. The release runs (`--release`) of the three speed-grade configurations ran
 from one fresh clone with no `build` folder: the base passed, and both ECOs
 failed only on those open rows (`runs/release_1.4.rst`).
 Releases 1.0 to 1.3 are unchanged: their eight configurations rebuild from
