@@ -97,7 +97,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
 diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 --- base/tb/bfc_rule_select_tests.svh
 +++ src/tb/bfc_rule_select_tests.svh
-@@ -0,0 +1,483 @@
+@@ -0,0 +1,484 @@
 +// Runs of the rule select (RULE_ENABLE bit 8), one task for each +test
 +
 +  typedef struct {
@@ -470,6 +470,7 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +    close_flow(flow_b, 0, "new-rule flow closed after a change to the base rule");
 +    close_flow(flow_c, 1, "base flow opened after the change back");
 +    stop_traffic();
++    drain(); // the sweep starts on empty queues, so the generated headers are served first
 +
 +    sweep_rule_select(1, 0);
 +    sweep_rule_select(0, 1);
