@@ -13,9 +13,11 @@ must follow the design's default.
 Testbench
 ---------
 
-The bench files in ``tb/`` and the ECO's bench patch are locked as they stand
-at release 1.0. The compact derivative is judged by the same bench, unchanged,
-since its RTL is the same and only its layout differs.
+The bench files in ``tb/`` are locked as they stand at release 1.0. The ECO's
+bench patch was locked at release 1.0 too, and release 1.4.1 changes it by one
+line: a drain between the generated traffic and the rule-select sweep (see
+"The ECO revision"). The compact derivative is judged by the same bench,
+unchanged, since its RTL is the same and only its layout differs.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +321,55 @@ with the bit at 0 is the base model, those runs give exactly the base
 revision's records. The ECO's sign-off configuration runs the bench, mutants
 and coverage on the changed RTL, and ``make ci`` runs them on both revisions.
 
+The rule-select sweep at 909 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``+test=rule_select_change`` runs generated traffic while it opens and closes
+flows around each change of the bit, ends the traffic with ``stop_traffic()``
+and then sweeps twelve BISnps across each change. ``stop_traffic()`` returns
+once the traffic generator has no open flow, that is once its last header is
+on a lane, not once the block has served it; and the sweep's first step,
+``expect_clean_slot``, requires the bank's queue in the reference model to be
+empty. Up to release 1.4 the sweep followed ``stop_traffic()`` at once. At
+1.0 ns the last generated header had left its queue by the time of the check.
+At the speed grade's 909 ps (which the bench's 1 ps precision runs as
+0.910 ns) the ring's transfers fall on other core cycles, the generated
+traffic ends on another cycle, and a header was still queued in bank 4. The
+sign-off's bench check on both of the speed grade's ECO configurations, at
+``de095f0`` with their pending rows taken out::
+
+  FAIL  bench        15 of 16 items passed
+        fail run/test=rule_select_all: BENCH FAIL cycle 7877: sweep: bank 4 slot 100 is busy or marked before the trace
+
+Every base test that follows generated traffic with a directed check calls
+``drain()`` after ``stop_traffic()``. Release 1.4.1's bench patch does the
+same here (one line, written by ``make eco-patches``); the precondition stays
+as strict as it was, and no other check, wait, limit, seed or test changes.
+In the other three rule-select tests no directed check follows the end of
+generated traffic: ``rule_select`` and ``rule_select_skew`` run none, and
+``rule_select_reset`` runs its checks under its traffic, on slots that need no
+empty queue, and ends after ``stop_traffic()``. The same check then passed on both configurations at 909 ps (``signoff run
+signoff/bi_flow_checker_fast_eco.toml --only design,bench``, and the same for
+the metal-only ECO, at ``745f18d``), 16 of 16, with the sweeps' notes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run at 909 ps
+     - sweep to 1
+     - sweep to 0
+   * - before the drain (``de095f0``), failed
+     - ring edge at cycle 7921, BISnps from cycle 7916, 3 of 12 under the old rule
+     - ring edge at cycle 8206, BISnps from cycle 8202, 3 of 12 under the old rule
+   * - with the drain (``745f18d``), passed
+     - ring edge at cycle 7965, BISnps from cycle 7960, 3 of 12 under the old rule
+     - ring edge at cycle 8250, BISnps from cycle 8246, 3 of 12 under the old rule
+
+Both sweeps still put the ring edge inside their twelve BISnps. At 1.0 ns the
+changed bench passes on the five released ECO configurations, and the speed
+grade's ECO revisions have coverage and mutant figures of their own at
+909 ps (``runs/fast_eco_signoff.rst``).
+
 Not covered
 -----------
 
@@ -329,15 +380,6 @@ byte-identical with and without it). ``make bench-random-start``, part of
 ``+verilator+rand+reset+2``, seed 7). Before the flag, the queue-order
 assertion fired at its first edge.
 
-At the 1.1 GHz speed grade's period (909 ps, which the bench's 1 ps
-precision runs as 0.910 ns) every base run passes, with 4.00 headers per
-cycle and 7 cycles to a verdict. The rule-select run ``+test=rule_select_all``
-stops on its own precondition there: when the sweep checks bank 4's slot 100
-before its trace, the reference model still holds a header in bank 4's
-queue. The same run passes at 1.0 ns, and the cause inside the bench's
-timing was not traced further. The model and the scoreboard report no error in that run. The locked
-bench keeps the check as it is, so the speed grade's ECO revisions list the
-run as open, and their coverage and mutant figures stand at 1.0 ns.
 
 The bench does not cover scan and test mode, queue depths other than the
 design's default, the wrap of the coarse time at 256, the saturation of counts

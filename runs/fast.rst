@@ -434,8 +434,10 @@ nets through spare buffers at 7 and 10 sites.
 Not checked, or left
 --------------------
 
-- The speed grade's two ECO configurations keep the bench, coverage and
-  mutant checks open (``signoff/pending``). At 909 ps the locked ECO bench's
+- In release 1.4 the speed grade's two ECO configurations kept the bench,
+  coverage and mutant checks open (``signoff/pending``). Release 1.4.1 traces
+  the cause to the bench, drains its generated traffic before the sweep and
+  signs both off (``runs/fast_eco_signoff.rst``). At 909 ps the locked ECO bench's
   ``test=rule_select_all`` stops on its own precondition: when its rule-select
   sweep checks bank 4's slot 100 before the trace, the reference model still
   holds a header in bank 4's queue. The model and the scoreboard report no

@@ -42,3 +42,5 @@ release runs of the three low-power configurations,2026-12-23,df577f7,signed off
 "speed grade all-layer ECO, not signed off (locked bench test open)",2026-12-24,73f5b98,sign-off with open items (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast.rst
 "speed grade metal-only ECO, not signed off (locked bench test open)",2026-12-24,bb61647,sign-off with open items (speed grade metal-only ECO),23.0,0,7.8,0,0,11042,71987,fast.rst
 release runs of the three speed-grade configurations,2026-12-24,c49ffa6,base signed off (release 1.4); ECOs open,23.0,0,7.6,0,0,11042,71987,release_1.4.rst
+"speed grade all-layer ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast_eco_signoff.rst
+"speed grade metal-only ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade metal-only ECO),23.0,0,7.8,0,0,11042,71987,fast_eco_signoff.rst
