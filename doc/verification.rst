@@ -365,7 +365,11 @@ the metal-only ECO, at ``745f18d``), 16 of 16, with the sweeps' notes:
      - ring edge at cycle 7965, BISnps from cycle 7960, 3 of 12 under the old rule
      - ring edge at cycle 8250, BISnps from cycle 8246, 3 of 12 under the old rule
 
-Both sweeps still put the ring edge inside their twelve BISnps. At 1.0 ns the
+Both sweeps still put the ring edge inside their twelve BISnps. Each
+rule-select test was also run alone in the four-state simulator at 0.909 and
+1.0 ns: before the change ``rule_select_change`` failed alone at 909 ps in
+the same way (bank 3's queue), and after it all four pass at both periods
+(``runs/fast_eco_signoff.rst``). At 1.0 ns the
 changed bench passes on the five released ECO configurations, and the speed
 grade's ECO revisions have coverage and mutant figures of their own at
 909 ps (``runs/fast_eco_signoff.rst``).

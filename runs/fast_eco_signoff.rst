@@ -62,6 +62,48 @@ The drain adds 44 cycles before the first sweep. Both sweeps still put the
 ring edge inside their twelve BISnps. At 1.0 ns the changed bench is judged on
 the five released ECO revisions (``runs/release_1.4.1.rst``).
 
+A probe outside the sign-off ran each rule-select test on its own in the
+four-state simulator (``poppy sim`` on the ECO's source copy, ``+test=NAME
++period_ns=P``), with the bench patch before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - before, 0.909 ns
+     - before, 1.0 ns
+     - after, 0.909 ns
+     - after, 1.0 ns
+   * - ``rule_select``
+     - not run
+     - not run
+     - BENCH PASS
+     - BENCH PASS
+   * - ``rule_select_skew``
+     - not run
+     - not run
+     - BENCH PASS
+     - BENCH PASS
+   * - ``rule_select_change``
+     - BENCH FAIL: bank 3 slots 100 and 101 busy before the trace (cycle 3792)
+     - BENCH PASS
+     - BENCH PASS
+     - BENCH PASS
+   * - ``rule_select_reset``
+     - not run
+     - not run
+     - BENCH PASS
+     - BENCH PASS
+   * - ``rule_select_all``
+     - BENCH FAIL: bank 4 slot 100 (cycle 7877)
+     - BENCH PASS
+     - not run (the sign-off ran it)
+     - not run (the sign-off ran it)
+
+Run alone, ``rule_select_change`` meets the same fault at the same line on
+another bank's queue. No other rule-select test failed, so no second fault of
+this kind was found.
+
 Results
 -------
 

@@ -44,3 +44,4 @@ release runs of the three low-power configurations,2026-12-23,df577f7,signed off
 release runs of the three speed-grade configurations,2026-12-24,c49ffa6,base signed off (release 1.4); ECOs open,23.0,0,7.6,0,0,11042,71987,release_1.4.rst
 "speed grade all-layer ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast_eco_signoff.rst
 "speed grade metal-only ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade metal-only ECO),23.0,0,7.8,0,0,11042,71987,fast_eco_signoff.rst
+release runs of the three speed-grade configurations,2026-12-24,626056c,all three signed off (release 1.4.1),23.0,0,7.6,0,0,11042,71987,release_1.4.1.rst

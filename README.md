@@ -45,9 +45,11 @@ and every layout are unchanged. On commit `745f18d`, `make signoff-fast-eco`
 and `make signoff-fast-metal-eco` gave SIGNOFF PASS (29 checks each), with
 the project's own checks and the equivalence tool's EQUIVALENT passing, and
 routed DEFs and GDS byte-identical to release 1.4's
-(`runs/fast_eco_signoff.rst`). The five released ECO revisions pass their
-function and gate-level checks with the changed bench at 1.0 GHz
-(`runs/release_1.4.1.rst`).
+(`runs/fast_eco_signoff.rst`). The release runs (`--release`) of the speed grade's three
+configurations passed from one fresh clone of `626056c` with no `build`
+folder, each with its record check 20 of 20 and the own checks, and the five
+released ECO revisions pass their function and gate-level checks with the
+changed bench at 1.0 GHz (`runs/release_1.4.1.rst`).
 
 **Release 1.4.** Release 1.4 adds a 1.1 GHz speed grade of the low-power
 revision (plan, section "1.1 GHz speed grade"): the same function, outline,
