@@ -136,7 +136,7 @@ read data into its update pipeline, as in release 1.0, and rests on the
 macro's typical-only view. Its worst hold end is a scan link inside the
 reporter. The drop on VDD rose from 2.05% to 2.27% at about the same power, while the
 drop on VSS fell from 2.10% to 1.98%. The cause of the fall was not traced. The pictures are
-``doc/layout_compact.png`` and ``doc/layout_compact_eco.png``.
+``runs/layout_compact.png`` and ``runs/layout_compact_eco.png``.
 
 The first whole run on outline C, at commit ``cf4914f``, failed the electrical
 check at ``device1_valid``, whose buffer the tree stage's setup repair had

@@ -81,7 +81,7 @@ run.
 The rule select's ring flop is now one of the ring's port registers, which
 moved the ring's port skew from 1.7 to 2.5 ps. The loop kept its slack because
 the select reaches each bank through its own buffer and enters the update
-logic beside the existing decodes. The ECO's picture is ``doc/layout_eco.png``.
+logic beside the existing decodes. The ECO's picture is ``runs/layout_eco.png``.
 
 Not judged, as in the base: antennas, the register files' devices in LVS, and
 their slow and fast timing.

@@ -26,8 +26,8 @@ the endpoint classes and the macro capture arrivals come from
 speed grade's own flow reports (``make fast-loop-budget``, and the
 ``*_classes.rpt``, ``*_macro_capture.rpt`` and ``*_branch.rpt`` reports that
 the flow writes at each stage). The layout pictures are
-``doc/layout_fast.png``, ``doc/layout_fast_eco.png`` and
-``doc/layout_fast_metal_eco.png``.
+``runs/layout_fast.png``, ``runs/layout_fast_eco.png`` and
+``runs/layout_fast_metal_eco.png``.
 
 Results
 -------

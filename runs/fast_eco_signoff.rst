@@ -15,7 +15,7 @@ the other::
 
 The speed grade's base is release 1.4's (``make signoff-fast``, commit
 ``c7d92f3``, ``runs/fast.rst``). The layout pictures are
-``doc/layout_fast_eco.png`` and ``doc/layout_fast_metal_eco.png``, which the
+``runs/layout_fast_eco.png`` and ``runs/layout_fast_metal_eco.png``, which the
 two runs drew again byte-identical to release 1.4's.
 
 The bench before and after the change

@@ -22,8 +22,8 @@ window configurations::
 The power tables are written by ``scripts/power_table.py`` from the sign-off's
 own reports (``runs/lowpower_power.rst``) and the loop table by
 ``scripts/loop_table.py`` (``runs/lowpower_loop.rst``). The layout pictures
-are ``doc/layout_lowpower.png``, ``doc/layout_lowpower_eco.png`` and
-``doc/layout_lowpower_metal_eco.png``.
+are ``runs/layout_lowpower.png``, ``runs/layout_lowpower_eco.png`` and
+``runs/layout_lowpower_metal_eco.png``.
 
 Results
 -------

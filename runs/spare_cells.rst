@@ -16,8 +16,8 @@ because the spares change the base that both are built on. The tables of
 spares, nets and loop are written by ``scripts/spare_report.py``
 (``runs/spare_tables.rst``), and the mask comparison by
 ``scripts/gds_layer_diff.py`` (``runs/metal_eco_masks.rst``). The layout
-pictures are ``doc/layout_compact.png``, ``doc/layout_compact_eco.png`` and
-``doc/layout_compact_metal_eco.png``.
+pictures are ``runs/layout_compact.png``, ``runs/layout_compact_eco.png`` and
+``runs/layout_compact_metal_eco.png``.
 
 The compact base with spares
 ----------------------------
