@@ -5,8 +5,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone. A second review of the plan added cases C1 to C5. The review of the
 low-power revision's plan (section "Macro clock gating" of the plan) found P1
 to P5, and the review of the 1.1 GHz speed grade's plan (section "1.1 GHz speed
-grade") F1 to F5. Each row gives the
-failing case, its severity, what was changed, and the test or run that covers
+grade") F1 to F5, and the review of the deep-table derivative's plan (section
+"Deep-table derivative") D1 to D3. Each row gives the failing case, its severity, what was changed, and the test or run that covers
 it. Bench runs are named by their plusargs (see the verification plan).
 
 .. list-table::
@@ -264,3 +264,42 @@ it. Bench runs are named by their plusargs (see the verification plan).
        and fix with its budget unchanged.
      - the placed, global-route and routed class reports, and the sign-off's
        slack and port checks on ``make signoff-fast``
+   * - D1
+     - Every signal pin of ``fakeregfile_128x64`` is on one long edge and the
+       body blocks M1 to M4. With a bank's two tables side by side, the outer
+       one faces the core edge or the other's back, so its 128 read and write
+       data bits cross the other table on M5 or above, at least 12.4 um, on
+       the loop's macro path. Each row has 104.9 um outside its ten macros
+       (compact outline 119.3 um), about 22 um per bank between its tables
+       after a 16 um centre channel.
+     - high
+     - Each pair faces itself across a channel of its own (low table west in
+       MY, high table east in R0), with the loop, the slot flags and the four
+       macro clock gates in the channel and the rest of the bank below it.
+       Neighbouring banks' tables abut back to back. The floorplan script
+       derives each channel from the row (22.23 um, 18.23 um of rows).
+     - the floorplan check (each bank's lookup and update registers in its
+       channel) in CI's derivative lane and on ``make signoff-deep``, and the
+       loop table by bank
+   * - D2
+     - The 75 ps reserve came from the 63 ps that the rule select took in
+       release 1.2. The speed grade's metal-only ECO took 105.3 ps from bank 7,
+       building gates that its spare mix lacked from other spares on the loop,
+       so a bank with 80 ps could end near -25 ps after a metal-only ECO.
+     - high
+     - The derivative's spare mix comes from its own all-layer patch on its
+       first routed base, and both ECOs run as trials on each candidate base.
+       A base is frozen only when every bank keeps at least 75 ps before the
+       rule select and at least 0 after both trials.
+     - the loop table by bank on the frozen base and after both ECOs, and the
+       trials' loop tables in the derivative's run record
+   * - D3
+     - Eight banks at about 700 cells add 5,600 to the low-power revision's
+       60,421 synthesized cells, about 66,000. The plan's 67,500 added 6,000
+       to release 1.0's 61,485.
+     - low
+     - About 66,000 synthesized and 77,400 placed, to be replaced by the
+       first synthesis. That synthesis gave 71,088 cells (about 1,400 per
+       bank), so about 82,400 placed, still under 100,000.
+     - the first synthesis's count by unit in the plan's section
+       "Deep-table derivative", and the placed count in the run record

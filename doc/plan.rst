@@ -1057,3 +1057,324 @@ setting is off in ``flow/settings.tcl``, so releases 1.0 to 1.3 build to the
 same databases. Each idea is judged at placement and global route on the
 layout tool's reports at 909 ps; sign-off runs on the layouts that look
 closed.
+
+Deep-table derivative
+---------------------
+
+The deep-table derivative (release 1.5) is the low-power revision with twice
+the flow table: 256 entries per bank in two register files each, twenty macros
+in all, so that long captures with many open flows raise fewer table-conflict
+records. It is a drop-in for release 1.0's block. It keeps release 1.0's
+outline (190.674 x 127.71 um), its pins in their places and its M9 straps, so a
+chip that holds release 1.0 takes it without a change to its floorplan or its
+wiring to the block. Clocks, modes, ports, budgets, the macro clock gates,
+spare cells and both rule-select revisions are the low-power revision's, at
+1.0 GHz. The specification's section "Deep-table derivative" gives what is
+seen at the ports and registers.
+
+The bank
+~~~~~~~~
+
+The hash gives a 3-bit bank, an 8-bit index and a 35-bit tag and stays
+invertible. The index's top bit picks the macro of the pair: the low table
+holds slots 0 to 127 and the high table slots 128 to 255. A read goes to the
+picked macro only, so only that macro's read clock gate opens, and a write
+likewise, and each bank's four macro clock gates stay enabled by the macros'
+own enables.
+
+The pick is registered in S3 with the other slot compares. The forward select
+becomes a registered one-hot select of four inputs (update register, write
+register, low table, high table), so the loop takes the macro word through the
+same AND-OR level as before, one input wider, and no gate level is added
+behind the select. The distance-one and distance-two compares cover all eight
+index bits, so two back-to-back headers to slots i and i + 128 of one bank use
+different entries.
+
+The valid and mark flops grow to 256 each per bank, still in groups of 16 with
+their own clock gates, 32 gates per bank. The entry keeps its 64-bit format
+with the tag one bit shorter (35 bits, with eight spare bits on top). The queue
+depth stays at 2. ``IDENTITY`` reads 0xB1F00101, so software can tell the
+derivative from the base over the ring.
+
+Floorplan
+~~~~~~~~~
+
+The macros stand upright in release 1.0's two rows, flush with the north and
+south core edges, banks 0 to 3 north with the FIFO pair in the middle and banks
+4 to 7 south with the snoop-filter pair in the middle. Every signal pin of the
+register file is on one long edge and the body blocks M1 to M4, so a side-by-
+side pair could face its bank with only one of its pin edges. Each bank's two
+tables therefore face each other across a channel of their own: the low table
+west, turned MY with its pins east, and the high table east in R0 with its pins
+west. Neighbouring banks' tables, and the FIFO and snoop-filter pairs' outer
+macros, stand back to back and abut, since their backs carry no pins.
+
+The floorplan script derives the channels from the row:
+
+.. list-table:: Channels in release 1.0's core
+   :header-rows: 1
+
+   * - figure
+     - um
+   * - core width (3,491 sites)
+     - 188.514
+   * - ten macros of 8.36 um
+     - 83.600
+   * - outside the macros
+     - 104.914
+   * - centre channel between the middle pair
+     - 16.000
+   * - each bank's channel, table to table
+     - 22.229
+   * - of it rows inside the 2 um halos
+     - 18.229
+
+The compact outline gave each bank 25.4 um beside its one table. Each bank's
+loop, its slot flags (512 scan flops) and its four macro clock gates sit in the
+channel, between the two pin edges, and the rest of the bank continues below
+it toward the centre. The project's floorplan check holds every lookup and
+update register of a bank in its channel. The band through the middle of the
+core carries the broadcast as before. The pins are placed from a table taken
+from release 1.0's routed DEF (``flow/release_1_0_pins.tcl``), and the grid is
+release 1.0's, so the M9 straps fall where they did. A check of the project's
+own compares the derivative's pins and M9 straps with release 1.0's routed DEF,
+pin by pin and strap by strap.
+
+The loop
+~~~~~~~~
+
+The budget starts from the low-power base's loop at 1.0 ns, timed by the
+layout tool on its routed extraction (``make lowpower-loop-budget``, the
+stages of ``flow/loop_budget.tcl``, whose slack is the period plus capture and
+reconvergence less every other stage). Its worst bank keeps 126.6 ps (bank 7,
+from the forward select's register) and its best path from a table keeps
+176.3 ps (bank 2). The derivative changes three stages:
+
+- Select. The one-hot select drives 64 bits of four inputs instead of three,
+  so its registers carry a third more load and the AND-OR gets one more
+  input, about 15 ps.
+- The pair's wire. Each bank's logic sits between the two pin edges, at most
+  18.2 um from either, where the low-power bank had up to 21.4 um of room
+  beside its one table. The read data of either table therefore runs no
+  farther than before, and the high table's data reaches the select over
+  the channel rather than past the table's end.
+- Clock. The four macro gates of a bank hang at the same tree level as the
+  low-power revision's two, so launch and capture stay as they are.
+
+.. list-table:: Loop budget at the slow corner, ps
+   :header-rows: 1
+
+   * - stage
+     - low-power, from a table (bank 2)
+     - derivative, from either table
+     - low-power, from the select (bank 7)
+     - derivative, from the select or update register
+   * - launch
+     - 201.8
+     - 202
+     - 303.1
+     - 303
+   * - clock to output
+     - 239.8
+     - 240
+     - 96.3
+     - 96
+   * - select
+     - 0.2
+     - 15
+     - 153.8
+     - 169
+   * - pair's wire
+     - (in the rule stage)
+     - 10
+     - (in the rule stage)
+     - 0
+   * - rule logic
+     - 569.1
+     - 569
+     - 514.9
+     - 515
+   * - capture
+     - 236.1
+     - 236
+     - 238.4
+     - 238
+   * - reconvergence
+     - 11.1
+     - 11
+     - 11.1
+     - 11
+   * - setup
+     - 29.9
+     - 30
+     - 24.6
+     - 25
+   * - uncertainty
+     - 30.0
+     - 30
+     - 30.0
+     - 30
+   * - slack
+     - 176.3
+     - about 150
+     - 126.6
+     - about 110
+
+Every bank should therefore keep about 110 ps before the rule select, above
+the 75 ps floor, and about 50 ps after an ECO that takes what release 1.3's
+took (up to 56 ps). The first placement and the first route read the same
+stages for each bank.
+
+Size
+~~~~
+
+The plan first took the size from the low-power revision's 60,421 cells
+plus about 700 cells for each bank's 256 added flops, their decode and read
+select, about 66,000 cells. The first synthesis of the derivative
+(``make deep-synth``) gives 71,088 cells, 15,995 of them registers, and
+15,783.6 um2 with the macros, against 60,433 cells, 13,931 registers and
+12,031.4 um2 for the low-power netlist. By unit, from a synthesis of the same
+RTL that keeps the hierarchy (71,988 cells, 900 more than the flat netlist):
+
+.. list-table:: Cells by unit, first synthesis
+   :header-rows: 1
+
+   * - unit
+     - low-power
+     - derivative
+     - added
+   * - each bank (``u_bank_0`` to ``u_bank_7``)
+     - 4,120 to 4,333
+     - 5,654 to 5,710
+     - 1,348 to 1,590
+   * - ingress
+     - 285
+     - 285
+     - 0
+   * - reporter
+     - 6,714
+     - 6,683
+     - -31
+   * - snoop-filter model
+     - 10,097
+     - 10,044
+     - -53
+   * - ring station
+     - 523
+     - 513
+     - -10
+   * - counters
+     - 7,873
+     - 7,864
+     - -9
+   * - the rest
+     - 1,159
+     - 1,231
+     - 72
+
+Each bank grows by about twice the plan's figure. Its slot flags take 2,784
+cells against 1,139, about 9 cells per added slot beyond the flop (the four
+drop-mark decoders and the read select) where the plan allowed 3.5. With the
+11,300 cells that layout added to the low-power netlist, the derivative should
+place at about 82,400 cells, under the ceiling of 100,000.
+
+Scan flops and spare cells added 1,173 um2 to the low-power netlist at the
+floorplan. The derivative has about a tenth more flops, so it should start at
+about 17,070 um2 of cells and macros, about 72% of release 1.0's core of
+23,668 um2, against the plan's 70% and the compact outline's 68.7%. The
+targets check holds the figure that the floorplan measures. The twenty macros
+and their halos take about 7,400 um2, which leaves about 16,300 um2 of rows for
+about 11,550 um2 of logic, a density of about 71% outside the macros.
+
+Spare cells and the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a new set of masks, so its spare mix is derived from its own
+all-layer patch on its first routed base, which carries the low-power
+revision's mix to start with. One set is the most of each function that the
+rule select's patch takes in any one bank, and each bank gets two sets, hold
+buffers and two core flops, as in the earlier mixes. Both ECOs then run as
+trials on each candidate base: the all-layer ECO, and the metal-only ECO on
+that base's own spares. The 75 ps loop reserve before the rule select stays as
+a floor, but the speed grade's metal-only ECO took 105 ps from one bank, so the
+reserve alone does not prove a base. A base is frozen only when every bank
+keeps at least 75 ps before the rule select and at least 0 after both trials.
+The targets check holds the 75 ps on the base.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Estimated from the low-power revision's power by group (its record runs at the
+workload and over the traffic window) before the first layout run:
+
+.. list-table:: Power estimate, mW
+   :header-rows: 1
+
+   * - group
+     - low-power, workload
+     - derivative, workload
+     - low-power, window
+     - derivative, window
+   * - macro clock pins, flow tables
+     - 9.18
+     - 9.2
+     - 21.59
+     - 21.6
+   * - macro clock pins, snoop-filter tables
+     - 2.82
+     - 2.8
+     - 6.63
+     - 6.6
+   * - macro leakage and other pins
+     - 1.57
+     - 2.6
+     - 1.61
+     - 2.6
+   * - 2 mW per macro
+     - 24.00
+     - 40.0
+     - 24.00
+     - 40.0
+   * - clock tree of the logic
+     - 3.60
+     - 4.1
+     - 5.03
+     - 5.8
+   * - flops
+     - 4.95
+     - 5.2
+     - 7.63
+     - 7.9
+   * - other logic
+     - 5.30
+     - 5.8
+     - 6.80
+     - 7.5
+   * - total
+     - 51.43
+     - 69.7
+     - 73.28
+     - 92.0
+
+Each header still reads one macro and writes one, so the flow tables' clock
+pins take the same edges as in the low-power revision. The eight added macros
+add their leakage (about 0.13 mW each by the low-power run) and the
+specification's 2 mW each. The logic groups grow by about a tenth for the 2,048
+added flag flops, their 128 added gates and the longer wires of the larger
+outline. That is about 70 mW at the workload, against the bound of 81 mW.
+
+The grid is release 1.0's on release 1.0's feed points. Release 1.3's drop was
+0.93% on each rail at 51.4 mW in the compact outline. The derivative spreads
+about 70 mW over 23% more core with the same strap pitches, about a tenth more
+power per area, so we expect about 1.1% at the workload and about 1.5% in the
+traffic window, within 3% per rail with 2 mW on each of the twenty macros.
+
+Keeping the releases
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative has its own RTL and bench patches (``deep/rtl.patch`` and
+``deep/bench.patch`` on the low-power copy), settings (``flow/deep.tcl``),
+spare file, configurations, build folders and make targets (``signoff-deep``,
+``signoff-deep-eco``, ``signoff-deep-metal-eco``, ``deep-power-window``,
+``handoff-deep``). Every new setting is off in ``flow/settings.tcl``, so
+releases 1.0 to 1.4.1 build to the same databases.

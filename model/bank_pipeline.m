@@ -1,10 +1,15 @@
 -- One bank, cycle by cycle: sorted queue, lookup, update loop, write-back
 
 const
-  SLOTS: 2;
+  -- Width of the macro pick: 0 for one 128-word macro per bank, 1 for the
+  -- deep-table derivative's pair, picked by index bit 7.
+  PICK_BITS: 0;
 
   -- Address 0 is slot 0 tag 0, address 1 is slot 1 tag 0 and address 2 is
   -- slot 0 tag 1, so the index compare and a table conflict can both occur.
+  -- With the pair, the second slot is index 128 instead of 1, the partner
+  -- of slot 0 in the high macro.
+  SLOTS: 2;
   ADDRESSES: 3;
   QUEUE_DEPTH: 2;
   COUNT_LIMIT: 1;
@@ -16,6 +21,8 @@ const
   FORWARD_TWO: 1;
   MARK_SET_WINS: 1;
   MARK_CLEAR_AT_WRITE: 0;
+  PICK_IN_COMPARE_ONE: 1;
+  PICK_IN_COMPARE_TWO: 1;
 
 type
   slot_t: 0..SLOTS-1;
@@ -28,6 +35,9 @@ type
   age_t: 0..OLDEST_AGE;
 
   class_t: enum { READ, READ_DONE };
+
+  -- registered one-hot forward select of S4
+  select_t: enum { UPDATE_REGISTER, WRITE_REGISTER, LOW_WORD, HIGH_WORD };
 
   header_t: record
     slot: slot_t;
@@ -54,11 +64,13 @@ type
     untracked: boolean;
   end;
 
+  -- written_slot is the slot that the write register holds when S4 takes
+  -- it, which a faulty compare can let differ from the header's.
   lookup_t: record
     busy: boolean;
     header: header_t;
-    forward_one: boolean;
-    forward_two: boolean;
+    select: select_t;
+    written_slot: slot_t;
     mark_flop: boolean;
     read_collided: boolean;
   end;
@@ -151,6 +163,30 @@ begin
   return h;
 end;
 
+-- index bits 6:0 and 7 of a slot
+function index_low(s: slot_t): 0..1;
+begin
+  return (s = 1 & PICK_BITS = 0) ? 1 : 0;
+end;
+
+function index_pick(s: slot_t): 0..1;
+begin
+  return (s = 1 & PICK_BITS = 1) ? 1 : 0;
+end;
+
+-- index compare at distance one or two, with or without the pick
+function index_match(a: slot_t; b: slot_t; with_pick: boolean): boolean;
+begin
+  return index_low(a) = index_low(b)
+         & (!with_pick | index_pick(a) = index_pick(b));
+end;
+
+-- same low index, other macro
+function partner(a: slot_t; b: slot_t): boolean;
+begin
+  return index_low(a) = index_low(b) & index_pick(a) != index_pick(b);
+end;
+
 function host_header(input: host_input_t): header_t;
 var
   h: header_t;
@@ -197,6 +233,24 @@ begin
   count := count + 1;
 end;
 
+function table_entry(s: slot_t): entry_t;
+var
+  e: entry_t;
+begin
+  if valid_flops[s] then
+    e.valid := true;
+    e.tag := table[s].tag;
+    e.reads := table[s].reads;
+    e.untracked := table[s].untracked;
+  else
+    e.valid := false;
+    undefine e.tag;
+    e.reads := 0;
+    e.untracked := false;
+  end;
+  return e;
+end;
+
 procedure cycle(lane0: host_input_t; lane1: device_input_t);
 var
   issue: boolean;
@@ -227,30 +281,31 @@ begin
   if lookup.busy then
     alias h: lookup.header do
       -- The write register holds what the macro took at the last edge, and
-      -- a read not at that edge returns the same, so both come from the
-      -- table here.
-      if lookup.forward_one then
+      -- a read not at that edge returns the same, so both are taken from
+      -- the table here.
+      switch lookup.select
+      case UPDATE_REGISTER:
         e := update.entry;
-      elsif lookup.read_collided & !lookup.forward_two then
-        error "entry taken from a read that met a write of its slot";
-      elsif valid_flops[h.slot] then
-        e.valid := true;
-        e.tag := table[h.slot].tag;
-        e.reads := table[h.slot].reads;
-        e.untracked := table[h.slot].untracked;
+      case WRITE_REGISTER:
+        e := table_entry(lookup.written_slot);
       else
-        e.valid := false;
-        undefine e.tag;
-        e.reads := 0;
-        e.untracked := false;
+        if lookup.read_collided then
+          error "entry taken from a read that met a write of its slot";
+        end;
+        e := table_entry(h.slot);
       end;
       if lookup.mark_flop then
         e.untracked := true;
       end;
-      cover "entry forwarded from the update register" lookup.forward_one;
+      cover "entry forwarded from the update register"
+        lookup.select = UPDATE_REGISTER;
       cover "entry forwarded from the write register"
-        lookup.forward_two & !lookup.forward_one;
-      cover "freed entry forwarded" lookup.forward_one & !update.entry.valid;
+        lookup.select = WRITE_REGISTER;
+      cover "freed entry forwarded"
+        lookup.select = UPDATE_REGISTER & !update.entry.valid;
+      -- The pair's covers hold trivially with a single macro.
+      cover "entry read from the high macro"
+        PICK_BITS = 0 | lookup.select = HIGH_WORD;
       cover "mark folded from its flop" lookup.mark_flop;
       cover "table conflict" e.valid & e.tag != h.tag & !e.untracked;
       cover "takeover of a marked slot" e.valid & e.tag != h.tag & e.untracked;
@@ -289,11 +344,28 @@ begin
     next_lookup.busy := true;
     next_lookup.header := head;
     undefine next_lookup.header.age;
-    next_lookup.forward_one := lookup.busy & lookup.header.slot = head.slot;
-    next_lookup.forward_two :=
-      FORWARD_TWO = 1 & update.busy & update.slot = head.slot;
+    if lookup.busy
+       & index_match(lookup.header.slot, head.slot, PICK_IN_COMPARE_ONE = 1) then
+      next_lookup.select := UPDATE_REGISTER;
+    elsif FORWARD_TWO = 1 & update.busy
+          & index_match(update.slot, head.slot, PICK_IN_COMPARE_TWO = 1) then
+      next_lookup.select := WRITE_REGISTER;
+      next_lookup.written_slot := update.slot;
+    elsif index_pick(head.slot) = 0 then
+      next_lookup.select := LOW_WORD;
+    else
+      next_lookup.select := HIGH_WORD;
+    end;
     next_lookup.mark_flop := mark_flops[head.slot];
+
+    -- Only the picked macro is read, so a write to the other one at the
+    -- same edge does not disturb the read.
     next_lookup.read_collided := update.busy & update.slot = head.slot;
+
+    cover "slot 128 one cycle behind slot 0, or the reverse"
+      PICK_BITS = 0 | lookup.busy & partner(lookup.header.slot, head.slot);
+    cover "slot 128 two cycles behind slot 0, or the reverse"
+      PICK_BITS = 0 | update.busy & partner(update.slot, head.slot);
   end;
 
   -- Order across one cycle of skew: a header that issues in the cycle after

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Checks both Murphi models in every variant: usage run.sh BUILD_FOLDER
+# Checks both Murphi models in every variant, or in the variants named: usage run.sh BUILD_FOLDER [VARIANT...]
 set -u
 
-build=${1:?usage: run.sh BUILD_FOLDER}
+build=${1:?usage: run.sh BUILD_FOLDER [VARIANT...]}
+shift
 here=$(cd "$(dirname "$0")" && pwd)
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
@@ -31,7 +32,29 @@ variants=(
   "bank_no_forward_two|bank_pipeline|entry taken from a read that met a write of its slot|FORWARD_TWO=0"
   "bank_clear_wins|bank_pipeline|untracked mark differs from the sequential model|MARK_SET_WINS=0"
   "bank_clear_at_write|bank_pipeline|untracked mark differs from the sequential model|MARK_CLEAR_AT_WRITE=1"
+  "bank_deep|bank_pipeline|pass|PICK_BITS=1"
+  "bank_deep_no_pick|bank_pipeline|untracked mark differs from the sequential model|PICK_BITS=1 PICK_IN_COMPARE_ONE=0 PICK_IN_COMPARE_TWO=0"
+  "bank_deep_no_pick_two|bank_pipeline|untracked mark differs from the sequential model|PICK_BITS=1 PICK_IN_COMPARE_TWO=0"
 )
+
+# named variants only
+if [ $# -gt 0 ]; then
+  chosen=()
+  for name in "$@"; do
+    found=0
+    for variant in "${variants[@]}"; do
+      if [ "${variant%%|*}" = "$name" ]; then
+        chosen+=("$variant")
+        found=1
+      fi
+    done
+    if [ "$found" -eq 0 ]; then
+      echo "FAIL $name: no such variant"
+      exit 1
+    fi
+  done
+  variants=("${chosen[@]}")
+fi
 
 passed=0
 failed=0
