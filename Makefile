@@ -14,8 +14,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_FLAGS :=
 # the outline's starting utilization that the floorplan and targets checks hold, in percent
 STARTING_UTILIZATION := 56
-PICTURE := doc/layout.png
-ECO_PICTURE := doc/layout_eco.png
+PICTURE := runs/layout_base.png
+ECO_PICTURE := runs/layout_eco.png
 # the netlist that the own simulations read; a test of the checks names another
 ROUTED_NETLIST := $(BUILD)/routed.v
 # the database that the own checks follow; empty where the caller has built it already
@@ -48,7 +48,7 @@ $(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(SYNTHESIZE)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/grid.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/table_channels.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/grid.tcl
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
 
@@ -68,7 +68,7 @@ $(BUILD)/$(TOP).gds: $(BUILD)/routed.odb flow/gds.py
 	klayout -zz -r flow/gds.py -rd def=$(BUILD)/routed.def -rd out=$@ -rd top=$(TOP) > $(BUILD)/logs/gds.log 2>&1 \
 	  || (tail -30 $(BUILD)/logs/gds.log; exit 1)
 
-# picture of the routed layout, committed as doc/layout.png
+# picture of the routed layout, committed as runs/layout_base.png
 picture: $(PICTURE)
 
 $(PICTURE): $(BUILD)/routed.odb flow/picture.tcl
@@ -89,6 +89,38 @@ check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_VARIANT:%=--settings %) \
 	  --utilization $(STARTING_UTILIZATION) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
 	  --floorplan $(BUILD)/floorplan.def --placed $(BUILD)/placed.def $(FLOORPLAN_WAIVERS:%=--waivers %)
+
+# Release 1.0's signal pins as a committed table (flow/release_1_0_pins.tcl), which a derivative in
+# release 1.0's outline sources in place of the pin placer. It is written again from release 1.0's
+# routed DEF, which 'make route' builds on the base from a clean checkout.
+RELEASE_1_0_DEF := build/flow/routed.def
+.PHONY: release-pins
+release-pins: $(RELEASE_1_0_DEF) scripts/pin_table.py scripts/check_drop_in.py
+	python3 scripts/pin_table.py $(RELEASE_1_0_DEF) -o flow/release_1_0_pins.tcl
+
+# A drop-in keeps the reference's outline, signal pins and M9 supply straps. Neither DEF is built
+# here: a derivative's run checks its own routed DEF (for example 'make deep-check-drop-in').
+REFERENCE_DEF := $(RELEASE_1_0_DEF)
+DESIGN_DEF := $(BUILD)/routed.def
+.PHONY: check-drop-in check-drop-in-moved-pin
+check-drop-in: $(REFERENCE_DEF) $(DESIGN_DEF) scripts/check_drop_in.py
+	python3 scripts/check_drop_in.py --reference $(REFERENCE_DEF) --design $(DESIGN_DEF)
+
+# The same check on a copy of the reference with one pin moved, which must fail on that pin alone
+DROP_IN_CASE := build/dropin_scratch
+check-drop-in-moved-pin: $(REFERENCE_DEF) tests/cases/moved_pin.sed scripts/check_drop_in.py
+	mkdir -p $(DROP_IN_CASE)
+	sed -f tests/cases/moved_pin.sed $(REFERENCE_DEF) > $(DROP_IN_CASE)/moved_pin.def
+	status=0; \
+	python3 scripts/check_drop_in.py --reference $(REFERENCE_DEF) --design $(DROP_IN_CASE)/moved_pin.def \
+	  > $(DROP_IN_CASE)/moved_pin.log || status=$$?; \
+	cat $(DROP_IN_CASE)/moved_pin.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^  [^ ]' $(DROP_IN_CASE)/moved_pin.log) -eq 1 ] \
+	  && grep -q '^  signal pins: host0_header\[5\]: location ' $(DROP_IN_CASE)/moved_pin.log; then \
+	  echo "moved pin: the drop-in check failed on host0_header[5], as it must"; \
+	else \
+	  echo "moved pin: the drop-in check did not fail on host0_header[5] alone"; exit 1; \
+	fi
 
 # Power and static drop at the sustained rate: the sign-off command's power and drop checks on a
 # configuration that measures the workload's traffic window (a derivative names its own)
@@ -128,13 +160,15 @@ reset-x: $(CHECKED_DB) $(BUILD)/checks/cells.v scripts/reset_x_tb.sv
 MACRO_CLOCK_EXCEPTIONS := scripts/macro_clock_exceptions.csv
 # setup slack in ps that every bank's loop keeps before the ECO
 LOOP_RESERVE := 60
+# register file clock pins in the netlist
+MACRO_CLOCK_PINS := 24
 
 check-targets: $(CHECKED_DB) scripts/check_targets.py scripts/scan_chains.py scripts/register_exceptions.csv eco/register_exceptions.csv \
   scripts/spare_register_exceptions.csv $(MACRO_CLOCK_EXCEPTIONS)
 	python3 scripts/check_targets.py --floorplan $(BUILD)/reports/floorplan.rpt --size $(BUILD)/reports/routed_size.rpt \
 	  --port-registers $(BUILD)/reports/port_registers.rpt --loop $(BUILD)/reports/routed_loop.rpt \
 	  --netlist $(ROUTED_NETLIST) --exceptions scripts/register_exceptions.csv --utilization $(STARTING_UTILIZATION) \
-	  --loop-reserve $(LOOP_RESERVE) $(MACRO_CLOCK_EXCEPTIONS:%=--macro-clock-exceptions %) \
+	  --loop-reserve $(LOOP_RESERVE) --macro-clock-pins $(MACRO_CLOCK_PINS) $(MACRO_CLOCK_EXCEPTIONS:%=--macro-clock-exceptions %) \
 	  $(CHECK_TARGETS_SPARES) $(CHECK_TARGETS_ECO)
 
 own-checks: scan-shift reset-x check-targets
@@ -266,14 +300,14 @@ COMPACT_ECO := build/compact_eco
 COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
-  PICTURE=doc/layout_compact.png ECO_PICTURE=doc/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact \
+  PICTURE=runs/layout_compact.png ECO_PICTURE=runs/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact \
   WINDOW_CONFIG=signoff/$(TOP)_compact_window.toml
 
 # The compact derivative's metal-only ECO: the same patch, on the compact base's spare cells, in a
 # build folder of its own. Its flops are spares, so the ECO's own ungated rows do not apply.
 COMPACT_METAL_ECO := build/compact_metal_eco
 COMPACT_METAL_MAKE = $(COMPACT_MAKE) ECO=$(COMPACT_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
-  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_metal_eco.toml ECO_PICTURE=doc/layout_compact_metal_eco.png \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_metal_eco.toml ECO_PICTURE=runs/layout_compact_metal_eco.png \
   ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(COMPACT)/$(TOP).gds --changed $(COMPACT_METAL_ECO)/$(TOP).gds \
   --top $(TOP) --held "$(HELD_MASKS)" --table $(COMPACT_METAL_ECO)/reports/masks.rst'
 
@@ -311,12 +345,12 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow
   ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_lowpower.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
-  PICTURE=doc/layout_lowpower.png ECO_PICTURE=doc/layout_lowpower_eco.png HANDOFF=$(HANDOFF)/lowpower \
+  PICTURE=runs/layout_lowpower.png ECO_PICTURE=runs/layout_lowpower_eco.png HANDOFF=$(HANDOFF)/lowpower \
   WINDOW_CONFIG=signoff/$(TOP)_lowpower_window.toml
 
 # the metal-only ECO of the low-power revision, on its own base's spares; masks against its own base
 LOWPOWER_METAL_MAKE = $(LOWPOWER_MAKE) ECO=$(LOWPOWER_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
-  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_metal_eco.toml ECO_PICTURE=doc/layout_lowpower_metal_eco.png \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_metal_eco.toml ECO_PICTURE=runs/layout_lowpower_metal_eco.png \
   ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(LOWPOWER)/$(TOP).gds --changed $(LOWPOWER_METAL_ECO)/$(TOP).gds \
   --top $(TOP) --held "$(LOWPOWER_HELD_MASKS)" --table $(LOWPOWER_METAL_ECO)/reports/masks.rst'
 
@@ -353,12 +387,12 @@ FAST_MAKE = $(MAKE) BUILD=$(FAST) ECO=$(FAST_ECO) FLOW_VARIANT="flow/compact.tcl
   ECO_CONFIG=signoff/$(TOP)_fast_eco.toml STARTING_UTILIZATION=69.0 SYNTH_CONSTRAINTS=constraints/func_fast.sdc \
   SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
-  PICTURE=doc/layout_fast.png ECO_PICTURE=doc/layout_fast_eco.png HANDOFF=$(HANDOFF)/fast \
+  PICTURE=runs/layout_fast.png ECO_PICTURE=runs/layout_fast_eco.png HANDOFF=$(HANDOFF)/fast \
   WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml FLOORPLAN_WAIVERS=scripts/fast_floorplan_waivers.csv
 
 # the speed grade's metal-only ECO, on its own base's spares; masks against its own base
 FAST_METAL_MAKE = $(FAST_MAKE) ECO=$(FAST_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
-  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_metal_eco.toml ECO_PICTURE=doc/layout_fast_metal_eco.png \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_metal_eco.toml ECO_PICTURE=runs/layout_fast_metal_eco.png \
   ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(FAST)/$(TOP).gds --changed $(FAST_METAL_ECO)/$(TOP).gds \
   --top $(TOP) --held "$(FAST_HELD_MASKS)" --table $(FAST_METAL_ECO)/reports/masks.rst'
 FAST_HELD_MASKS := $(HELD_MASKS)
@@ -380,6 +414,100 @@ handoff-fast:
 
 fast-metal-%:
 	$(FAST_METAL_MAKE) $*
+
+# Deep-table derivative of the low-power revision: 256 flow-table entries per bank in two register
+# files each (deep/rtl.patch and deep/bench.patch on the low-power copy), in release 1.0's outline with
+# its pins and M9 straps, with settings of its own over the low-power ones and its own spare mix. Its
+# ECO revisions take the rule select's patches on top, as the low-power ones do.
+DEEP := build/deep
+DEEP_ECO := build/deep_eco
+DEEP_METAL_ECO := build/deep_metal_eco
+DEEP_RTL := $(addprefix $(DEEP_SRC_DIR)/src/,$(RTL_FILES))
+DEEP_MAKE = $(MAKE) BUILD=$(DEEP) ECO=$(DEEP_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl flow/deep.tcl" \
+  RTL="$(DEEP_RTL)" TEST_SOURCES=$(DEEP_SRC_DIR)/src/design.json ECO_SRC=$(DEEP_ECO_SRC_DIR)/src \
+  ECO_CONFIG=signoff/$(TOP)_deep_eco.toml STARTING_UTILIZATION=$(DEEP_UTILIZATION) \
+  SIGNOFF_CONFIG=signoff/$(TOP)_deep.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_deep_eco.toml \
+  CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 MACRO_CLOCK_PINS=40 SIGNOFF_PROOF=1 \
+  PICTURE=doc/layout_deep.png ECO_PICTURE=runs/layout_deep_eco.png HANDOFF=$(HANDOFF)/deep \
+  WINDOW_CONFIG=signoff/$(TOP)_deep_window.toml
+# the derivative's starting utilization of release 1.0's core, in percent
+DEEP_UTILIZATION := 72.47
+
+# the derivative's metal-only ECO, on its own base's spares; masks against its own base
+DEEP_METAL_MAKE = $(DEEP_MAKE) ECO=$(DEEP_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
+  SIGNOFF_ECO_CONFIG=signoff/$(TOP)_deep_metal_eco.toml ECO_PICTURE=runs/layout_deep_metal_eco.png \
+  ECO_MASK_CHECK='python3 scripts/gds_layer_diff.py --base $(DEEP)/$(TOP).gds --changed $(DEEP_METAL_ECO)/$(TOP).gds \
+  --top $(TOP) --held "$(HELD_MASKS)" --table $(DEEP_METAL_ECO)/reports/masks.rst'
+
+.PHONY: signoff-deep signoff-deep-eco signoff-deep-metal-eco deep-power-window handoff-deep deep-% deep-metal-%
+
+signoff-deep:
+	$(DEEP_MAKE) signoff
+
+signoff-deep-eco:
+	$(DEEP_MAKE) signoff-eco
+
+signoff-deep-metal-eco:
+	$(DEEP_METAL_MAKE) signoff-eco
+
+deep-power-window:
+	$(DEEP_MAKE) power-window
+
+handoff-deep:
+	$(DEEP_MAKE) handoff-base handoff-eco
+	$(DEEP_METAL_MAKE) handoff-metal_eco
+
+.PHONY: deep-pick-coverage deep-pick-mutant
+
+# both register files of every bank read and written, summed over the runs of deep-test-bench
+deep-pick-coverage:
+	python3 scripts/pick_coverage.py build/signoff/bench-$(TOP)_deep/bench --design $(DEEP_SRC_DIR)/src/design.json
+
+# The pick bit left out of the distance compares in a copy of the derivative's RTL. The order run,
+# which ends with the pair test, must fail on it with BENCH FAIL.
+PICK_MUTANT := build/deep_pick_mutant
+define PICK_MUTANT_DESIGN
+import json, sys
+path = sys.argv[1] + "/src/design.json"
+design = json.loads(open(path).read().replace(sys.argv[2] + "/src/", sys.argv[1] + "/src/"))
+design["bench"]["plusargs"] = ["+test=order"]
+json.dump(design, open(path, "w"), indent=1)
+endef
+export PICK_MUTANT_DESIGN
+
+define PICK_MUTANT_CONFIG
+include = "signoff/$(TOP)_deep.limits.toml"
+name = "$(TOP)_deep_pick_mutant"
+design = "$(PICK_MUTANT)/src/design.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+endef
+export PICK_MUTANT_CONFIG
+
+deep-pick-mutant: $(DEEP_SRC_DIR)/src/design.json
+	rm -rf $(PICK_MUTANT)
+	mkdir -p $(PICK_MUTANT)
+	cp -r $(DEEP_SRC_DIR)/src $(PICK_MUTANT)/src
+	sed -f tests/cases/pick_dropped.sed $(DEEP_SRC_DIR)/src/rtl/bfc_bank.sv > $(PICK_MUTANT)/src/rtl/bfc_bank.sv
+	if cmp -s $(DEEP_SRC_DIR)/src/rtl/bfc_bank.sv $(PICK_MUTANT)/src/rtl/bfc_bank.sv; then \
+	  echo "pick mutant: tests/cases/pick_dropped.sed changed nothing in bfc_bank.sv"; exit 1; fi
+	python3 -c "$$PICK_MUTANT_DESIGN" $(PICK_MUTANT) $(DEEP_SRC_DIR)
+	echo "$$PICK_MUTANT_CONFIG" > $(PICK_MUTANT)/signoff.toml
+	-signoff run $(PICK_MUTANT)/signoff.toml --only design,bench -j $(TEST_THREADS) --out build/signoff/deep-pick-mutant
+	grep -m 5 '^BENCH FAIL' 'build/signoff/deep-pick-mutant/bench/run.test=order.log' \
+	  || (echo "pick mutant: the order run did not fail with BENCH FAIL"; exit 1)
+
+deep-metal-%:
+	$(DEEP_METAL_MAKE) $*
+
+deep-%:
+	$(DEEP_MAKE) $*
 
 # The loop's budget by bank and every endpoint by class on a routed database, under the variant's
 # func constraints; speed-grade-figures gives them for the low-power base at 909 ps.
@@ -436,16 +564,18 @@ bench-four-state:
 model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
-# Everything CI runs, in two lanes side by side. The RTL lane: the base's function checks, the
+# Everything CI runs, in three lanes side by side. The RTL lane: the base's function checks, the
 # random-start run and the ECO's function checks, then the low-power RTL's bench at 1.0 and 1.1 GHz,
 # whose only change is the register files' clock gates (mutants and coverage of the shared RTL come
-# from the base and ECO runs), and the ECO copies with both patches, linted. The layout lane: the flow
-# through placement with its checks for the base, and for the speed grade, whose settings are the
-# compact derivative's with the low-power revision's, which act only at the tree, and its own; that
-# covers the compact and low-power flows up to placement as well, at 909 ps.
-.PHONY: ci-rtl ci-layout
+# from the base and ECO runs), and the ECO copies with both patches, linted; then the deep-table
+# derivative's bench with the pick coverage of its runs, and its ECO copy's bench. The layout lanes:
+# the flow through placement with its checks for the base, and for the speed grade, whose settings are
+# the compact derivative's with the low-power revision's, which act only at the tree, and its own; that
+# covers the compact and low-power flows up to placement as well, at 909 ps. The derivative's flow
+# through placement, with its own floorplan, runs in a lane of its own.
+.PHONY: ci-rtl ci-layout ci-layout-deep
 ci:
-	$(MAKE) --no-print-directory --output-sync=recurse -j 2 ci-rtl ci-layout
+	$(MAKE) --no-print-directory --output-sync=recurse -j 3 ci-rtl ci-layout ci-layout-deep
 
 ci-rtl:
 	$(MAKE) test
@@ -453,7 +583,13 @@ ci-rtl:
 	$(MAKE) eco-test
 	$(LOWPOWER_MAKE) test-bench eco-lint
 	$(FAST_MAKE) test-bench eco-lint
+	$(DEEP_MAKE) test-bench eco-lint
+	$(MAKE) deep-pick-coverage
+	$(DEEP_MAKE) SIGNOFF_CONFIG=signoff/$(TOP)_deep_eco.toml TEST_SOURCES=$(DEEP_ECO_SRC_DIR)/src/design.json test-bench
 
 ci-layout:
 	$(MAKE) ci-flow
 	$(FAST_MAKE) ci-flow
+
+ci-layout-deep:
+	$(DEEP_MAKE) ci-flow

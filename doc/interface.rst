@@ -14,6 +14,10 @@ The block ships in two revisions. The ECO revision adds a second rule for a
 BISnp that meets a pending host read, chosen by a register bit (see "Rule
 select"). Everything else is the same in both.
 
+The deep-table derivative tracks 256 addresses per bank instead of 128, in the
+same ports, with both revisions (see "Deep-table derivative"). Everything not
+stated there is the same as in the base.
+
 Ports
 -----
 
@@ -838,3 +842,81 @@ Where requests meet
        open
      - each open flow keeps the rule of its BISnp; a BISnp applied at the
        second or third core edge after the ring edge may take either rule
+   * - in the deep-table derivative, headers to slots i and i + 128 of one
+       bank, one or two cycles apart
+     - each is checked against its own entry, as in different banks
+
+Deep-table derivative
+---------------------
+
+The derivative doubles every bank's flow table to 256 slots, 2,048 addresses in
+all, so that a capture with many open flows raises fewer table-conflict
+records. Its ports, clocks, resets, latency, throughput, rules, records and
+registers are the base's, with the changes below, and it ships in both
+revisions.
+
+With the tag ``T`` = address[45:11] and the position
+
+``P = address[10:0] ^ T[10:0] ^ T[21:11] ^ T[32:22] ^ {9'b0, T[34:33]}``
+
+the bank is ``P[2:0]`` and the slot index is ``P[10:3]``, 0 to 255. As in the
+base, the hash is its own inverse given the tag. For example, address ``46'h0``
+lands in bank 0, slot 0, address ``46'h400`` (tag 0, position 0x400) in bank 0,
+slot 128, and address ``46'h800`` (tag 1, position 1) in bank 1, slot 0.
+
+An entry holds the same fields as in the base, with a 35-bit tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 34:0
+     - tag, address[45:11] of the flow
+   * - 37:35
+     - reads
+   * - 40:38
+     - writes
+   * - 41
+     - snoop open
+   * - 43:42
+     - snoop type
+   * - 46:44
+     - handshake
+   * - 47
+     - untracked
+   * - 55:48
+     - untracked time
+   * - 63:56
+     - spare, written as 0
+
+Records keep their format. The detail of a violation, untracked-flow or
+saturation record holds the same fields as in the base (reads up to
+untracked, in bits 12:0). A table-conflict record carries the occupant's tag
+in detail bits 34:0, and bit 35 is 0.
+
+Slots i and i + 128 of one bank are different slots, and nothing passes
+between them. A header to slot i followed one or two cycles later in the same
+bank by a header of another tag to slot i + 128 is checked against its own
+entry, and so is the second one, exactly as if they had reached different
+banks. Neither raises a table conflict because of the other.
+
+``IDENTITY`` reads 0xB1F00101. Bits 15:8 of ``IDENTITY`` give the entries per
+bank as a power of two above 128: 0 in the base (128 entries) and 1 in the
+derivative (256 entries). Bits 31:16 and 7:0 are the same in both.
+
+At the sustained rate of the workload described in the verification plan,
+neither the base nor the derivative raises a table conflict. The bench's
+``+test=workload`` run (``make test-bench`` for the base, ``make
+deep-test-bench`` for the derivative) sends 12,000 headers in 3,000 cycles and
+gave 0 table-conflict records on both, because its generator opens a flow only on a
+free slot and every slot still carries the untracked mark of the core reset,
+so a colliding header would take the slot over instead. For a capture with the
+workload's mix of flows on addresses spread evenly over the table, we estimate
+about 10 table conflicts per 1,000 headers in the base and about 5 in the
+derivative. The workload keeps 42 flows open on average and starts 3,034 flows
+in its 12,000 headers (measured on the derivative's run). A new flow therefore
+finds its slot held by another open flow with a probability of about 42 in
+1,024 in the base and 42 in 2,048 in the derivative, and each such flow raises
+one record before the marked slot is taken over.
+

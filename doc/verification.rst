@@ -374,6 +374,118 @@ changed bench passes on the five released ECO configurations, and the speed
 grade's ECO revisions have coverage and mutant figures of their own at
 909 ps (``runs/fast_eco_signoff.rst``).
 
+The deep-table derivative
+-------------------------
+
+The derivative's bench is the locked bench with ``deep/bench.patch``, which
+make applies to the copy in ``build/deep_src/src`` after the low-power and
+derivative RTL patches (``make deep-patches DEEP_PARTS=tb`` writes it from an
+edited copy). The ECO's bench patch applies on top of it with no fuzz, in
+``build/deep_eco_src/src``, so the derivative's ECO revisions run the
+rule-select tests unchanged. The patch changes the table's geometry and adds
+one test and one printout. No check, wait, limit or seed of the locked bench
+changes otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``bfc_bench_pkg.sv``
+     - the hash with the 35-bit tag, the 11-bit position and the 8-bit index,
+       256 slots per bank with index bit 7 as the pick bit, and
+       ``DEEP_IDENTITY_VALUE`` (0xB1F00101), which the start of every run, the
+       ring agent and ``ring_reset`` read. ``IDENTITY_VALUE`` stays, because
+       the ECO's patch uses its line as context.
+   * - ``bfc_reference_model.sv``
+     - tables and waiting marks of 256 per bank, the 35-bit tag, a
+       table-conflict detail of the tag in bits 34:0 with bit 35 at 0, and the
+       counts behind the ``PICK`` lines
+   * - ``bfc_traffic.sv``
+     - 256 slot timers per bank. Bit 35 of each draw, which the tag no longer
+       uses, picks the register file, so the generator keeps to slots 0 to 63
+       and 128 to 191 with the same draws.
+   * - ``bi_flow_checker_tb.sv``
+     - directed slots with index bit 6 set (64 to 127 and 192 to 255), where
+       ``slot_address`` sends an odd index to the high register file, and the
+       set helpers keep to the same slots. ``clear_marks`` sends one
+       no-operation header to each of the 2,048 slots in each pass, in the
+       same 512 cycles as the base's MemWr and Cmp to 1,024 slots (a MemWr and
+       its Cmp to every slot would outlast a coarse step), and checks all 256
+       slots of every bank. The ``PICK`` lines at the end of every run, and the
+       pair test in ``order`` and as ``+test=pair``.
+   * - ``bfc_tests.svh``
+     - the pair test, the new identity value, and the widths of the snoop
+       test's strided addresses (the addresses themselves are unchanged)
+
+The pair test
+~~~~~~~~~~~~~
+
+Slots i and i + 128 of a bank differ only in the pick bit. In every bank, for
+i from 64 to 79, the test sends a MemRd of one tag to one slot of the pair and
+a MemRd of another tag to the other slot one or two cycles later, then a
+BIRspS to each at the same distance and a MemData to each. The low slot goes
+first in half of the cases, and every bank sees both distances in both orders.
+Each BIRspS must give exactly one rule 3 violation with reads = 1 in its
+detail. The records are typed in and compared with the model's, and the
+scoreboard compares the model's with the port as in every other test. No
+table conflict may appear, and every flow must be closed at the end. The
+bench allows twelve runs and the ECO takes the twelfth, so the pair test runs
+at the end of ``+test=order``, after that test's own checks and a drain.
+``+test=pair`` runs it alone after ``clear_marks`` for debugging.
+
+Coverage of the pick bit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see which register file the design reads, so the model
+counts, for each bank, the headers issued to each file (reads) and those whose
+write-back changes the entry (writes). Every run prints one line per bank
+before its verdict, for example::
+
+  PICK bank 3 low reads 375 writes 338 high reads 354 writes 333
+
+``make deep-pick-coverage``, after ``make deep-test-bench``, sums these lines
+over the eleven runs of the derivative's design description
+(``scripts/pick_coverage.py``). It fails unless both files of every bank are
+read and written, and on a missing log, an unparsed ``PICK`` line or a bank
+without one. It was seen to fail on ``tests/cases/pick_unwritten.sed``
+applied to every log (``FAIL bank 5 high register file never written``), on a
+deleted log, on a changed ``PICK`` line and on a deleted bank line. The counts
+come from the model, so they show that the traffic reached both files. That
+the design used the right file shows only in the records.
+
+The pick mutant
+~~~~~~~~~~~~~~~
+
+``make deep-pick-mutant`` copies the derivative's sources, applies
+``tests/cases/pick_dropped.sed`` to ``bfc_bank.sv`` so that both distance
+compares (``near_update`` and ``near_write``) see only index bits 6:0, and
+fails if the sed changed nothing. It then runs ``+test=order`` through the
+sign-off bench on a configuration that names the copy, and passes only when
+that run ends in ``BENCH FAIL``. The first failure is in the pair test, at
+bank 0's first pair::
+
+  BENCH FAIL scoreboard: cycle 5226: bank 0 record differs
+
+Each compare alone was also dropped in a scratch copy, and both failed in the
+pair test (cycle 5226 for ``near_update``, cycle 5252 for ``near_write``).
+
+What was run
+~~~~~~~~~~~~
+
+``make deep-test-bench`` passed (15 of 15 bench items, the order run with the
+pair test's 128 records), ``make deep-pick-coverage`` passed, and
+``make deep-eco-test`` passed bench (16 of 16), coverage and mutants on the derivative's
+ECO revision. Its mutants check kept one survivor within its bars: the mark
+load of bank 4's group 9 (slots 144 to 159, in the generator's part of the high
+file) stuck at 0, which no run exposed. The workload can raise no table
+conflict (see "Deep-table derivative" in the interface specification), so the
+rate of conflicts there is estimated, not measured. The ECO's patch looks for
+leftover marks in slots 0 to 127 only, so a mark left only in the high register
+file does not start a clear. A rule-select test that then meets such a slot
+fails its own clean-slot check, so this cannot pass silently. The derivative's
+bench has not been run in four states.
+
 Not covered
 -----------
 

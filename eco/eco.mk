@@ -16,6 +16,9 @@ LOWPOWER_ECO_SRC_DIR := build/lowpower_eco_src
 FAST_SRC_DIR := build/fast_src
 FAST_PATCHES := $(LOWPOWER_PATCHES) fast/design.patch
 FAST_ECO_SRC_DIR := build/fast_eco_src
+DEEP_SRC_DIR := build/deep_src
+DEEP_PATCHES := $(LOWPOWER_PATCHES) deep/rtl.patch deep/bench.patch
+DEEP_ECO_SRC_DIR := build/deep_eco_src
 
 # the copy that the ECO revision reads; a derivative with a changed base names its own
 ECO_SRC := $(ECO_DIR)/src
@@ -29,7 +32,7 @@ ECO_RUNS := +test=rule_select_all
 
 COPY_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v models/*.v)) design.json eco/eco.mk
 
-.PHONY: eco-src eco-lint eco-test eco-patches copy-force
+.PHONY: eco-src eco-lint eco-test eco-patches deep-patches copy-force
 
 # Paths in the copy's design description point into the copy.
 define COPY_DESIGN
@@ -74,6 +77,8 @@ $(eval $(call SOURCE_COPY,$(LOWPOWER_SRC_DIR),$(LOWPOWER_PATCHES),))
 $(eval $(call SOURCE_COPY,$(LOWPOWER_ECO_SRC_DIR),$(LOWPOWER_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
 $(eval $(call SOURCE_COPY,$(FAST_SRC_DIR),$(FAST_PATCHES),))
 $(eval $(call SOURCE_COPY,$(FAST_ECO_SRC_DIR),$(FAST_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
+$(eval $(call SOURCE_COPY,$(DEEP_SRC_DIR),$(DEEP_PATCHES),))
+$(eval $(call SOURCE_COPY,$(DEEP_ECO_SRC_DIR),$(DEEP_PATCHES) $(ECO_PATCHES),$(ECO_RUNS)))
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -105,3 +110,25 @@ lowpower-patches:
 	(cd $(LOWPOWER_SRC_DIR) && diff -ruN base/rtl src/rtl > rtl.diff; test $$? -le 1) || exit 1
 	(echo "Low-power revision, RTL part: the register files' clocks gated by their accesses, written by make lowpower-patches"; \
 	  sed -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' $(LOWPOWER_SRC_DIR)/rtl.diff) > $(LOWPOWER_PATCHES)
+
+# Writes the deep-table derivative's patches again from an edited copy in DEEP_EDIT: its RTL part
+# against the low-power copy's RTL, its bench part against the locked bench. DEEP_PARTS names the
+# parts to write (rtl, tb or both).
+DEEP_EDIT := $(DEEP_SRC_DIR)/edit
+DEEP_PARTS := rtl tb
+deep-patches: $(LOWPOWER_SRC_DIR)/src/design.json
+	rm -rf $(DEEP_SRC_DIR)/base
+	mkdir -p $(DEEP_SRC_DIR)/base
+	cp -r $(LOWPOWER_SRC_DIR)/src/rtl tb $(DEEP_SRC_DIR)/base/
+	for part in $(DEEP_PARTS); do \
+	  diff -ruN $(DEEP_SRC_DIR)/base/$$part $(DEEP_EDIT)/$$part > $(DEEP_SRC_DIR)/$$part.diff; test $$? -le 1 || exit 1; \
+	  sed -i -e 's/^\(---\|+++\) \([^\t]*\)\t.*/\1 \2/' -e 's#^\(---\|+++\) $(DEEP_SRC_DIR)/base/#\1 base/#' \
+	    -e 's#^\(---\|+++\) $(DEEP_EDIT)/#\1 src/#' -e 's#^diff -ruN .*/\('"$$part"'/[^ ]*\) .*#diff -ruN base/\1 src/\1#' $(DEEP_SRC_DIR)/$$part.diff; \
+	done
+	if echo "$(DEEP_PARTS)" | grep -qw rtl; then \
+	  (echo "Deep-table derivative, RTL part: 256 flow-table entries per bank in two register files, written by make deep-patches"; \
+	    cat $(DEEP_SRC_DIR)/rtl.diff) > deep/rtl.patch; fi
+	if echo "$(DEEP_PARTS)" | grep -qw tb; then \
+	  (echo "Deep-table derivative, bench part: the table's geometry and the pair test, written by make deep-patches"; \
+	    cat $(DEEP_SRC_DIR)/tb.diff) > deep/bench.patch; fi
+
