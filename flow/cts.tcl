@@ -43,8 +43,8 @@ if {$macro_clock_gates} {
     }
   }
 }
-if {[llength $macro_clock_pins] != 24} {
-  error "expected 24 macro clock pins, found [llength $macro_clock_pins]"
+if {[llength $macro_clock_pins] != 2 * $register_file_count} {
+  error "expected [expr {2 * $register_file_count}] macro clock pins, found [llength $macro_clock_pins]"
 }
 
 # register trees for core_clk and ring_clk

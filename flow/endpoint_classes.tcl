@@ -11,7 +11,7 @@ set endpoint_classes {
   {macro inputs}            {*.u_ram/*} *
   {input ports}             * {host* device* event_ready ring_in_* ring_station_id* scan_in* core_rst_n ring_rst_n}
   {snoop-filter macro reads} * {u_snoop_filter.u_table_*.u_ram/*}
-  {bank macro reads}        * {u_bank_*.u_table.u_ram/*}
+  {bank macro reads}        * {u_bank_*.u_table*.u_ram/*}
   {reporter FIFO reads}     * {u_reporter.u_fifo_*.u_ram/*}
   {snoop-filter counters}   {u_snoop_filter.*} *
   {crossbar and queues}     {u_ingress.* u_bank_*.u_queue.*} *

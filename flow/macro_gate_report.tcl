@@ -12,8 +12,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend gated_pins [list [$inst getName]/$name [[$driver getInst] getName]]
   }
 }
-if {[llength $gated_pins] != 24} {
-  error "expected 24 gated macro clock pins, found [llength $gated_pins]"
+if {[llength $gated_pins] != 2 * $register_file_count} {
+  error "expected [expr {2 * $register_file_count}] gated macro clock pins, found [llength $gated_pins]"
 }
 
 # The enable's setup is checked at the slow corner and its hold at the fast one. Arrivals at the

@@ -29,6 +29,10 @@ set ring_pin_span 28.0
 set test_pin_span 28.0
 set edge_pin_layer M4
 set top_bottom_pin_layer M5
+# a table of fixed pin places that replaces the pin placement (empty: pins are placed by side)
+set pin_table {}
+# one flow table per bank, or two facing each other across the bank's channel
+set table_pairs 0
 
 # power grid
 set rail_width 0.018
@@ -58,6 +62,8 @@ set port_buffer BUFx2_ASAP7_75t_L
 
 # clock tree
 set macro_clocks {rclk wclk}
+# register files in the block, each with the two clock pins above
+set register_file_count 12
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_bound 25

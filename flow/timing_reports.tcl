@@ -21,7 +21,7 @@ set loop_worst_bank none
 for {set bank 0} {$bank < 8} {incr bank} {
   set s4 [get_cells "u_bank_$bank.update_entry* u_bank_$bank.outcome_*"]
   set all [worst_slack_between [all_registers -clock core_clk] $s4]
-  set macro [worst_slack_between [get_cells u_bank_$bank.u_table.u_ram] $s4]
+  set macro [worst_slack_between [get_cells u_bank_$bank.u_table*.u_ram] $s4]
   set update [worst_slack_between [get_cells u_bank_$bank.update_entry*] $s4]
   puts $loop_report [format "%-6s %10s %10s %10s" $bank $all $macro $update]
   if {$all ne "none" && ($loop_worst_bank eq "none" || $all < $loop_worst_slack)} {

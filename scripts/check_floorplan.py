@@ -31,6 +31,10 @@ SOUTH_ROW = ["bank 4", "bank 5", "snoop filter", "snoop filter", "bank 6", "bank
 PINS_EAST = {"FN", "S"}
 # the bank registers that exchange data with the flow table: lookup, update, record and write-back
 TABLE_REGISTERS = r"u_bank_([0-7])\.(lookup_|update_|outcome_|write_)"
+# with two flow tables per bank, each bank's pair faces its own channel, and the loop's registers lie in it
+PAIR_NORTH_ROW = ["bank 0", "bank 0", "bank 1", "bank 1", "reporter", "reporter", "bank 2", "bank 2", "bank 3", "bank 3"]
+PAIR_SOUTH_ROW = ["bank 4", "bank 4", "bank 5", "bank 5", "snoop filter", "snoop filter", "bank 6", "bank 6", "bank 7", "bank 7"]
+LOOP_REGISTERS = r"u_bank_([0-7])\.(lookup_|update_entry)"
 
 
 def fail(faults, text):
@@ -225,19 +229,23 @@ def check_floorplan(floorplan, sizes, target, faults):
         fail(faults, "floorplan: no partial blockage keeps the middle band's density down")
 
 
-def check_macros(placed, sizes, faults):
+def check_macros(placed, sizes, pairs, faults):
     units = placed["units"]
     core = core_box(placed, sizes)
     macros = {name: component for name, component in placed["components"].items() if component["master"].startswith("fakeregfile")}
-    if len(macros) != 12:
-        fail(faults, f"macros: {len(macros)} found, 12 expected")
+    expected = 20 if pairs else 12
+    if len(macros) != expected:
+        fail(faults, f"macros: {len(macros)} found, {expected} expected")
     boxes = {name: macro_box(component, sizes, units) for name, component in macros.items()}
     north = sorted((name for name in macros if abs(boxes[name][3] - core[3]) <= FLUSH_UM * units), key=lambda name: boxes[name][0])
     south = sorted((name for name in macros if abs(boxes[name][1] - core[1]) <= FLUSH_UM * units), key=lambda name: boxes[name][0])
-    if [macro_role(name) for name in north] != NORTH_ROW:
+    if [macro_role(name) for name in north] != (PAIR_NORTH_ROW if pairs else NORTH_ROW):
         fail(faults, f"macros: the north row, flush with the core edge, holds {[macro_role(name) for name in north]}")
-    if [macro_role(name) for name in south] != SOUTH_ROW:
+    if [macro_role(name) for name in south] != (PAIR_SOUTH_ROW if pairs else SOUTH_ROW):
         fail(faults, f"macros: the south row, flush with the core edge, holds {[macro_role(name) for name in south]}")
+    if pairs:
+        check_pairs(placed, sizes, macros, boxes, north, south, faults)
+        return
 
     for name, component in macros.items():
         halo = component["halo"]
@@ -278,6 +286,76 @@ def check_macros(placed, sizes, faults):
     for row in (north, south):
         if len(row) == 6 and not (macros[row[2]]["orient"] in PINS_EAST and macros[row[3]]["orient"] not in PINS_EAST):
             fail(faults, f"macros: {row[2]} and {row[3]} do not face the channel between them")
+
+    # no cell in a halo
+    halos = [(boxes[name][0] - macros[name]["halo"][0], boxes[name][1] - macros[name]["halo"][1],
+              boxes[name][2] + macros[name]["halo"][2], boxes[name][3] + macros[name]["halo"][3], name)
+             for name in macros if macros[name]["halo"]]
+    inside = 0
+    for name, component in placed["components"].items():
+        if name in macros or component["x"] is None:
+            continue
+        cell_width, cell_height = sizes[component["master"]]
+        right, top = component["x"] + cell_width * units, component["y"] + cell_height * units
+        for box in halos:
+            if component["x"] < box[2] and right > box[0] and component["y"] < box[3] and top > box[1]:
+                inside += 1
+                if inside <= 3:
+                    fail(faults, f"macros: {name} lies in the halo of {box[4]}")
+    if inside > 3:
+        fail(faults, f"macros: {inside} cells in all lie in halos")
+
+
+def check_pairs(placed, sizes, macros, boxes, north, south, faults):
+    units = placed["units"]
+    for name, component in macros.items():
+        halo = component["halo"]
+        if halo is None or min(halo) < LEAST_HALO_UM * units:
+            fail(faults, f"macros: {name} has a halo of {halo}, less than {LEAST_HALO_UM} um on a side")
+        if component["orient"] not in ("N", "FN", "S", "FS"):
+            fail(faults, f"macros: {name} is turned {component['orient']}, not upright")
+
+    # Each bank's pair faces its channel, west table with its pins east, east table with its pins west.
+    # Back-to-back neighbours abut, and every other gap is a channel wide enough for tapped rows.
+    channels = {}
+    for row in (north, south):
+        for left, right in zip(row, row[1:]):
+            gap = (boxes[right][0] - boxes[left][2]) / units
+            left_east = macros[left]["orient"] in PINS_EAST
+            right_east = macros[right]["orient"] in PINS_EAST
+            if left_east and not right_east:
+                if gap < LEAST_CHANNEL_UM:
+                    fail(faults, f"macros: the channel between {left} and {right} is {gap:.2f} um")
+                if macro_role(left) == macro_role(right) and macro_role(left).startswith("bank"):
+                    channels[macro_role(left).split()[1]] = (boxes[left][2], boxes[right][0], boxes[left][1], boxes[left][3])
+            elif not left_east and right_east:
+                if gap != 0:
+                    fail(faults, f"macros: {left} and {right} stand back to back {gap:.2f} um apart, not abutting")
+            else:
+                fail(faults, f"macros: {left} and {right} face the same way")
+    for bank in "01234567":
+        if bank not in channels:
+            fail(faults, f"macros: bank {bank}'s tables do not face each other across a channel")
+            continue
+        print(f"macros: bank {bank} channel {(channels[bank][1] - channels[bank][0]) / units:.2f} um between its tables")
+
+    # every loop register of a bank lies in its channel, between the tables' pin edges
+    outside = {}
+    total = {}
+    for name, component in placed["components"].items():
+        bank = re.match(LOOP_REGISTERS, name)
+        if not bank or component["x"] is None or bank.group(1) not in channels:
+            continue
+        left, right = channels[bank.group(1)][:2]
+        total[bank.group(1)] = total.get(bank.group(1), 0) + 1
+        if not left <= component["x"] <= right:
+            outside.setdefault(bank.group(1), []).append(name)
+    for bank in "01234567":
+        if not total.get(bank):
+            fail(faults, f"macros: bank {bank} has no placed loop registers")
+        elif outside.get(bank):
+            fail(faults, f"macros: {len(outside[bank])} of bank {bank}'s {total[bank]} loop registers lie outside its channel, "
+                         f"for example {outside[bank][0]}")
 
     # no cell in a halo
     halos = [(boxes[name][0] - macros[name]["halo"][0], boxes[name][1] - macros[name]["halo"][1],
@@ -445,7 +523,7 @@ def main():
     placed = read_def(arguments.placed)
     check_settings(settings, faults)
     check_floorplan(floorplan, sizes, arguments.utilization / 100, faults)
-    check_macros(placed, sizes, faults)
+    check_macros(placed, sizes, settings.get("table_pairs", "0") == "1", faults)
     check_pins(placed, faults)
     check_scan(placed, settings, outputs, faults)
     # A waived fault is printed with its reason and does not fail the check; a waiver that meets no

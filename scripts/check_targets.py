@@ -32,7 +32,7 @@ FLOP_CELLS = ("DFF", "SDF")
 CLOCK_GATE_CELLS = ("ICG",)
 MACRO_CELLS = ("fakeregfile_",)
 MACRO_CLOCK_PINS = ("rclk", "wclk")
-# twelve register files, each with a read and a write clock
+# twelve register files, each with a read and a write clock (a derivative names its own count)
 MACRO_CLOCK_PIN_COUNT = 24
 # cells the clock tree may pass between a port or gate and a clock pin, all from A to Y
 CLOCK_REPEATER_CELLS = ("BUF", "HB", "INV", "CKINV")
@@ -230,6 +230,8 @@ def main():
     parser.add_argument("--eco-report", help="the ECO's sign-off report, for the cells that the ECO added, resized and moved")
     parser.add_argument("--macro-clock-exceptions",
                         help="register file clock pins left ungated, with reasons; without it every such pin must be gated")
+    parser.add_argument("--macro-clock-pins", type=int, default=MACRO_CLOCK_PIN_COUNT,
+                        help="register file clock pins in the netlist")
     parser.add_argument("--loop-reserve", type=float, default=LOOP_RESERVE_PS,
                         help=f"setup slack in ps that every bank's loop keeps before the ECO, {LOOP_RESERVE_PS:g} unless given")
     arguments = parser.parse_args()
@@ -353,8 +355,8 @@ def main():
     faults = ([f"{name}/{pin} ungated and not listed" for name, pin in unlisted]
               + [f"{name}/{pin} listed but gated by {macro_sources[(name, pin)][1]}" for name, pin in listed_gated]
               + [f"{name}/{pin} listed but not in the netlist" for name, pin in listed_missing])
-    if len(macro_sources) != MACRO_CLOCK_PIN_COUNT:
-        faults.insert(0, f"{len(macro_sources)} clock pins in the netlist, {MACRO_CLOCK_PIN_COUNT} expected")
+    if len(macro_sources) != arguments.macro_clock_pins:
+        faults.insert(0, f"{len(macro_sources)} clock pins in the netlist, {arguments.macro_clock_pins} expected")
     judge("register file clock gating", not faults,
           f"{len(gated_pins)} of {len(macro_sources)} clock pins behind a clock gate, "
           f"{len(macro_exceptions)} listed"
