@@ -48,11 +48,11 @@ $(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(SYNTHESIZE)
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/table_channels.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/grid.tcl
+$(BUILD)/floorplan.odb: $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_COMMON) flow/floorplan.tcl flow/table_channels.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/deep_spares.tcl flow/grid.tcl
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT) flow/floorplan.tcl > $(BUILD)/logs/floorplan.log 2>&1 || (tail -30 $(BUILD)/logs/floorplan.log; exit 1)
 
-$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spare_place.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
+$(BUILD)/placed.odb: $(BUILD)/floorplan.odb $(SDC) $(FLOW_COMMON) flow/place.tcl flow/spare_place.tcl flow/compact_spares.tcl flow/fast_spares.tcl flow/deep_spares.tcl flow/scan_stitch.tcl flow/timing_reports.tcl
 	$(LAYOUT) flow/place.tcl > $(BUILD)/logs/place.log 2>&1 || (tail -30 $(BUILD)/logs/place.log; exit 1)
 
 # The tree and both modes' repairs run in two sessions, func first, because one session reads one

@@ -4,11 +4,21 @@
 # release 1.0's outline, with its pins in their places and its straps, as a drop-in for that block
 set core_rows 465
 set core_sites 3491
-set macro_column_phase {}
+# Each register file takes a column phase, on the 1.728 um period of the sites and the M2 to M7
+# tracks, at which release 1.2's or this floorplan's register files of its orientation routed clean.
+# The high tables of banks 1 and 5 came at 1.497 um, where the router left 642 spacing faults between
+# their M4 pin wires and the macro's blockage. Tables that abut back to back put their blockages on
+# M1 to M3 at no distance, which the router marks, so each such pair stands 0.025 to 0.112 um apart.
+set macro_column_phase {u_bank_[04].u_table_low.* 1.0800 u_bank_[04].u_table_high.* 0.5645 u_bank_[15].u_table_low.* 0.3095 u_bank_[15].u_table_high.* 1.3850 u_reporter.u_fifo_high.* 1.2170 u_snoop_filter.u_table_0.* 1.2170 u_reporter.u_fifo_low.* 1.3850 u_snoop_filter.u_table_1.* 1.3850 u_bank_[26].u_table_low.* 1.2170 u_bank_[26].u_table_high.* 0.5645 u_bank_[37].u_table_low.* 0.3095 u_bank_[37].u_table_high.* 1.5220}
 set pin_table flow/release_1_0_pins.tcl
 # each bank's two flow tables face each other across the bank's channel
 set table_pairs 1
 set register_file_count 20
+# the channel's region goes on this far below the tables, in um
+set channel_extension 13.0
 
 # placement
 set place_density 0.76
+
+# spare cells, by site
+set spare_sites_file flow/deep_spares.tcl

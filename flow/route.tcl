@@ -70,6 +70,27 @@ puts "antenna violations on the global routes: $antenna_count"
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_router_markers
 set opens [check_wiring]
+# A net whose wire the router left with a ring or an open is routed again alone, once, and the
+# wiring and the markers are checked again. The deep-table derivative's first clean route left a
+# ring on M2.
+if {$opens} {
+  utl::teeStringBegin
+  check_wiring -verbose
+  set text [utl::teeStringEnd]
+  set faulty [lsort -unique [lmap {line name} [regexp -all -inline -line {^\S+ (\S+) M\d+ \(} $text] { set name }]]
+  if {![llength $faulty]} { error "$opens faults in the wiring, none of them read" }
+  global_route -start_incremental
+  foreach name $faulty {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "no net $name for its faulty wire" }
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "faults in the wiring after detailed routing: $opens, nets routed again: $faulty"
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  check_router_markers
+  set opens [check_wiring]
+}
 if {$opens} {
   error "$opens faults in the wiring"
 }

@@ -33,6 +33,7 @@ set top_bottom_pin_layer M5
 set pin_table {}
 # one flow table per bank, or two facing each other across the bank's channel
 set table_pairs 0
+set channel_extension 0.0
 
 # power grid
 set rail_width 0.018

@@ -35,6 +35,8 @@ TABLE_REGISTERS = r"u_bank_([0-7])\.(lookup_|update_|outcome_|write_)"
 PAIR_NORTH_ROW = ["bank 0", "bank 0", "bank 1", "bank 1", "reporter", "reporter", "bank 2", "bank 2", "bank 3", "bank 3"]
 PAIR_SOUTH_ROW = ["bank 4", "bank 4", "bank 5", "bank 5", "snoop filter", "snoop filter", "bank 6", "bank 6", "bank 7", "bank 7"]
 LOOP_REGISTERS = r"u_bank_([0-7])\.(lookup_|update_entry)"
+# back-to-back tables may stand apart by a column phase's shift, inside their halos
+BACK_TO_BACK_GAP_UM = 0.25
 
 
 def fail(faults, text):
@@ -329,8 +331,8 @@ def check_pairs(placed, sizes, macros, boxes, north, south, faults):
                 if macro_role(left) == macro_role(right) and macro_role(left).startswith("bank"):
                     channels[macro_role(left).split()[1]] = (boxes[left][2], boxes[right][0], boxes[left][1], boxes[left][3])
             elif not left_east and right_east:
-                if gap != 0:
-                    fail(faults, f"macros: {left} and {right} stand back to back {gap:.2f} um apart, not abutting")
+                if gap > BACK_TO_BACK_GAP_UM:
+                    fail(faults, f"macros: {left} and {right} stand back to back {gap:.3f} um apart, not abutting")
             else:
                 fail(faults, f"macros: {left} and {right} face the same way")
     for bank in "01234567":
