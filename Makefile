@@ -503,6 +503,11 @@ deep-pick-mutant: $(DEEP_SRC_DIR)/src/design.json
 	grep -m 5 '^BENCH FAIL' 'build/signoff/deep-pick-mutant/bench/run.test=order.log' \
 	  || (echo "pick mutant: the order run did not fail with BENCH FAIL"; exit 1)
 
+# the ECO copy's bench on the derivative: the locked ECO bench patch on the derivative's bench
+.PHONY: deep-eco-test-bench
+deep-eco-test-bench:
+	$(DEEP_MAKE) SIGNOFF_CONFIG=signoff/$(TOP)_deep_eco.toml TEST_SOURCES=$(DEEP_ECO_SRC_DIR)/src/design.json test-bench
+
 deep-metal-%:
 	$(DEEP_METAL_MAKE) $*
 
@@ -585,7 +590,7 @@ ci-rtl:
 	$(FAST_MAKE) test-bench eco-lint
 	$(DEEP_MAKE) test-bench eco-lint
 	$(MAKE) deep-pick-coverage
-	$(DEEP_MAKE) SIGNOFF_CONFIG=signoff/$(TOP)_deep_eco.toml TEST_SOURCES=$(DEEP_ECO_SRC_DIR)/src/design.json test-bench
+	$(MAKE) deep-eco-test-bench
 
 ci-layout:
 	$(MAKE) ci-flow
