@@ -429,8 +429,14 @@ first in half of the cases, and every bank sees both distances in both orders.
 Each BIRspS must give exactly one rule 3 violation with reads = 1 in its
 detail. The records are typed in and compared with the model's, and the
 scoreboard compares the model's with the port as in every other test. No
-table conflict may appear, and every flow must be closed at the end. The
-bench allows twelve runs and the ECO takes the twelfth, so the pair test runs
+table conflict may appear, and every flow must be closed at the end. A second
+round on the same slots, once every flow of the first has closed, gives both
+slots of each pair one tag. That is the case of the bank-pipeline model's two
+counterexamples for a bank without the pick in its compares ("Protocol and
+bank pipeline models", section "Bank pipeline"), where the tag compare cannot tell the entries apart. Both
+lines of such a pair fall in one snoop-filter set, so the test sets the
+capacity out of reach and counts the banks' records alone, 128 in each
+round. The bench allows twelve runs and the ECO takes the twelfth, so the pair test runs
 at the end of ``+test=order``, after that test's own checks and a drain.
 ``+test=pair`` runs it alone after ``clear_marks`` for debugging.
 
@@ -474,7 +480,7 @@ What was run
 ~~~~~~~~~~~~
 
 ``make deep-test-bench`` passed (15 of 15 bench items, the order run with the
-pair test's 128 records), ``make deep-pick-coverage`` passed, and
+pair test's 128 records in each round), ``make deep-pick-coverage`` passed, and
 ``make deep-eco-test`` passed bench (16 of 16), coverage and mutants on the derivative's
 ECO revision. Its mutants check kept one survivor within its bars: the mark
 load of bank 4's group 9 (slots 144 to 159, in the generator's part of the high

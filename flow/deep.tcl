@@ -19,6 +19,10 @@ set channel_extension 13.0
 
 # placement
 set place_density 0.76
+# The scan enable's port buffer drives the first level of its tree, and repair does not touch it.
+# Across release 1.0's wider outline a BUFx2 there left 330 ps of slew at the scan-out gates at the
+# slow corner after routing, against 320, so the derivative's is a BUFx6f.
+set scan_enable_buffer_cell BUFx6f_ASAP7_75t_L
 
 # spare cells, by site
 set spare_sites_file flow/deep_spares.tcl

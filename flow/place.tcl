@@ -70,7 +70,7 @@ if {$scan_enable_buffer} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]
   set loads [[$port getNet] getITerms]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] scan_en_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer_cell] scan_en_buffer]
   set net [odb::dbNet_create $block scan_en_buffered]
   foreach load $loads {
     set fixed [[$load getInst] isDoNotTouch]
