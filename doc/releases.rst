@@ -11,7 +11,12 @@ bars from a clean clone. Both are described in the run records named below.
 Release 1.5: deep-table derivative
 ----------------------------------
 
-In preparation.
+In preparation. The derivative doubles each bank's flow table to 256 entries
+in two register files, in release 1.0's outline with its pins and M9 straps.
+Its RTL and bench patches, models, specification, plan and review rows D1 to
+D3 are in place, and its base is frozen after six floorplan attempts and five
+candidate bases (run record "Deep-table derivative", ``runs/deep.rst``). Its
+sign-off runs are still to be made.
 
 Release 1.4.1: speed grade ECOs signed off
 ------------------------------------------

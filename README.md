@@ -76,8 +76,14 @@ leaves macros, pins, power grid and clock tree unchanged.
 Open items:
 
 - The deep-table derivative (interface specification, "Deep-table
-  derivative") is not signed off. Its limits are locked, and its column stays
-  pending until its record runs are made.
+  derivative") is not signed off. Its base is frozen in release 1.0's outline
+  with release 1.0's pins and M9 straps (drop-in check passed), and both ECOs
+  build on it with every bank's loop at +68.6 ps or more by the layout tool.
+  Its whole sign-offs, traffic window, hand-off views and release runs have
+  not run yet, so its column stays pending. The record so far, with each
+  floorplan attempt and the first whole sign-off of an earlier candidate base
+  (71.0 mW, 1.17%/1.06% of drop, failed on slew at the scan-out gates), is
+  `runs/deep.rst`.
 - `signoff/pending` holds one row, `floorplan-fast`. In the speed grade, bank
   5's table registers sit 1.6 um inside the macro's pin edge, and the
   floorplan check waives this with its reason in
