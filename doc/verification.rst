@@ -421,8 +421,16 @@ changes otherwise.
 The pair test
 ~~~~~~~~~~~~~
 
-Slots i and i + 128 of a bank differ only in the pick bit. In every bank, for
-i from 64 to 79, the test sends a MemRd of one tag to one slot of the pair and
+Slots i and i + 128 of a bank differ only in the pick bit. In every bank the
+test takes one pair in each group g of 16 slots of the low register file (g
+from 0 to 7), so that its pairs reach all sixteen groups of the slot flags,
+the eight of each file. Each pair's i is the first of 16 g + 4 + bank % 2,
+16 g + 6 + bank % 2 and so on, stepping by two around the group, at which
+both slots are idle and unmarked in the model (after ``+test=order``'s own
+traces, some slots of groups 6, 7, 14 and 15 still hold flows). Its pairs in
+groups 0 to 3 use the generator's slots, which is safe because the test runs
+with the generator stopped and after a drain. For each pair
+the test sends a MemRd of one tag to one slot of the pair and
 a MemRd of another tag to the other slot one or two cycles later, then a
 BIRspS to each at the same distance and a MemData to each. The low slot goes
 first in half of the cases, and every bank sees both distances in both orders.
@@ -471,10 +479,13 @@ sign-off bench on a configuration that names the copy, and passes only when
 that run ends in ``BENCH FAIL``. The first failure is in the pair test, at
 bank 0's first pair::
 
-  BENCH FAIL scoreboard: cycle 5226: bank 0 record differs
+  BENCH FAIL scoreboard: cycle 5397: bank 0 record differs
 
 Each compare alone was also dropped in a scratch copy, and both failed in the
 pair test (cycle 5226 for ``near_update``, cycle 5252 for ``near_write``).
+Those two runs were made with the pair test's first slots (i from 64 to 79 in
+every bank), before its pairs were spread over the slot groups, and were not
+repeated.
 
 What was run
 ~~~~~~~~~~~~
