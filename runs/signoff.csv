@@ -71,6 +71,42 @@ bi_flow_checker_compact_metal_eco,setup_slack_ns,0.070941
 bi_flow_checker_compact_metal_eco,synth_cells,60860
 bi_flow_checker_compact_metal_eco,timed_endpoints,71661
 bi_flow_checker_compact_metal_eco,wire_length_um,486463
+bi_flow_checker_deep,bench_cycles,7063
+bi_flow_checker_deep,bench_headers_per_cycle,4
+bi_flow_checker_deep,bench_traffic_end_ns,3254
+bi_flow_checker_deep,bench_traffic_start_ns,254
+bi_flow_checker_deep,bench_verdict_latency_cycles,7
+bi_flow_checker_deep,cell_area_um2,13030.3
+bi_flow_checker_deep,core_area_um2,23667.9
+bi_flow_checker_deep,die_area_um2,24351
+bi_flow_checker_deep,excepted_endpoints,33372
+bi_flow_checker_deep,exceptions,11
+bi_flow_checker_deep,hold_slack_ns,0.009021
+bi_flow_checker_deep,max_delays_ns,11
+bi_flow_checker_deep,period_ns,1
+bi_flow_checker_deep,power_mw,71.0122
+bi_flow_checker_deep,setup_slack_ns,0.025624
+bi_flow_checker_deep,synth_cells,71068
+bi_flow_checker_deep,timed_endpoints,83711
+bi_flow_checker_deep,wire_length_um,615938
+bi_flow_checker_deep_eco,bench_cycles,7063
+bi_flow_checker_deep_eco,bench_headers_per_cycle,4
+bi_flow_checker_deep_eco,bench_traffic_end_ns,3254
+bi_flow_checker_deep_eco,bench_traffic_start_ns,254
+bi_flow_checker_deep_eco,bench_verdict_latency_cycles,7
+bi_flow_checker_deep_eco,cell_area_um2,13041.7
+bi_flow_checker_deep_eco,core_area_um2,23667.9
+bi_flow_checker_deep_eco,die_area_um2,24351
+bi_flow_checker_deep_eco,excepted_endpoints,33382
+bi_flow_checker_deep_eco,exceptions,11
+bi_flow_checker_deep_eco,hold_slack_ns,0.009038
+bi_flow_checker_deep_eco,max_delays_ns,11
+bi_flow_checker_deep_eco,period_ns,1
+bi_flow_checker_deep_eco,power_mw,71.0412
+bi_flow_checker_deep_eco,setup_slack_ns,0.025636
+bi_flow_checker_deep_eco,synth_cells,70678
+bi_flow_checker_deep_eco,timed_endpoints,83726
+bi_flow_checker_deep_eco,wire_length_um,622251
 bi_flow_checker_eco,bench_cycles,7063
 bi_flow_checker_eco,bench_headers_per_cycle,4
 bi_flow_checker_eco,bench_traffic_end_ns,3254

@@ -22,7 +22,7 @@ class Failure(Exception):
     pass
 
 
-def read_run(folder):
+def read_run(folder, expected_macros):
     try:
         report = json.load(open(f"{folder}/report.json"))
         rows = list(csv.DictReader(open(f"{folder}/power/instances.tsv"), delimiter="\t"))
@@ -48,8 +48,8 @@ def read_run(folder):
             raise Failure(f"{folder}: macro {row['instance']} of no known kind")
         macro_rest += (float(row["switching_w"]) + float(row["leakage_w"])) * 1e3
         macro_leakage += float(row["leakage_w"]) * 1e3
-    if macros != 12:
-        raise Failure(f"{folder}: {macros} macros in the power table, 12 expected")
+    if macros != expected_macros:
+        raise Failure(f"{folder}: {macros} macros in the power table, {expected_macros} expected")
     run = {
         "pins": groups,
         "macro rest": macro_rest,
@@ -92,6 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--macros", type=int, default=12, help="register files each run must hold (20 in the deep-table derivative)")
     args = parser.parse_args()
     try:
         runs = []
@@ -99,7 +100,7 @@ def main():
             if "=" not in argument:
                 raise Failure(f"{argument}: LABEL=FOLDER expected")
             label, folder = argument.split("=", 1)
-            runs.append((label, folder, read_run(folder)))
+            runs.append((label, folder, read_run(folder, args.macros)))
     except Failure as failure:
         print(f"power table: FAIL {failure}", file=sys.stderr)
         return 1
