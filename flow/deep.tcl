@@ -26,3 +26,9 @@ set scan_enable_buffer_cell BUFx6f_ASAP7_75t_L
 
 # spare cells, by site
 set spare_sites_file flow/deep_spares.tcl
+
+# metal-only ECO
+# The rule select after its synchronizer reaches nine sites. With one spare BUFx2 at the driver for
+# each side, the west buffer's wire to banks 0 and 4 gave 363 and 356 ps of slew at their site
+# buffers at the slow corner, against 320 allowed, so the driver's buffers serve a quadrant each.
+set eco_fanout_quadrants 1

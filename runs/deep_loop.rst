@@ -13,20 +13,20 @@
      - 118.6
      - 101.3
      - -17.3
-     - 82.6
-     - -36.0
+     - 82.7
+     - -35.9
    * - 1
      - 99.8
      - 87.0
      - -12.8
-     - 68.6
-     - -31.2
+     - 68.7
+     - -31.1
    * - 2
      - 105.7
      - 92.9
      - -12.8
-     - 89.1
-     - -16.6
+     - 89.6
+     - -16.1
    * - 3
      - 135.4
      - 104.8
@@ -37,29 +37,29 @@
      - 137.4
      - 137.2
      - -0.2
-     - 136.7
-     - -0.7
+     - 137.2
+     - -0.2
    * - 5
      - 145.4
      - 94.0
      - -51.4
-     - 130.0
-     - -15.4
+     - 129.9
+     - -15.5
    * - 6
      - 152.9
      - 72.9
      - -80.0
-     - 148.0
-     - -4.9
+     - 149.5
+     - -3.4
    * - 7
      - 156.3
      - 114.6
      - -41.7
-     - 141.8
-     - -14.5
+     - 141.9
+     - -14.4
    * - worst
      - 99.8 (bank 1)
      - 72.9 (bank 6)
      - -26.9
-     - 68.6 (bank 1)
-     - -31.2
+     - 68.7 (bank 1)
+     - -31.1
