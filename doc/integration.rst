@@ -164,23 +164,24 @@ the slow corner and 132 ps of hold at the fast corner.
 Deep-table derivative
 ---------------------
 
-Release 1.5, in preparation, adds a deep-table derivative of the low-power
-revision: 256 flow-table entries per bank in two register files each, twenty
-macros, with both ECO revisions. It is a drop-in for release 1.0's block. Its
-outline (190.674 x 127.71 um), every signal pin (layer, shape and place) and
-its M9 supply straps are release 1.0's, compared pin by pin and strap by strap
-with release 1.0's routed DEF (``make deep-check-drop-in``: 594 pins and 35
-straps, no difference). A chip that holds release 1.0 therefore changes
-nothing in its floorplan or in its wiring to the block. It must:
+Release 1.5 adds a deep-table derivative of the low-power revision: 256
+flow-table entries per bank in two register files each, twenty macros, with
+both ECO revisions. It is a drop-in for release 1.0's block. Its outline
+(190.674 x 127.71 um), every signal pin (layer, shape and place) and its M9
+supply straps are release 1.0's, compared pin by pin and strap by strap with
+release 1.0's routed DEF (``make deep-check-drop-in``: 594 pins and 35 straps,
+no difference). A chip that holds release 1.0 therefore changes nothing in its
+floorplan or in its wiring to the block. It must:
 
-- take the derivative's views, once built by ``make handoff-deep`` into
+- take the derivative's views, built by ``make handoff-deep`` into
   ``build/handoff/deep``, in place of release 1.0's, and the low-power
   revision's constraints, which the derivative keeps at 1.0 GHz;
-- allow the derivative's power: about 71 mW at the workload with 2 mW on each
-  of its twenty macros, against 103.8 mW for release 1.0's, and a drop of
-  about 1.2% (VDD) and 1.1% (VSS) on release 1.0's feed points, from the first
-  whole sign-off of an earlier candidate base (run record "Deep-table
-  derivative"); the frozen base's figures are still to come;
+- allow the derivative's power: 71.0 mW at the workload and 93.0 mW over the
+  traffic window with 2 mW on each of its twenty macros, against 103.8 mW at
+  the workload for release 1.0's, and a drop of 1.17% (VDD) and 1.06% (VSS) at
+  the workload and 1.69% and 1.55% over the window on release 1.0's feed
+  points (``make signoff-deep`` and ``make deep-power-window`` at ``56242e8``,
+  run record "Deep-table derivative");
 - tell the derivative from the base by ``IDENTITY``, which reads 0xB1F00101
   (0xB1F00001 in the base).
 

@@ -11,12 +11,33 @@ bars from a clean clone. Both are described in the run records named below.
 Release 1.5: deep-table derivative
 ----------------------------------
 
-In preparation. The derivative doubles each bank's flow table to 256 entries
-in two register files, in release 1.0's outline with its pins and M9 straps.
-Its RTL and bench patches, models, specification, plan and review rows D1 to
-D3 are in place, and its base is frozen after six floorplan attempts and five
-candidate bases (run record "Deep-table derivative", ``runs/deep.rst``). Its
-sign-off runs are still to be made.
+Release 1.5 adds a deep-table derivative of the low-power revision and its two
+ECO revisions (interface specification and plan, "Deep-table derivative";
+review rows D1 to D3). Each bank's flow table holds 256 entries in two
+``fakeregfile_128x64``, twenty macros in all, so an address meets a table
+conflict half as often. The derivative is a drop-in for release 1.0's block:
+release 1.0's outline (190.674 x 127.71 um), pins and M9 straps, compared pin
+by pin and strap by strap with release 1.0's routed DEF. Its RTL and bench are
+patches (``deep/rtl.patch``, ``deep/bench.patch``) on the low-power copy and
+the locked bench, and ``IDENTITY`` reads 0xB1F00101.
+
+The base came from six floorplan attempts and five candidate bases. It was
+signed off on ``56242e8`` with setup +25.6 ps, hold +9.0 ps, loop +99.8 ps in
+the worst bank by the layout tool, 71.0 mW at the workload (at most 81) and
+1.17%/1.06% of drop; the all-layer ECO on ``56242e8`` (195 cells added, 5
+resized, loop +72.9 ps) and the metal-only ECO on ``b493d1d`` (no cell added,
+resized or moved, 12 masks changed, loop +68.7 ps), each with SIGNOFF PASS
+(record "Deep-table derivative", ``runs/deep.rst``). Over the traffic window
+the base takes 93.0 mW with 1.69%/1.55% of drop. The pair test was changed
+once after the first record run, to reach every slot group, and the
+metal-only ECO's rule-select buffers serve a quadrant each after its first
+record run failed slew. The release runs of the three configurations passed
+from a fresh clone of ``b493d1d`` with no ``build`` folder, each with its record
+check at 20 of 20 (record "Release 1.5", ``runs/release_1.5.rst``).
+
+Releases 1.0 to 1.4.1 are unchanged: their eleven configurations, rebuilt at
+``03b1f60`` (no flow file that they read changed up to ``b493d1d``), gave
+routed DEFs and GDS byte-identical to release 1.4.1's.
 
 Release 1.4.1: speed grade ECOs signed off
 ------------------------------------------

@@ -493,9 +493,15 @@ What was run
 ``make deep-test-bench`` passed (15 of 15 bench items, the order run with the
 pair test's 128 records in each round), ``make deep-pick-coverage`` passed, and
 ``make deep-eco-test`` passed bench (16 of 16), coverage and mutants on the derivative's
-ECO revision. Its mutants check kept one survivor within its bars: the mark
-load of bank 4's group 9 (slots 144 to 159, in the generator's part of the high
-file) stuck at 0, which no run exposed. The workload can raise no table
+ECO revision. With the pair test's first slots (i from 64 to 79), the mutants
+check of the first record run of the base kept one survivor within its bars:
+bank 4's group-9 mark load (slots 144 to 159) left with only port 3's drop
+term, so that no reset or read clears those marks. No run sent a tracked flow
+there after the marks were cleared. With one pair in each slot group the order
+run catches it (``BENCH FAIL scoreboard: cycle 5473: bank 4 record differs``
+in a copy with the mutant written in), and the record runs of all three
+revisions caught 30 of 30 and 20 of 20 (run record "Deep-table
+derivative"). The workload can raise no table
 conflict (see "Deep-table derivative" in the interface specification), so the
 rate of conflicts there is estimated, not measured. The ECO's patch looks for
 leftover marks in slots 0 to 127 only, so a mark left only in the high register

@@ -182,21 +182,166 @@ sign-off, a port register skew of 19.9 ps by the targets check, coverage
 survivor is bank 4's mark load of group 9, stuck at 0). Those figures are of
 candidate 2 and are not the frozen base's.
 
-Not run yet
------------
+Sign-off runs
+-------------
 
-The frozen base (candidate 5) has not had its whole sign-off: a record run of
-``make signoff-deep`` was started at ``1459eae`` and stopped unfinished. The
-all-layer and metal-only ECOs on it have run as layout builds (the trials
-above) but not through sign-off, the traffic window (``make
-deep-power-window``) and the hand-off views (``make handoff-deep``) have not
-run, and no release run of the derivative has been made. Releases 1.0 to
-1.4.1's eleven configurations were rebuilt with the flow files of commit
-``d9e356b`` and the working changes of that hour (the channel regions, the
-column phases and the ring repair, each off or idle outside the derivative):
-every routed DEF and GDS came out byte-identical to release 1.4.1's. The later
-change to the scan enable's port buffer keeps the BUFx2 by default and was not
-rebuilt for them.
+The frozen base and its two ECO revisions were signed off from the committed
+files, one whole sign-off at a time::
+
+  make signoff-deep SIGNOFF_FLAGS=--record THREADS=8            (commit 03b1f60, then 56242e8)
+  make signoff-deep-eco SIGNOFF_FLAGS=--record THREADS=8        (commit 56242e8)
+  make signoff-deep-metal-eco SIGNOFF_FLAGS=--record THREADS=8  (commit 56242e8, then b493d1d)
+
+The first record run of the base, at ``03b1f60``, ended in SIGNOFF PASS with
+28 checks, but its mutants check kept one survivor within the bars::
+
+  PASS  mutants      2 of 2 items passed
+        note: survivor 104 (control): bfc_bank_slots.sv:58: 'mark_load || (mark_enable[port] && mark_index[port][7:4] == 4'(group))' stuck at 0 ..., in the logic of u_bank_4.u_slots.gen_group[9].mark_load
+
+In the mutated netlist this OR is the one before the last port's term, so
+group 9 of bank 4 (slots 144 to 159) loads its marks only on a drop from
+port 3: no reset and no read clears them. The mutant runs start every flop at
+one, so these sixteen slots stay marked for the whole run. The pair test then
+kept to slots 64 to 79 and 192 to 207 (groups 4 and 12), and no other run sent
+a tracked flow to bank 4's group 9 after the marks were cleared. A copy of the
+sources outside the project with this mutant written into ``bfc_bank_slots.sv``
+(only bank 4's group 9, its marks started at one) passed the bench as it stood
+and failed ``+test=order`` once the pair test took one pair in each slot
+group (``56242e8``; verification plan, "The pair test")::
+
+  BENCH FAIL scoreboard: cycle 5473: bank 4 record differs
+
+The unchanged sources passed the same bench. ``make deep-pick-mutant`` still
+fails at bank 0's first pair, and the ECO's bench patch still applies with no
+fuzz. The record runs below are of ``56242e8``, and the metal-only ECO's of
+``b493d1d`` (below).
+
+.. list-table:: Record runs, by sign-off unless named
+   :header-rows: 1
+
+   * - figure
+     - base
+     - all-layer ECO
+     - metal-only ECO
+   * - verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup WNS, ``func``, SS
+     - +25.6 ps (snoop-filter table 0's ``rdata_out[32]`` to ``apply_count[20]``)
+     - +25.6 ps
+     - +25.6 ps
+   * - hold WNS, FF
+     - +9.0 ps (bank 0's ``lookup_channel[0]`` to ``outcome_channel[0]``)
+     - +9.0 ps
+     - +9.0 ps
+   * - loop, worst bank, by the layout tool
+     - +99.8 ps (bank 1), reserve at least 75
+     - +72.9 ps (bank 6), at least 0
+     - +68.7 ps (bank 1), at least 0
+   * - worst slew, ``func``, SS
+     - 288.6 ps (at most 320)
+     - 288.3 ps
+     - 288.6 ps
+   * - power at the workload
+     - 71.01 mW (at most 81)
+     - 71.04 mW
+     - 71.03 mW
+   * - static drop at the workload, VDD/VSS
+     - 1.17/1.06%
+     - 1.17/1.06%
+     - 1.17/1.06%
+   * - placed cells, by the targets check
+     - 85,458
+     - 85,600
+     - 85,458
+   * - SLVT share, by the targets check
+     - 0.7% (564 cells)
+     - 0.7% (564 cells)
+     - 0.7% (564 cells)
+   * - port register skew, ``core_clk``, SS, by the targets check
+     - 15.4 ps
+     - 15.1 ps
+     - 15.3 ps
+   * - coverage, lines and branches
+     - 99.46/97.15%
+     - 99.46/97.20%
+     - 99.46/97.20%
+   * - mutants, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - ECO cells added, resized, moved, by the targets check
+     - -
+     - 195, 5, 0 (200 in all, at most 400)
+     - 0, 0, 0
+   * - equivalence tool on the routed netlist
+     - EQUIVALENT
+     - EQUIVALENT
+     - EQUIVALENT
+
+Every run also passed the project's own checks (scan shift, reset from X and
+the targets check, with 40 of 40 macro clock pins gated). The all-layer ECO's
+frozen check found no change to pins, pin order, outline, clock tree or M8 to
+M9. The base's worst setup path starts at a register file, so it rests on the
+kit's typical-only view of the macro, like every such slack.
+
+Power by group and drop by rail, at the workload (7,063 ns) and over the
+traffic window (254 to 3,254 ns, ``make deep-power-window`` at ``56242e8``,
+92.97 mW and 1.69/1.55%):
+
+.. include:: deep_power.rst
+
+Against the low-power revision's 51.43 mW at the workload (record
+"Low-power revision: macro clock gating"), the derivative adds 19.58 mW:
+16.00 mW is the 2 mW of each of the eight added macros, 1.03 mW their leakage
+and other pins, 1.47 mW the logic's clock tree, 0.99 mW the other logic and
+0.08 mW the flops. The flow tables' clock pins take 9.21 mW against 9.18 mW,
+since a read or write opens only the picked macro's gate. The plan's estimate
+was 69.7 mW.
+
+The metal-only ECO
+------------------
+
+The first record run of the metal-only ECO, at ``56242e8``, failed
+electrical alone (28 checks passed)::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 4 pins over; worst spares.bank_0.bufx2_38/A 0.3629 ns (at most 0.32), spares.bank_4.bufx2_79/A 0.3563 ns (at most 0.32)
+
+The synchronized rule select reaches nine sites through spare buffers (the
+layout log: ``scan_chain_7_link_426 to 9 sites through spare buffers``). At
+the driver, one spare BUFx2 served the west sites and one the east, and the
+west one's wire to the site buffers of banks 0 and 4, the two ends of the
+die's west half, was too long for a BUFx2. This is the fault that the speed
+grade met in release 1.4, with the same cure: the driver's spare buffers serve
+a quadrant each (``eco_fanout_quadrants`` in ``flow/deep.tcl``, ``b493d1d``).
+The base and the all-layer ECO, built again with it in the release clone of
+``b493d1d``, came out byte-identical to the record runs' routed DEFs and GDS,
+since the setting is read only by the metal-only ECO. ``signoff
+run signoff/bi_flow_checker_deep_metal_eco.toml --only electrical`` then passed
+(worst slew 288.6 ps, at a pin of the base), the loop moved from +68.6 to
++68.7 ps in bank 1, and the second record run, at ``b493d1d``, passed.
+
+It changes 12 masks against the derivative's own GDS (M2 to M7, V1 to V6, by
+``scripts/gds_layer_diff.py``; ``runs/deep_metal_eco_masks.rst``). M5 to M7
+change by 86, 21 and 1 polygons of the XOR. The ECO pictures, drawn by the
+sign-off targets, are ``runs/layout_deep_eco.png`` and
+``runs/layout_deep_metal_eco.png``.
+
+Hand-off views
+--------------
+
+``make handoff-deep`` at ``56242e8`` wrote the views of all three revisions
+into ``build/handoff/deep`` (``base``, ``eco`` and ``metal_eco``), each timing
+view in a session of its own for its corner.
+
+Release runs
+------------
+
+The release runs of all three configurations ran from one fresh clone of
+``b493d1d`` with no ``build`` folder, one at a time (record "Release 1.5",
+``runs/release_1.5.rst``).
 
 Loop by bank on the frozen base and after both ECOs, by the layout tool:
 

@@ -97,8 +97,9 @@ base or the low-power revision's synthesized netlist::
 
 The generators of the run records fail in the same way. ``scripts/loop_table.py``
 stops on a missing report, an unparsed line or a bank without a timed path,
-and ``scripts/power_table.py`` stops when a run's power table holds 11 macros
-or when its groups sum to 52.067 mW against the run's 51.067 mW (a copy of the
+and ``scripts/power_table.py`` stops when a run's power table holds 11 macros,
+or 20 without ``--macros 20`` (the deep-table base's record, ``power table:
+FAIL ...: 20 macros in the power table, 12 expected``), or when its groups sum to 52.067 mW against the run's 51.067 mW (a copy of the
 low-power base's report with the clock group raised by 1 mW). The metal-only
 ECO's loop guard stopped a scratch run whose threshold was raised to 100 ps
 (``bank 2 at 83.6 ps``), and its fallback forms stopped on an empty table, an

@@ -45,3 +45,15 @@ release runs of the three speed-grade configurations,2026-12-24,c49ffa6,base sig
 "speed grade all-layer ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade ECO),23.0,0,7.7,0,0,11057,72170,fast_eco_signoff.rst
 "speed grade metal-only ECO, signed off (bench drained before the sweep)",2026-12-24,745f18d,signed off (speed grade metal-only ECO),23.0,0,7.8,0,0,11042,71987,fast_eco_signoff.rst
 release runs of the three speed-grade configurations,2026-12-24,626056c,all three signed off (release 1.4.1),23.0,0,7.6,0,0,11042,71987,release_1.4.1.rst
+"deep-table floorplan attempt 1, pairs facing, no guide (trial)",2026-12-24,,placement (floorplan check failed),110.6,,,,,,,deep.rst
+"deep-table floorplan attempt 2, region of the loop registers (trial)",2026-12-24,,placement,66.0,,,,,,,deep.rst
+"deep-table floorplan attempt 3, region with the loop cone (trial)",2026-12-24,,global route,128.4,,,5027,1384,,,deep.rst
+"deep-table floorplan attempt 4, region with the slot flags' cones (trial)",2026-12-24,,global route,106.4,,,142,642,,,deep.rst
+"deep-table floorplan attempt 5, column phases (trial)",2026-12-24,,routed (layout tool),106.4,,,142,18,,,deep.rst
+"deep-table floorplan attempt 6, back-to-back tables apart (candidate base 1)",2026-12-24,,routed (layout tool),49.7,0,9.9,0,0,,84288,deep.rst
+"deep-table candidate base 2, own spare mix",2026-12-24,d9e356b,sign-off failed (electrical: slew 330 ps at the scan-out gates),54.9,0,6.7,0,0,,85618,deep.rst
+"deep-table candidate base 5, BUFx6f scan enable port buffer (frozen)",2026-12-24,1459eae,routed (layout tool),22.65,0,9.08,0,0,,,deep.rst
+"deep-table base, first record run (one mutant survived)",2026-12-24,03b1f60,signed off; survivor answered by a better test,25.6,0,9.0,0,0,13030,85458,deep.rst
+"deep-table base, signed off",2026-12-24,56242e8,signed off (deep-table base),25.6,0,9.0,0,0,13030,85458,deep.rst
+"deep-table all-layer ECO, signed off",2026-12-24,56242e8,signed off (deep-table ECO),25.6,0,9.0,0,0,13042,85600,deep.rst
+"deep-table metal-only ECO, first record run",2026-12-24,56242e8,sign-off failed (electrical: slew 363 ps at two spare buffers),25.6,0,9.0,0,0,13030,85458,deep.rst
