@@ -329,6 +329,71 @@ change by 86, 21 and 1 polygons of the XOR. The ECO pictures, drawn by the
 sign-off targets, are ``runs/layout_deep_eco.png`` and
 ``runs/layout_deep_metal_eco.png``.
 
+Worst path of each class
+------------------------
+
+The sign-off's slack check on the base's record run (``56242e8``) gives the
+worst path of each kind of check, in each mode and corner. The kinds that
+bound the block, at the corner where each is worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - slack (ps)
+     - path
+   * - setup, ``func``, SS
+     - +25.6
+     - ``u_snoop_filter.u_table_0.u_ram/rdata_out[32] to u_snoop_filter.gen_table[0].u_pipeline.apply_count[20]$_DFF_P_/D``
+   * - output setup, ``func``, SS
+     - +77.1
+     - ``core_rst_n to event_valid``
+   * - recovery, ``func``, SS
+     - +857.9
+     - ``core_rst_n to u_reset_sync_core.stage_1$_DFF_PN0_/RESETN``
+   * - hold, ``func``, FF
+     - +9.0
+     - ``u_bank_0.lookup_channel[0]$_DFF_P_/QN to u_bank_0.outcome_channel[0]$_DFF_P_/D``
+   * - hold, ``func``, SS
+     - +24.8
+     - ``u_bank_1.u_slots.gen_group[14].group_mark[5]$_DFF_P_/QN to u_bank_1.update_valid$_DFF_P_/SI``
+   * - output hold, ``func``, FF
+     - +39.7
+     - ``u_ring_station.ring_out_data[41]$_DFF_P_/QN to ring_out_data[41]``
+   * - removal, ``shift``, FF
+     - +15.6
+     - ``core_rst_n to u_reset_sync_core.stage_1$_DFF_PN0_/RESETN``
+   * - setup, ``shift``, SS
+     - +5181.1
+     - ``ring_in_data[45] to u_ring_station.ring_out_data[25]$_DFF_P_/D``
+   * - output setup, ``shift``, SS
+     - +5474.3
+     - ``scan_en to scan_out[15]``
+   * - minimum period, ``func``, SS
+     - +843.0
+     - ``u_bank_0.u_table_high.u_ram/rclk``
+   * - pulse width, ``func``, SS
+     - +436.9
+     - ``u_ingress.lane_header[266]$_DFF_P_/CLK``
+
+The loop, which the sign-off times as ordinary setup paths, is in the loop
+table by bank below (layout tool). The ECO revisions' worst setup and hold
+slacks are within 0.1 ps of the base's.
+
+Pins and straps against release 1.0
+-----------------------------------
+
+``make deep-check-drop-in`` (``scripts/check_drop_in.py``) on the frozen
+base's routed DEF (sha256 ``e85feaa058c0f80b...``, the record runs' and the
+release clone's), after the record runs::
+
+  drop-in check of build/deep/routed.def against build/flow/routed.def
+                  compared  differences
+  outline                1            0
+  signal pins          594            0
+  M9 straps             35            0
+  DROP-IN PASS
+
 Hand-off views
 --------------
 
