@@ -35,9 +35,9 @@ record run failed slew. The release runs of the three configurations passed
 from a fresh clone of ``b493d1d`` with no ``build`` folder, each with its record
 check at 20 of 20 (record "Release 1.5", ``runs/release_1.5.rst``).
 
-Releases 1.0 to 1.4.1 are unchanged: their eleven configurations, rebuilt at
-``03b1f60`` (no flow file that they read changed up to ``b493d1d``), gave
-routed DEFs and GDS byte-identical to release 1.4.1's.
+Releases 1.0 to 1.4.1 are unchanged. Their eleven configurations were rebuilt
+in the same release clone, and every routed DEF and GDS is byte-identical to
+release 1.4.1's.
 
 Release 1.4.1: speed grade ECOs signed off
 ------------------------------------------

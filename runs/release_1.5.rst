@@ -57,15 +57,19 @@ targets draw came out byte-identical to the committed ones.
 Releases 1.0 to 1.4.1
 ---------------------
 
-The eleven configurations of releases 1.0 to 1.4.1 were rebuilt in the main
-checkout at ``03b1f60`` (``make gds``, ``eco``, ``compact-gds``,
-``compact-eco``, ``compact-metal-eco``, ``lowpower-gds``, ``lowpower-eco``,
-``lowpower-metal-eco``, ``fast-gds``, ``fast-eco`` and ``fast-metal-eco``, at
-eight threads), after the change to ``flow/place.tcl`` that lets a
-configuration choose the scan enable's port buffer (the default stays a
-BUFx2). Every routed DEF and GDS came out byte-identical to release 1.4.1's.
-No flow file that these configurations read changed between ``03b1f60`` and
-``b493d1d``.
+The eleven configurations of releases 1.0 to 1.4.1 were rebuilt twice, at
+eight threads, with ``make gds``, ``eco``, ``compact-gds``, ``compact-eco``,
+``compact-metal-eco``, ``lowpower-gds``, ``lowpower-eco``,
+``lowpower-metal-eco``, ``fast-gds``, ``fast-eco`` and ``fast-metal-eco``:
+
+- in the main checkout at ``03b1f60``, after the change to ``flow/place.tcl``
+  that lets a configuration choose the scan enable's port buffer (the default
+  stays a BUFx2);
+- in the release clone, at ``55344b7``, after the three release runs and from
+  its empty ``build`` folder, in two streams side by side.
+
+Both times every routed DEF and GDS came out byte-identical to release
+1.4.1's:
 
 .. list-table::
    :header-rows: 1
