@@ -65,8 +65,8 @@ eight threads, with ``make gds``, ``eco``, ``compact-gds``, ``compact-eco``,
 - in the main checkout at ``03b1f60``, after the change to ``flow/place.tcl``
   that lets a configuration choose the scan enable's port buffer (the default
   stays a BUFx2);
-- in the release clone, at ``55344b7``, after the three release runs and from
-  its empty ``build`` folder, in two streams side by side.
+- in the release clone, at ``55344b7``, after the three release runs, where
+  none of their build folders existed yet, in two streams side by side.
 
 Both times every routed DEF and GDS came out byte-identical to release
 1.4.1's:
