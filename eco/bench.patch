@@ -16,7 +16,7 @@ diff -ruN base/tb/bfc_bench_pkg.sv src/tb/bfc_bench_pkg.sv
 diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
 --- base/tb/bfc_reference_model.sv
 +++ src/tb/bfc_reference_model.sv
-@@ -97,6 +97,12 @@
+@@ -100,6 +100,12 @@
      // transfer may land. A decision that differs between them is ambiguous.
      control_t candidates[$];
  
@@ -29,7 +29,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
      // ingress registers
      logic [3:0] s1_valid;
      logic [3:0][79:0] s1_header;
-@@ -133,6 +139,9 @@
+@@ -136,6 +142,9 @@
  
      function new();
        errors = 0;
@@ -39,7 +39,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
        core_reset(0);
        reset_end = 0;
      endfunction
-@@ -272,8 +281,22 @@
+@@ -275,8 +284,22 @@
        return result;
      endfunction
  
@@ -62,7 +62,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
        if (in_reset || cycle < reset_end) begin
          s1_valid = '0;
          return;
-@@ -466,6 +489,8 @@
+@@ -469,6 +492,8 @@
              rule = RULE_DATA_WITHOUT_READ;
            else
              entry.reads--;
@@ -71,7 +71,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
          end
          CLASS_WRITE_DONE: begin
            if (entry.writes == 0)
-@@ -483,14 +508,20 @@
+@@ -486,14 +511,20 @@
            end else begin
              entry.snoop_open = 1;
              entry.snoop_type = int'(opcode[1:0]);
@@ -97,7 +97,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
 diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 --- base/tb/bfc_rule_select_tests.svh
 +++ src/tb/bfc_rule_select_tests.svh
-@@ -0,0 +1,484 @@
+@@ -0,0 +1,501 @@
 +// Runs of the rule select (RULE_ENABLE bit 8), one task for each +test
 +
 +  typedef struct {
@@ -383,13 +383,14 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +  endtask
 +
 +  // BISnps to twelve flows in consecutive cycles while a write changes the
-+  // bit. The ring edge that takes the write falls in cycle m, so the first core
++  // bit, or while a ring reset returns it to 0. The ring edge that takes the
++  // write, or the assertion of the reset, falls in cycle m, so the first core
 +  // edge after it is the edge m. A BISnp sampled in cycle n is applied at the
 +  // edge n + 4. The specification gives the old rule to a BISnp applied at the
 +  // first core edge after the ring edge or earlier, either rule at the second
 +  // and third, and the new rule from the fourth on. So n <= m - 4 takes the old
 +  // rule, n >= m - 1 the new one, and n = m - 3 or m - 2 either.
-+  task automatic sweep_rule_select(bit value, int round);
++  task automatic sweep_rule_select(bit value, int round, bit by_ring_reset = 0);
 +    logic [45:0] addresses[12];
 +    longint snoop_cycle[12];
 +    longint edge_cycle;
@@ -398,25 +399,38 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +    int records;
 +    bit old_rule;
 +    int old_flows;
++    string how;
 +    for (int k = 0; k < 12; k++) begin
 +      addresses[k] = slot_address(k % 8, 100 + 2 * round + k / 8, 1);
 +      expect_clean_slot(addresses[k], "sweep");
 +      send(2 + k, HOST0, MEM_RD, addresses[k]);
 +    end
 +    wait_cycles(30);
-+    id = ring_post(make_packet(COMMAND_WRITE, ring_station_id, REGISTER_RULE_ENABLE, {23'd0, value, station_rule_enable}));
-+    while (!ring_sent.sent || ring_sent.id != id)
++    if (by_ring_reset) begin
++      // the reset is asserted at the next falling ring edge, ten core cycles on
 +      @(ring_tick);
++      ring_reset_request = 3;
++      for (int k = 0; k < 12; k++) begin
++        snoop_cycle[k] = core_cycle + 4 + k;
++        send(4 + k, DEVICE0, BISNP_INV, addresses[k]);
++      end
++    end else begin
++      id = ring_post(make_packet(COMMAND_WRITE, ring_station_id, REGISTER_RULE_ENABLE, {23'd0, value, station_rule_enable}));
++      while (!ring_sent.sent || ring_sent.id != id)
++        @(ring_tick);
 +
-+    // the slot is sampled at the next ring edge, about five core cycles on
-+    for (int k = 0; k < 12; k++) begin
-+      snoop_cycle[k] = core_cycle + 1 + k;
-+      send(1 + k, DEVICE0, BISNP_INV, addresses[k]);
++      // the slot is sampled at the next ring edge, about five core cycles on
++      for (int k = 0; k < 12; k++) begin
++        snoop_cycle[k] = core_cycle + 1 + k;
++        send(1 + k, DEVICE0, BISNP_INV, addresses[k]);
++      end
 +    end
 +    wait_cycles(40);
 +    edge_cycle = select_edge_cycle;
 +    if (edge_cycle < snoop_cycle[0] || edge_cycle > snoop_cycle[11])
 +      bench_fail($sformatf("sweep: the ring edge at cycle %0d misses the BISnps of cycles %0d to %0d", edge_cycle, snoop_cycle[0], snoop_cycle[11]));
++    while (ring_reset_active)
++      @(ring_tick);
 +    wait_settings();
 +    old_flows = 0;
 +    for (int k = 0; k < 12; k++) begin
@@ -443,8 +457,9 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +        old_flows++;
 +      expect_closed(addresses[k], "sweep");
 +    end
-+    note($sformatf("sweep to %0d: ring edge at cycle %0d, BISnps from cycle %0d, %0d of 12 under the old rule", value, edge_cycle,
-+                   snoop_cycle[0], old_flows));
++    how = by_ring_reset ? " by a ring reset" : "";
++    note($sformatf("sweep to %0d%s: ring edge at cycle %0d, BISnps from cycle %0d, %0d of 12 under the old rule", value, how,
++                   edge_cycle, snoop_cycle[0], old_flows));
 +  endtask
 +
 +  task automatic test_rule_select_change();
@@ -474,6 +489,8 @@ diff -ruN base/tb/bfc_rule_select_tests.svh src/tb/bfc_rule_select_tests.svh
 +
 +    sweep_rule_select(1, 0);
 +    sweep_rule_select(0, 1);
++    set_rule_select(1);
++    sweep_rule_select(0, 2, 1);
 +  endtask
 +
 +  //--------------------------------------------------------------------------
@@ -616,16 +633,14 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
          end
          REGISTER_SNOOP_CAPACITY: begin
            if (write)
-@@ -661,6 +666,32 @@
+@@ -661,6 +666,36 @@
      expect_own(slot, valid, data, answer_of(slot.data, COMMAND_ERROR, value), 1);
    endtask
  
 +  // The model's rule select follows the ring's flop and the synchronizer's first
 +  // stage edge by edge. A write takes effect at the ring edge that samples its
-+  // slot, and a ring reset clears the flop from the second ring edge after it is
-+  // asserted.
++  // slot, and a ring reset clears the flop at once and holds it while it lasts.
 +  longint select_edge_cycle = 0;
-+  bit select_clear_armed = 0;
 +
 +  always @(posedge ring_clk) begin
 +    bit written;
@@ -634,10 +649,16 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
 +      written = ring_sent.sent && ring_sent.valid && !ring_sent.ignored && ring_sent.data[47:44] == COMMAND_WRITE
 +                && ring_sent.data[43:40] == ring_station_id && ring_sent.data[39:32] == REGISTER_RULE_ENABLE;
 +      previous = model.select_ring;
-+      model.ring_select_edge(written, ring_sent.data[RULE_SELECT_POSITION], select_clear_armed);
++      model.ring_select_edge(written, ring_sent.data[RULE_SELECT_POSITION], !ring_rst_n);
 +      if (model.select_ring != previous)
 +        select_edge_cycle = core_cycle;
-+      select_clear_armed = !ring_rst_n;
++    end
++  end
++
++  always @(negedge ring_rst_n) begin
++    if (started && model.select_ring) begin
++      model.ring_select_edge(0, 0, 1);
++      select_edge_cycle = core_cycle;
 +    end
 +  end
 +
@@ -649,7 +670,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
    // requests from the tests
    function automatic int ring_post(logic [47:0] packet, bit during_reset = 0);
      slot_t slot;
-@@ -739,7 +770,7 @@
+@@ -739,7 +774,7 @@
  
    task automatic program_settings(logic [7:0] rule_enable, logic [15:0] capacity, logic [7:0] lifetime);
      if (rule_enable != station_rule_enable)
@@ -658,7 +679,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
      if (capacity != station_capacity)
        ring_write(REGISTER_SNOOP_CAPACITY, {16'd0, capacity});
      if (lifetime != station_lifetime)
-@@ -1010,6 +1041,7 @@
+@@ -1010,6 +1045,7 @@
    //--------------------------------------------------------------------------
  
    `include "bfc_tests.svh"
@@ -666,7 +687,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
  
    initial begin
      int station;
-@@ -1047,6 +1079,16 @@
+@@ -1047,6 +1083,16 @@
        "ring_reset": test_ring_reset();
        "backpressure": test_backpressure();
        "random": test_random();

@@ -145,14 +145,14 @@ diff -ruN base/rtl/bfc_ring_station.sv src/rtl/bfc_ring_station.sv
    output logic                settings_request,
    input  logic                settings_acknowledge,
    input  logic                settings_loaded,
-@@ -100,12 +101,21 @@
+@@ -109,12 +110,21 @@
      .settings_loaded(settings_loaded)
    );
  
 +  // A single bit needs no bundle, so the rule select stays out of the settings
 +  // transfer and crosses on a synchronizer of its own.
 +  always_ff @(posedge clk) begin
-+    if (reset)
++    if (in_reset)
 +      rule_select <= 1'b0;
 +    else if (addressed && write && slot.address == REGISTER_RULE_ENABLE)
 +      rule_select <= slot.data[RULE_SELECT_BIT];
@@ -259,13 +259,15 @@ diff -ruN base/rtl/bi_flow_checker.sv src/rtl/bi_flow_checker.sv
      .settings_request(settings_request),
      .settings_acknowledge(settings_acknowledge),
      .settings_loaded(settings_loaded),
-@@ -372,6 +383,12 @@
+@@ -372,6 +383,14 @@
      .untracked_lifetime(untracked_lifetime)
    );
  
++  // The ring reset clears the bit on its way to the core from its assertion, so
++  // the 0 starts across at once, not at the ring edge that clears the flop.
 +  bfc_sync u_rule_select_sync (
 +    .clk(core_clk),
-+    .data_in(rule_select_ring),
++    .data_in(rule_select_ring && !ring_reset),
 +    .data_out(rule_select)
 +  );
 +

@@ -34,6 +34,15 @@ module bfc_ring_station (
     reset <= reset_in;
   end
 
+  // The station acts on the ring reset from its assertion: every flop here is
+  // cleared at the first ring edge that sees reset_in, and the outgoing valid is
+  // masked by reset_in itself before that edge. The registered copy holds the
+  // station in reset for one more edge after the release, so the first slot
+  // served is the one sampled at the fourth ring edge after it.
+  logic in_reset;
+
+  assign in_reset = reset_in || reset;
+
   // core-side status
   logic acknowledge_sync;
   logic busy_sync;
@@ -87,7 +96,7 @@ module bfc_ring_station (
 
   bfc_control_sender u_control_sender (
     .clk(clk),
-    .reset(reset),
+    .reset(in_reset),
     .scan_en(scan_en),
     .write_valid(addressed && write && ring_writable),
     .write_address(slot.address[1:0]),
@@ -129,7 +138,7 @@ module bfc_ring_station (
   assign waiting = outstanding && !access_request && !answer_ready;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (in_reset) begin
       outstanding <= 1'b0;
       access_request <= 1'b0;
       answer_ready <= 1'b0;
@@ -231,14 +240,18 @@ module bfc_ring_station (
   assign core_answer.data = answer_error || request_write ? request_data : answer_value;
 
   // outgoing slot
+  logic out_valid;
+
   always_ff @(posedge clk) begin
-    if (reset)
-      ring_out_valid <= 1'b0;
+    if (in_reset)
+      out_valid <= 1'b0;
     else if (addressed)
-      ring_out_valid <= !take;
+      out_valid <= !take;
     else
-      ring_out_valid <= ring_in_valid || send;
+      out_valid <= ring_in_valid || send;
   end
+
+  assign ring_out_valid = out_valid && !reset_in;
 
   always_ff @(posedge clk) begin
     if (addressed)

@@ -175,8 +175,8 @@ module bfc_snoop_pipeline (
 
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      over_capacity[half] = apply_changed[half] && apply_peak[half] > {1'b0, capacity};
       peak_count[half] = apply_peak[half][16] ? 16'hFFFF : apply_peak[half][15:0];
+      over_capacity[half] = apply_changed[half] && peak_count[half] > capacity;
       new_mark[half] = (apply_changed[half] && peak_count[half] > apply_mark[half]) ? peak_count[half] : apply_mark[half];
     end
   end

@@ -18,6 +18,9 @@ package bfc_reference_model_pkg;
   // cycles, so a coarse time is taken as a range this wide on either side.
   localparam int COARSE_MARGIN = 16;
 
+  // snoop-filter counts stop here
+  localparam int COUNT_LIMIT = 65535;
+
   class bfc_expected;
     logic [127:0] record;
     longint pins_cycle;
@@ -579,6 +582,8 @@ package bfc_reference_model_pkg;
 
     // The changes of an update are applied in turn, with the count held at 0
     // rather than going below it. The peak is the highest count after a change.
+    // Counts stop at 65,535: the update's count and peak go no higher, and the
+    // capacity is compared with that peak.
     function void update_set(int set, int deltas[$], longint cycle);
       int walk;
       int peak;
@@ -599,6 +604,10 @@ package bfc_reference_model_pkg;
         if (walk > peak)
           peak = walk;
       end
+      if (walk > COUNT_LIMIT)
+        walk = COUNT_LIMIT;
+      if (peak > COUNT_LIMIT)
+        peak = COUNT_LIMIT;
 
       over = above_capacity(peak);
       if (over)

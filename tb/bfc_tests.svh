@@ -893,6 +893,8 @@
     logic [7:0] enables;
     int doubles;
     int doubled;
+    logic [45:0] saturating[4];
+    logic [7:0] lifetime;
 
     // the two sets of one word granted in the first two cycles after a core reset
     core_reset_request = 20;
@@ -1068,6 +1070,25 @@
       if (phase >= 4 && drops_after == drops_before)
         bench_fail($sformatf("no snoop-filter overflow at %0d words per cycle", words));
     end
+
+    // A set granted past the stop at 65,535, four grants in every cycle, with
+    // the capacity at 65,535: no peak is above it, so no capacity record. The
+    // rules are off, so that the banks raise nothing, and marks never expire
+    // during the 16,400 cycles.
+    enables = station_rule_enable;
+    lifetime = station_lifetime;
+    program_settings(8'h00, 16'hFFFF, 8'd0);
+    for (int lane = 0; lane < 4; lane++)
+      saturating[lane] = set_bank_address(470, lane);
+    mark = model.log.size();
+    for (int i = 0; i < 16400; i++)
+      for (int lane = 0; lane < 4; lane++)
+        send(2 + i, lane, MEM_DATA, saturating[lane]);
+    wait_cycles(16400 + 20);
+    drain();
+    expect_logged(mark, KIND_SNOOP_CAPACITY, -1, 0, 0, "grants past the stop at 65,535 with the capacity at 65,535");
+    probe(470);
+    program_settings(enables, RESET_SNOOP_CAPACITY, lifetime);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1300,10 +1321,12 @@
       wait_cycles(40);
       expect_at(mark, slot_address(0, 100 + round, 1), 0, 0, "response without snoop with rule 3 disabled");
 
-      // a counter read in flight when the ring is reset is dropped
+      // A counter read in flight when the ring is reset is dropped, and a write
+      // in the slot that the reset's first ring edge samples is ignored.
       id = ring_post(make_packet(COMMAND_READ, ring_station_id, 8'h40, 32'd0));
       while (!outstanding || outstanding_id != id)
         @(ring_tick);
+      void'(ring_post(make_packet(COMMAND_WRITE, ring_station_id, REGISTER_SNOOP_CAPACITY, 32'h0000_0002), 1));
       ring_reset_request = round == 0 ? 5 : 1;
       wait_ring_cycles(1);
 

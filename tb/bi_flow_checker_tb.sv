@@ -535,7 +535,7 @@ module bi_flow_checker_tb;
     if (!slot.sent)
       return;
     if (slot.ignored) begin
-      if (ring_cycle > ring_reset_start + 2 && valid !== 1'b0)
+      if (valid !== 1'b0)
         bench_fail("ring_out_valid is not 0 during the ring reset");
       return;
     end
