@@ -37,7 +37,11 @@ and released through a two-flop reset synchronizer in its own domain. Every
 other flop is reset synchronously from that synchronizer, because no ASAP7
 scan flop has an asynchronous reset. Each unit registers the synchronized
 reset once more before using it, so that the reset fanout of about 3,000
-flops closes at 1 GHz. Only control state is reset.
+flops closes at 1 GHz. Only control state is reset. The ports must still act
+on a reset from its assertion, so ``event_valid`` and ``ring_out_valid`` are
+masked by the synchronizer's output itself. The ring station, at 100 MHz,
+also clears its flops from that output, so a slot sampled at the first ring
+edge of a reset is neither acted on nor answered.
 
 Two signals cross between the domains, and both use four-phase handshakes
 with the data held stable while the request is up: the settings bundle from
@@ -319,7 +323,9 @@ completes), fits the entry format as it is. Codes 5 to 7 stay spare.
 The select lives in one new ring-domain flop. It does not join the settings
 bundle, because a single bit can cross as a level and need not wait for a
 transfer. A two-flop synchronizer behind a ``bfc_sync`` wrapper brings it into
-the core, and its output is buffered to the eight banks. Like the other
+the core, and its output is buffered to the eight banks. The ring reset
+masks the bit on its way into the synchronizer, so the 0 of a ring reset
+starts across at its assertion. Like the other
 synchronizers it has no reset, so it follows the ring's bit through a core
 reset, and the first header served after the release sees that bit. Each
 bank reads the select only when it applies a BISnp, and writes its choice
