@@ -34,8 +34,8 @@ it. Bench runs are named by their plusargs (see the verification plan).
        buffer overflows within about eight cycles.
      - high
      - Neighbouring sets share a word, the macro is chosen by the parity of
-       the word number, and changes merge by word. The loss-free rate (two
-       words per cycle) is specified.
+       the word number's bits (the XOR of ``set[8:1]``), and changes merge by
+       word. The loss-free rate (two words per cycle) is specified.
      - ``test=workload`` (no overflow), ``test=snoop`` (strided reads)
    * - R3
      - Two sets of one word are updated in consecutive cycles after a reset.

@@ -588,10 +588,11 @@ Power
 
 The block's supply pins are its M9 straps. The static drop inside the block
 is judged at the workload's power plus 2 mW for each macro, with the supplies
-fed at the areas below. For each rail these lie on five M9 straps about
-43 um apart, at four heights 32 um apart. Each area is fed at three points 6 um apart over
-12 um of the strap, as a bump would feed it. Both revisions use the same
-feed points.
+fed at the areas below. For each rail these lie on the five M9 straps in the
+table, at four heights 32 um apart. The straps are 43.2 um apart, except the
+last ``VSS`` strap at 188.68 um, which is 32.4 um from its neighbour. Each
+area is fed at three points 6 um apart over 12 um of the strap, as a bump
+would feed it. Both revisions use the same feed points.
 
 .. list-table::
    :header-rows: 1
@@ -608,8 +609,9 @@ feed points.
 
 At these feed points the block drops
 2.05% on VDD and 2.10% on VSS at 103.8 mW in both revisions (the sixth base run and the first ECO run), against the specification's 3%.
-In the compact derivative the chip feeds the straps at the same pitch, on
-four VSS straps and five VDD straps, the last at the east edge:
+In the compact derivative the chip feeds four ``VSS`` straps 43.2 um apart
+and five ``VDD`` straps, the first four 43.2 um apart and the last at the east
+edge, 32.4 um from its neighbour:
 
 .. list-table::
    :header-rows: 1

@@ -437,19 +437,21 @@ While marked, a failing rule raises an untracked-flow record rather than a
 violation.
 
 A mark carries a coarse time. The coarse clock advances once every 1,024 core
-cycles and wraps at 256. The mark's time is set to the current coarse time
-whenever a read, write or snoop is applied to the marked entry (also when its
+cycles and wraps at 256. It is 0 after a core reset, and a header whose table
+read is at the 1,028th rising edge of ``core_clk`` after the release is the
+first to see 1. The mark's time is set to the current coarse time whenever a
+read, write or snoop is applied to the marked entry (also when its
 rule fails), when another address takes the slot over, and when a table
 conflict or a saturated count sets the mark. A mark set by a queue drop or by
 a core reset is kept in a flop beside the table without a time, and takes the
-coarse time of the next header that reaches the slot. Such a mark therefore
-lives at least as long as the lifetime after it was set. The coarse time used
+coarse time of the next header that reaches the slot. The coarse time used
 is the one at the header's table read. Once the current
 coarse time is at least ``UNTRACKED_LIFETIME`` beyond the mark's time
 (modulo 256), the mark has expired: the next header to the slot finds the
 entry cleared (invalid, no mark) and is applied to that. A lifetime of 0 never
-expires. The lifetime must be programmed longer than the longest completion
-time of the link.
+expires. A mark therefore lives more than ``UNTRACKED_LIFETIME`` - 1 periods
+of 1,024 cycles after it was set, and the lifetime must be programmed at
+least one period longer than the longest completion time of the link.
 
 A header of another tag that reaches a marked entry takes the slot over. It
 starts a fresh entry with its own tag and the mark still set. The displaced
@@ -490,9 +492,9 @@ When a cycle brings more headers than the queue can hold, the youngest of all
 waiting and arriving headers are dropped, and each marks its slot untracked.
 The bank then raises one queue-overflow record (kind 5) with the number of
 headers dropped. It enters the record stage one edge after the drop at the
-earliest. If the record stage is busy with a verdict in that cycle, the
-overflow record waits for the next free cycle and its count also covers drops
-in between. The count stops at 65,535.
+earliest. If the record stage is busy with a record of kinds 1 to 4 in that
+cycle, the overflow record waits for the next free cycle and its count also
+covers drops in between. The count stops at 65,535.
 
 An arrival that becomes the head before the waiting head has issued stops
 issue for one cycle, because the new head must wait its own cycle. Two such
@@ -519,14 +521,15 @@ invalidation (BIRspI or MemClnEvct) takes one off. The model sees the headers
 as they arrive, in lane order within a cycle, not in the banks' order.
 
 Two sets share a word (set[8:1]), and the words are spread over two tables by
-the parity of the word number. Changes to one word are merged while they wait,
-and each table applies one merged word per cycle. The loss-free rate is
-therefore two distinct words per cycle on average, one on each table. The
-merge buffer holds eight words. A change that finds it full is dropped, and a
-snoop-filter overflow record (kind 9) reports the number dropped. The rate is
-reached only when the words are spread over both tables. Strided grants
-with strides of 1, 2 and 4 lines at two per cycle drop nothing, and a stride
-of 3 lines at two per cycle drops about one change in six.
+the parity of the word number's bits (the XOR of ``set[8:1]``). Changes to
+one word are merged while they wait, and each table applies one merged word
+per cycle. The loss-free rate is therefore two distinct words per cycle on
+average, one on each table. The merge buffer holds eight words. A change
+that finds it full is dropped, and a snoop-filter overflow record (kind 9)
+reports the number dropped. The rate is reached only when the words are
+spread over both tables. Strided grants with strides of 1, 2 and 4 lines at
+two per cycle drop nothing, and a stride of 3 lines at two per cycle drops
+about one change in six.
 
 Each change of a merged update is applied in turn. A count that would go
 below zero stays at 0, and later changes continue from there. The peak is the
@@ -537,7 +540,8 @@ empty-set record (kind 7), or an unknown-history record (kind 8) when the
 history has not been cleared since the last core reset. One record is raised
 per condition, set and merged update, so the number of records depends on
 merging. The high-water mark is the largest count ever reached. Counts stop
-at 65,535.
+at 65,535. The stop applies to a merged update's result, so a set at 65,535
+that gains a line and loses one in the same update stays at 65,535.
 
 A core reset empties every set and marks all of them as of unknown history,
 because the host may still hold lines granted before it. Writing
@@ -663,11 +667,9 @@ slot in the next ring cycle, with the station field kept and the address
 echoed. A request for a core-domain address is taken off the ring (its slot
 leaves empty) and answered in the first empty slot that arrives after the
 core has returned the value. While such a request is outstanding, a second one
-is answered at once in its own slot with busy. A core-domain request that
-arrives while the core is in reset, or that is outstanding when the core is
-reset, is answered with error. If the core's answer has already reached
-the ring when the core is reset, the value is sent. An unknown address is
-answered with error in its own slot.
+is answered at once in its own slot with busy. A core-domain request that is
+outstanding when the core is reset is answered with error. If the core's
+answer has already reached the ring when the core is reset, the value is sent.
 
 Only ``ring_in_valid`` at 0 makes a slot empty. A valid slot with command 0 is
 passed on unchanged and never carries an answer. Busy and error answers echo
@@ -720,14 +722,19 @@ ring carry ``ring_station_id``.
      - core
      - read
      - 0
-     - bank b (0 to 7); k = 0 headers checked, 1 violations, 2 headers
-       dropped by the queue, 3 table conflicts, 4 untracked-flow records
+     - bank b (0 to 7); k = 0 headers checked, 1 violation records, 2 headers
+       dropped by the queue, 3 table conflicts, 4 untracked-flow records.
+       k = 0 counts every header that the bank issues to its table,
+       no-operation and table-conflict headers too, and none that its queue
+       drops. A failed rule whose enable bit is clear counts in neither
+       k = 1 nor k = 4.
    * - 0x80
      - merged changes
      - core
      - read
      - 0
-     - snoop-filter changes accepted
+     - snoop-filter changes accepted by the merge buffer (a probe is not a
+       change)
    * - 0x81
      - snoop-filter drops
      - core
@@ -761,14 +768,17 @@ ring carry ``ring_station_id``.
      - clears the unknown-history mark of every set
 
 Counters are 32 bits wide, wrap, and are cleared only by a core reset. A
-write to a read-only address, a read of ``SNOOP_HISTORY_CLEAR``, a write
-of ``SNOOP_PROBE`` and a counter address with k from 5 to 7 are answered with
-error. A write answer carries the data written. ``STATUS`` bit 0 is what
-decides error answers: it reads 1 from a core reset until the ring has
-withdrawn any request made before it, and a reset much shorter than a ring
-cycle may never show there. Bit 1 reads 1 from a ring reset or a settings
-write until that transfer is acknowledged, and while the core has not loaded
-the settings.
+write answer carries the data written.
+
+The station refuses a write to a read-only address, a read of
+``SNOOP_HISTORY_CLEAR``, a write of ``SNOOP_PROBE``, a counter address with k
+from 5 to 7, an unknown address, and a core-domain request while ``STATUS``
+bit 0 reads 1. A refused request is answered with error in its own slot, and
+error takes precedence over busy. ``STATUS`` bit 0 reads 1 from a core reset
+until the ring has withdrawn any request made before it, and a reset much
+shorter than a ring cycle may never show there. Bit 1 reads 1 from a ring
+reset or a settings write until that transfer is acknowledged, and while the
+core has not loaded the settings.
 
 The three settings registers reach the core together. Whenever they change,
 after a ring reset, and whenever the core has come out of reset, the station
@@ -827,7 +837,7 @@ Where requests meet
    * - a ring write to a setting while a transfer is under way
      - the transfer completes with the old set; a second one carries the new
    * - a second core-domain request while one is outstanding
-     - busy, at once
+     - busy, at once, or error if the station refuses it
    * - a core-domain answer and a request for this station in the same slot
      - the request is served in its slot; the answer waits for an empty one
    * - a BIConflict and the MemData of the read that its BISnp met, at most

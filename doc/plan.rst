@@ -282,9 +282,9 @@ a slow handshake, so they sit in the south-east quarter beside banks 6 and 7,
 lengthened the wire by 8.6% and was not kept. The middle band is the tightest
 routing of the layout.
 
-The straps keep their widths and pitches. The chip feeds every fourth M9
-strap of each rail at four heights, as in the base outline, at the same
-power. The derivative's settings are ``flow/compact.tcl``.
+The straps keep their widths and pitches. The chip feeds the M9 straps
+listed in the integration notes, "Power", at four heights as in the base
+outline, at the same power. The derivative's settings are ``flow/compact.tcl``.
 
 Clock structure
 ---------------

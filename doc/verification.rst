@@ -62,10 +62,10 @@ snoop filter takes each cycle's changes to one set as one update, in lane order,
 and predicts capacity, empty-set and unknown-history records with the count and
 peak. The model keeps every counter of the register map.
 
-Some outcomes depend on timing that the specification leaves open: when a
-settings transfer lands, and where the coarse time steps (known to within 16
-cycles of the end of the last core reset). The model carries every setting that
-may be in use, and a coarse time as a range. When a decision differs between
+Some outcomes depend on timing that the specification leaves open, such as
+when a settings transfer lands. The model carries every setting that may be in
+use. It also takes the coarse time as a range of 16 cycles on either side of
+each step, although the specification now gives the step exactly. When a decision differs between
 them it reports the run as failed, so a test that depends on such timing shows
 up as a fault of the test.
 
@@ -262,13 +262,10 @@ Readings of the specification
 
 The bench takes these readings where the interface specification is silent:
 
-- A rule whose enable bit is clear counts in no counter.
 - Changes to one set in consecutive cycles may or may not be merged, so tests
   that make them accept either count.
 - A core-domain request within 40 core cycles after a core reset ends may be
-  answered with error or with its value. A write to a read-only core-domain
-  address, and a counter address with k from 5 to 7, may be answered with
-  error in its own slot or later.
+  answered with error or with its value.
 - A core-domain request is answered within 12 ring cycles when empty slots
   pass. The specification gives no bound.
 - The round robin into the FIFO serves every source that keeps its buffer

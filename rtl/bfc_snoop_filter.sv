@@ -2,7 +2,7 @@
 //
 // Grants and invalidations from the four lane registers are merged by word in
 // an eight-entry buffer, which feeds two tables of 128 words (the table is the
-// parity of the word number). Each table reads, updates and writes back one
+// parity of the word number's bits). Each table reads, updates and writes back one
 // word per cycle, and a probe travels the same way as a word with no change.
 // Capacity, empty-set and overflow records leave through one record register.
 module bfc_snoop_filter (

@@ -170,8 +170,8 @@ reason = "header bits 79 to 69 are reserved in every lane format and no rule rea
 
 [power]
 workload = "test=workload"
-# Feed points of the chip above, at the base outline's pitch: for each rail every fourth M9 strap
-# (43.2 um apart, and the VDD strap at the east edge) at four heights 32 um apart, each fed over
+# Feed points of the chip above: four VSS and five VDD straps on M9, 43.2 um apart except the VDD
+# strap at the east edge (32.4 um from its neighbour), at four heights 32 um apart, each fed over
 # 12 um of the strap as a bump would be.
 sources.VDD = [
   ["M9", 8.28, 3.78],

@@ -170,9 +170,9 @@ reason = "header bits 79 to 69 are reserved in every lane format and no rule rea
 
 [power]
 workload = "test=workload"
-# Feed points of the chip above: for each rail every fourth M9 strap (43.2 um apart) at four heights
-# 32 um apart, each fed over 12 um of the strap as a bump would be. That leaves about a third of the
-# 3% for the drop of the levels above.
+# Feed points of the chip above: for each rail five M9 straps, 43.2 um apart except the last VSS
+# strap (32.4 um from its neighbour), at four heights 32 um apart, each fed over 12 um of the strap
+# as a bump would be. That leaves about a third of the 3% for the drop of the levels above.
 sources.VDD = [
   ["M9", 8.28, 10.00],
   ["M9", 8.28, 16.00],

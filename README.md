@@ -103,8 +103,9 @@ Open items:
 Some checks cannot judge everything. The kit's technology LEF has no antenna
 rules, and the kit has no LVS deck, so LVS traces the metal to the cells' pins
 with the register files as black boxes. DRC runs on a seeded sample of the
-die's windows. The static drop assumes the chip's feed points on every fourth
-M9 strap (`runs/power_grid.rst`), which the chip's bump map must match.
+die's windows. The static drop assumes that the chip feeds the M9 straps
+listed in the integration notes, "Power", and the chip's bump map must match
+them.
 
 ## Using the repository
 
