@@ -89,8 +89,8 @@ the next. Packets for other stations, and packets other than requests, must
 leave unchanged. Requests for ring-domain registers are answered in their own
 slot. A core-domain request must leave its slot empty and be answered in an
 empty slot within 12 ring cycles whenever empty slots pass. A second one in the
-meantime must be answered busy. ``ring_out_valid`` must be 0 from the third
-cycle of a ring reset on.
+meantime must be answered busy. ``ring_out_valid`` must be 0 for every slot
+sent while a ring reset is asserted, from the first one.
 
 Every run ends by reading all 44 counters over the ring, which must equal the
 model exactly. A counter read under traffic must lie between the model's value
@@ -189,7 +189,9 @@ generator keeps to the rest, so both can run together.
        through the merge buffer, in which any lane leads a new word and words
        are joined again in the next cycle. Only the sets granted twice may give
        a capacity record. Sixteen of the bursts aim the second grant at each
-       of the eight entries and both sets of a word in turn.
+       of the eight entries and both sets of a word in turn. Last, one set
+       granted four times per cycle for 16,400 cycles with ``SNOOP_CAPACITY``
+       at 65,535, past the stop at 65,535, with no capacity record.
      - R2, R3, R4, R5, C5
    * - ``+test=ring``
      - Ring-domain registers with their reset values and the reserved bit,
@@ -210,10 +212,11 @@ generator keeps to the rest, so both can run together.
      - C3, C4, R3
    * - ``+test=ring_reset``
      - A ring reset alone in mid-traffic, five cycles and one cycle long: an
-       outstanding request dropped, slots ignored up to the one sampled at the
-       third edge after the release, requests served from the fourth, the reset
-       values reaching the core, and no capacity record as the capacity falls
-       from 0x0100 to 16.
+       outstanding request dropped, a write to ``SNOOP_CAPACITY`` in the slot
+       that the reset's first ring edge samples ignored and not answered,
+       slots ignored up to the one sampled at the third edge after the
+       release, requests served from the fourth, the reset values reaching the
+       core, and no capacity record as the capacity falls from 0x0100 to 16.
      - R5
    * - ``+test=backpressure``
      - 3,000 cycles of traffic with faults while ``event_ready`` is random, in
@@ -278,8 +281,9 @@ The ECO revision
 
 The ECO revision's bench is the base bench with ``eco/bench.patch`` applied
 (``make eco-src``). The reference model gains ``RULE_SELECT``: the ring-side
-bit follows ring writes and the ring reset as the ring flop does, and the
-core-side copy passes two core-clock stages, so the model stays cycle-exact.
+bit follows ring writes, a ring reset clears it at once and holds it at 0 while
+it lasts, and the core-side copy passes two core-clock stages, so the model
+stays cycle-exact.
 Code 4 follows "Rule select" in the interface specification. The ECO's design
 description lists the eleven base runs and ``+test=rule_select_all``, which
 plays the four rule-select tests in turn, because the sign-off bench takes
@@ -304,8 +308,9 @@ twelve runs at most.
      -
    * - ``+test=rule_select_change``
      - The bit changed under traffic with BISnps open under both codes, then
-       twelve BISnps in consecutive cycles across each change, judged against
-       the window that the specification leaves free.
+       twelve BISnps in consecutive cycles across each change, by a write to 1,
+       by a write to 0 and by a ring reset, judged against the window that the
+       specification leaves free.
      - R9
    * - ``+test=rule_select_reset``
      - A ring reset and a core reset in mid-traffic with BISnps open under the
@@ -518,8 +523,10 @@ assertion fired at its first edge.
 
 
 The bench does not cover scan and test mode, queue depths other than the
-design's default, the wrap of the coarse time at 256, the saturation of counts
-at 65,535, or records lost by the snoop filter itself (kind 10 from source 8).
+design's default, the wrap of the coarse time at 256, the stop of counts at
+65,535 other than for one set granted past it, a merged update that gains and
+loses lines at the stop, or records lost by the snoop filter itself (kind 10
+from source 8).
 It checks which changes the snoop filter drops only against the counters, not
 one by one. The clock gates are checked only through the values of the
 registers behind them: a gate left open where its group does not load changes
@@ -527,7 +534,5 @@ power but no output, so no run can see it. At a core reset the scoreboard
 forgets the records that it still expects, so a record owed before the reset
 and never sent is not reported missing. The rule-select reset test waits for
 every expected record before it resets the core, but ``core_reset`` and
-``backpressure`` do not. The ring station still acts on a slot sampled at the
-first ring edge after the ring reset is asserted, and no test places a write
-there. The ECO revision's bench has not been run in four states. Runs that
+``backpressure`` do not. The ECO revision's bench has not been run in four states. Runs that
 fail stand in ``tb/pending`` with their reason.
