@@ -251,8 +251,11 @@ A few properties of the views need care at the top:
 - The inputs have negative setup and 106 to 162 ps of hold at the block's
   ``core_clk`` pin, because the clock tree inside the block takes 100 to
   300 ps. "Clocks" below gives the latency that removes most of this.
-- The models have a combinational arc from ``core_rst_n`` to
-  ``event_valid``, because the raw reset port masks the output.
+- The models have combinational arcs from ``core_rst_n`` to
+  ``event_valid`` and from ``ring_rst_n`` to ``ring_out_valid``, because each
+  reset masks its port's valid from its assertion. Both arcs run through
+  the reset synchronizer's clear and are bounded by the reset's maximum
+  delay of one period of its own clock.
 - The models cover ``func`` only. ``scan_en``, ``test_mode``,
   ``scan_out[*]`` and the 44 reserved header bits (79 to 69 of each lane)
   have no arcs. Shift timing at the top needs the ``shift`` SDC with the
@@ -388,7 +391,8 @@ Ports and budgets
    * - ``core_rst_n``, ``ring_rst_n``
      - south
      - none
-     - one period of its own clock to the synchronizer, no hold check
+     - one period of its own clock to the synchronizer and to the valid
+       output of its port, no hold check
      - an active-low reset for each clock
    * - ``scan_en``, ``test_mode``
      - south
