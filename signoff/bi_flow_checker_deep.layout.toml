@@ -133,6 +133,13 @@ reason = "active-low ring reset into its synchronizer, released on the second ri
 
 [[crossing]]
 scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_station.*"]
+modes = ["func"]
+reason = "assertion through the synchronizer's clear: the ring station's registers see a level that stays high for the whole reset, so a register that samples its edge late is cleared at the next edge by the registered copy, and ring_out_valid is masked by the level itself"
+
+[[crossing]]
+scheme = "other"
 from = ["core_rst_n"]
 to = ["u_bank_*.reset", "u_control_shadow.reset", "u_core_access.reset", "u_counters.reset", "u_ingress.reset",
       "u_reporter.reset", "u_snoop_filter.reset", "u_reporter.u_output.*"]

@@ -122,6 +122,12 @@ from = ["u_ring_station.rule_select"]
 to = ["u_rule_select_sync.stage_1"]
 reason = "rule select, a level that changes only on a ring write or a ring reset. A flow keeps the rule that its BISnp met, so the cycle in which the banks see a change is free"
 
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n", "u_reset_sync_ring.stage_2"]
+to = ["u_rule_select_sync.stage_1"]
+reason = "the ring reset masks the rule select on its way into the synchronizer from its assertion, so its 0 crosses as a written 0 does; the reset leaves at the ring edge that releases the synchronizer, when the flop it masks is still cleared"
+
 # resets: release through two stages, assertion at once
 [[crossing]]
 scheme = "reset"
@@ -136,6 +142,13 @@ from = ["ring_rst_n"]
 to = ["u_reset_sync_ring.stage_1", "u_reset_sync_ring.stage_2"]
 modes = ["func"]
 reason = "active-low ring reset into its synchronizer, released on the second ring edge"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_rst_n"]
+to = ["u_ring_station.*"]
+modes = ["func"]
+reason = "assertion through the synchronizer's clear: the ring station's registers see a level that stays high for the whole reset, so a register that samples its edge late is cleared at the next edge by the registered copy, and ring_out_valid is masked by the level itself"
 
 [[crossing]]
 scheme = "other"
