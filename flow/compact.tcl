@@ -12,7 +12,6 @@ set lane_pin_span 40.0
 # placement
 set place_density 0.72
 set shared_mask_ties 1
-set scan_enable_buffer 1
 set keep_port_buffers 1
 
 # clock tree and repair

@@ -64,8 +64,8 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
-# The port buffering skips scan_en, whose net holds the fixed scan-out gates, and only a later repair
-# may buffer it. Where a derivative asks for it, scan_en gets its own buffer by the pin here.
+# The port buffering skips scan_en, whose net holds the fixed scan-out gates, and a later repair may
+# leave logic on the pin, so scan_en gets its own buffer by the pin here.
 if {$scan_enable_buffer} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]

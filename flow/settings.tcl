@@ -57,7 +57,7 @@ set spare_sites_file {}
 # placement
 set place_density 0.62
 set shared_mask_ties 0
-set scan_enable_buffer 0
+set scan_enable_buffer 1
 set scan_enable_buffer_cell BUFx2_ASAP7_75t_L
 set keep_port_buffers 0
 set port_buffer BUFx2_ASAP7_75t_L
