@@ -4,19 +4,19 @@ bi_flow_checker,bench_headers_per_cycle,4
 bi_flow_checker,bench_traffic_end_ns,3254
 bi_flow_checker,bench_traffic_start_ns,254
 bi_flow_checker,bench_verdict_latency_cycles,7
-bi_flow_checker,cell_area_um2,10822.9
+bi_flow_checker,cell_area_um2,10840
 bi_flow_checker,core_area_um2,23667.9
 bi_flow_checker,die_area_um2,24351
-bi_flow_checker,excepted_endpoints,28852
+bi_flow_checker,excepted_endpoints,28934
 bi_flow_checker,exceptions,11
-bi_flow_checker,hold_slack_ns,0.007368
+bi_flow_checker,hold_slack_ns,0.002043
 bi_flow_checker,max_delays_ns,11
 bi_flow_checker,period_ns,1
-bi_flow_checker,power_mw,103.752
-bi_flow_checker,setup_slack_ns,0.061131
-bi_flow_checker,synth_cells,61485
+bi_flow_checker,power_mw,104.636
+bi_flow_checker,setup_slack_ns,0.075696
+bi_flow_checker,synth_cells,60798
 bi_flow_checker,timed_endpoints,71571
-bi_flow_checker,wire_length_um,521569
+bi_flow_checker,wire_length_um,535596
 bi_flow_checker_compact,bench_cycles,7063
 bi_flow_checker_compact,bench_headers_per_cycle,4
 bi_flow_checker_compact,bench_traffic_end_ns,3254
