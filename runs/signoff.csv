@@ -130,19 +130,19 @@ bi_flow_checker_eco,bench_headers_per_cycle,4
 bi_flow_checker_eco,bench_traffic_end_ns,3254
 bi_flow_checker_eco,bench_traffic_start_ns,254
 bi_flow_checker_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_eco,cell_area_um2,10834.7
+bi_flow_checker_eco,cell_area_um2,10854.1
 bi_flow_checker_eco,core_area_um2,23667.9
 bi_flow_checker_eco,die_area_um2,24351
-bi_flow_checker_eco,excepted_endpoints,28862
+bi_flow_checker_eco,excepted_endpoints,28948
 bi_flow_checker_eco,exceptions,11
-bi_flow_checker_eco,hold_slack_ns,0.007621
+bi_flow_checker_eco,hold_slack_ns,0.002269
 bi_flow_checker_eco,max_delays_ns,11
 bi_flow_checker_eco,period_ns,1
-bi_flow_checker_eco,power_mw,103.77
-bi_flow_checker_eco,setup_slack_ns,0.060463
-bi_flow_checker_eco,synth_cells,60860
+bi_flow_checker_eco,power_mw,104.655
+bi_flow_checker_eco,setup_slack_ns,0.075857
+bi_flow_checker_eco,synth_cells,60730
 bi_flow_checker_eco,timed_endpoints,71586
-bi_flow_checker_eco,wire_length_um,525319
+bi_flow_checker_eco,wire_length_um,539842
 bi_flow_checker_fast,bench_cycles,7444
 bi_flow_checker_fast,bench_headers_per_cycle,4
 bi_flow_checker_fast,bench_traffic_end_ns,2984
