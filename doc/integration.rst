@@ -248,9 +248,11 @@ abstract blocks M1 to M9, so the chip routes nothing across the block.
 
 A few properties of the views need care at the top:
 
-- The inputs have negative setup and 106 to 162 ps of hold at the block's
-  ``core_clk`` pin, because the clock tree inside the block takes 100 to
-  300 ps. "Clocks" below gives the latency that removes most of this.
+- The header inputs have negative setup and ask 67 to 152 ps of hold at the
+  block's ``core_clk`` pin in the fast view (116 to 264 ps in the slow one),
+  because the clock tree inside the block takes 160 to 320 ps (views of the
+  base revision of release 1.6). "Clocks" below gives the latency that
+  removes most of this.
 - The models have combinational arcs from ``core_rst_n`` to
   ``event_valid`` and from ``ring_rst_n`` to ``ring_out_valid``, because each
   reset masks its port's valid from its assertion. Both arcs run through
@@ -291,22 +293,22 @@ Clocks
    * - ``core_clk``
      - 1.0 ns
      - 10 ns
-     - 296.8 ps
-     - 148.8 ps
-     - 10.3 ps slow, 9.6 ps fast
+     - 318.9 ps
+     - 160.2 ps
+     - 13.1 ps slow, 7.6 ps fast
    * - ``ring_clk``
      - 10 ns
      - 10 ns
-     - 150.3 ps
-     - 74.4 ps
-     - 0.8 ps slow, 0.9 ps fast
+     - 141.6 ps
+     - 69.3 ps
+     - 1.7 ps slow, 2.1 ps fast
 
-The figures come from the targets check (``make check-targets``) on the
-routed base revision of commit ``a17dc3a`` (the sixth sign-off run). The
-ECO adds three sinks to existing leaves and leaves the tree as it is. By the
-targets check on the ECO database, ``core_clk`` arrives at 296.9 ps slow and
-148.9 ps fast with 10.3 ps and 11.0 ps of skew, and ``ring_clk`` at 150.4 ps
-and 74.5 ps with 1.6 ps and 1.2 ps.
+The figures come from the targets check (``make check-targets``) of the base
+revision's record run on commit ``b8d5f5e`` (release 1.6). The ECO adds its
+sinks to existing leaves and leaves the tree as it is. By the targets check
+on the ECO database of the same commit, ``core_clk`` arrives at 319.2 ps slow
+and 160.3 ps fast with 13.3 ps and 7.7 ps of skew, and ``ring_clk`` at
+141.7 ps and 69.3 ps with 1.4 ps and 2.1 ps.
 
 In the compact derivative (targets check on the routed database of commit
 ``81408c4``), ``core_clk`` arrives at 279.6 ps slow and 144.9 ps fast at the
@@ -612,7 +614,8 @@ would feed it. Both revisions use the same feed points.
      - 10 to 22, 42 to 54, 74 to 86, 106 to 118
 
 At these feed points the block drops
-2.05% on VDD and 2.10% on VSS at 103.8 mW in both revisions (the sixth base run and the first ECO run), against the specification's 3%.
+2.05% on VDD and 2.10% on VSS at 104.6 mW in both revisions (their record
+runs on ``b8d5f5e``, release 1.6), against the specification's 3%.
 In the compact derivative the chip feeds four ``VSS`` straps 43.2 um apart
 and five ``VDD`` straps, the first four 43.2 um apart and the last at the east
 edge, 32.4 um from its neighbour:
