@@ -76,19 +76,19 @@ bi_flow_checker_deep,bench_headers_per_cycle,4
 bi_flow_checker_deep,bench_traffic_end_ns,3254
 bi_flow_checker_deep,bench_traffic_start_ns,254
 bi_flow_checker_deep,bench_verdict_latency_cycles,7
-bi_flow_checker_deep,cell_area_um2,13030.3
+bi_flow_checker_deep,cell_area_um2,13027.3
 bi_flow_checker_deep,core_area_um2,23667.9
 bi_flow_checker_deep,die_area_um2,24351
-bi_flow_checker_deep,excepted_endpoints,33372
+bi_flow_checker_deep,excepted_endpoints,33454
 bi_flow_checker_deep,exceptions,11
-bi_flow_checker_deep,hold_slack_ns,0.009021
+bi_flow_checker_deep,hold_slack_ns,0.008935
 bi_flow_checker_deep,max_delays_ns,11
 bi_flow_checker_deep,period_ns,1
-bi_flow_checker_deep,power_mw,71.0122
-bi_flow_checker_deep,setup_slack_ns,0.025624
-bi_flow_checker_deep,synth_cells,71068
+bi_flow_checker_deep,power_mw,71.7468
+bi_flow_checker_deep,setup_slack_ns,0.050124
+bi_flow_checker_deep,synth_cells,71333
 bi_flow_checker_deep,timed_endpoints,83711
-bi_flow_checker_deep,wire_length_um,615938
+bi_flow_checker_deep,wire_length_um,633356
 bi_flow_checker_deep_eco,bench_cycles,7063
 bi_flow_checker_deep_eco,bench_headers_per_cycle,4
 bi_flow_checker_deep_eco,bench_traffic_end_ns,3254
