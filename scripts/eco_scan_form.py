@@ -18,7 +18,7 @@ import sys
 from eco_gate_patch import drivers, read_directions, read_netlist
 
 REPEATERS = ("BUF", "HB", "ASSIGN")
-INVERTERS = ("INV",)
+INVERTERS = ("INV", "CKINV")
 
 
 def trace(net, driver, instances):

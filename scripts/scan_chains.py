@@ -8,7 +8,7 @@ import sys
 SCAN_CHAINS = 16
 # repeaters a chain may pass between flops, with their input and output pins and inversion;
 # the gate of each chain's output passes A like a buffer while scan_en is 1
-REPEATERS = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1)}
+REPEATERS = {"BUF": ("A", "Y", 0), "HB": ("A", "Y", 0), "INV": ("A", "Y", 1), "CKINV": ("A", "Y", 1)}
 
 
 def read_netlist(path):
