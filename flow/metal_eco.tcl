@@ -623,10 +623,13 @@ proc site_of {x y} {
   return $best
 }
 proc spare_buffer {site x y} {
+  spare_cell BUFx2_ASAP7_75t_L $site $x $y
+}
+proc spare_cell {master site x y} {
   global free block
   set best ""
   set best_distance inf
-  foreach spare [dict get $free BUFx2_ASAP7_75t_L] {
+  foreach spare [dict get $free $master] {
     if {$site ne "" && [lindex [split [$spare getName] .] 1] ne $site} continue
     lassign [centre $spare] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
@@ -635,8 +638,8 @@ proc spare_buffer {site x y} {
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "no spare BUFx2 left[expr {$site eq "" ? "" : " at site $site"}]" }
-  dict set free BUFx2_ASAP7_75t_L [lsearch -all -inline -not -exact [dict get $free BUFx2_ASAP7_75t_L] $best]
+  if {$best eq ""} { error "no spare $master left[expr {$site eq "" ? "" : " at site $site"}]" }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
   $best setDoNotTouch 0
   return $best
 }
@@ -656,6 +659,62 @@ proc buffer_loads {net loads spare} {
   return $output
 }
 set buffered {}
+
+# Where the settings ask for it, a spare inverter whose output reaches three sites or more is split
+# into one spare inverter at each site, fed from its input, which the buffering below carries to
+# every site. A single INVx1 in one bank would otherwise drive the whole die.
+if {![info exists eco_fanout_site_inverters]} {
+  set eco_fanout_site_inverters 0
+}
+set site_inverters {}
+if {$eco_fanout_site_inverters} {
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inverter [$driver getInst]
+    set master [[$inverter getMaster] getName]
+    if {![string match spares.* [$inverter getName]] || ![string match INV* $master]} continue
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      lassign [centre [$iterm getInst]] x y
+      dict lappend groups [site_of $x $y] $iterm
+    }
+    if {[dict size $groups] < 3} continue
+    set input [[$inverter findITerm A] getNet]
+    dict for {site loads} $groups {
+      set xs {}
+      set ys {}
+      foreach load $loads {
+        lassign [centre [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      if {[catch {spare_cell $master $site $x $y} spare]} {
+        set spare [spare_cell $master "" $x $y]
+      }
+      $spare setDoNotTouch 0
+      set output [odb::dbNet_create $block "eco_net_[incr eco_net_count]"]
+      set pin [$spare findITerm A]
+      release $pin
+      join_net $pin $input
+      [$spare findITerm Y] connect $output
+      touch $output
+      foreach load $loads {
+        release $load
+        join_net $load $output
+      }
+      lappend site_inverters [list $master [$spare getName]]
+    }
+    retire $inverter
+    puts "metal ECO: $name split into [dict size $groups] site inverters"
+  }
+}
+
 foreach name [dict keys $touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -704,6 +763,10 @@ foreach name [dict keys $touched_nets] {
 set map_file [open $out/spare_map.txt a]
 foreach name $buffered {
   puts $map_file "buffer BUFx2_ASAP7_75t_L $name 0.0"
+}
+foreach entry $site_inverters {
+  lassign $entry master name
+  puts $map_file "inverter $master $name 0.0"
 }
 close $map_file
 
