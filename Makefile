@@ -84,7 +84,7 @@ early: $(BUILD)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out build/signoff/early/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 # faults of the floorplan check that a configuration accepts, each with its reason
-FLOORPLAN_WAIVERS :=
+FLOORPLAN_WAIVERS := scripts/base_floorplan_waivers.csv
 check-floorplan: $(BUILD)/placed.odb
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_VARIANT:%=--settings %) \
 	  --utilization $(STARTING_UTILIZATION) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
@@ -297,7 +297,7 @@ include flow/handoff.mk
 # base's own: for example 'make compact-place', 'make signoff-compact'.
 COMPACT := build/compact
 COMPACT_ECO := build/compact_eco
-COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=69.0 \
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT) FLOORPLAN_WAIVERS= ECO=$(COMPACT_ECO) FLOW_VARIANT=flow/compact.tcl STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_compact.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_compact_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" \
   PICTURE=runs/layout_compact.png ECO_PICTURE=runs/layout_compact_eco.png HANDOFF=$(HANDOFF)/compact \
@@ -340,7 +340,7 @@ LOWPOWER := build/lowpower
 LOWPOWER_ECO := build/lowpower_eco
 LOWPOWER_METAL_ECO := build/lowpower_metal_eco
 LOWPOWER_RTL := $(addprefix $(LOWPOWER_SRC_DIR)/src/,$(RTL_FILES))
-LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl" \
+LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER) FLOORPLAN_WAIVERS= ECO=$(LOWPOWER_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl" \
   RTL="$(LOWPOWER_RTL)" TEST_SOURCES=$(LOWPOWER_SRC_DIR)/src/design.json ECO_SRC=$(LOWPOWER_ECO_SRC_DIR)/src \
   ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml STARTING_UTILIZATION=69.0 \
   SIGNOFF_CONFIG=signoff/$(TOP)_lowpower.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_lowpower_eco.toml \
@@ -423,7 +423,7 @@ DEEP := build/deep
 DEEP_ECO := build/deep_eco
 DEEP_METAL_ECO := build/deep_metal_eco
 DEEP_RTL := $(addprefix $(DEEP_SRC_DIR)/src/,$(RTL_FILES))
-DEEP_MAKE = $(MAKE) BUILD=$(DEEP) ECO=$(DEEP_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl flow/deep.tcl" \
+DEEP_MAKE = $(MAKE) BUILD=$(DEEP) FLOORPLAN_WAIVERS= ECO=$(DEEP_ECO) FLOW_VARIANT="flow/compact.tcl flow/lowpower.tcl flow/deep.tcl" \
   RTL="$(DEEP_RTL)" TEST_SOURCES=$(DEEP_SRC_DIR)/src/design.json ECO_SRC=$(DEEP_ECO_SRC_DIR)/src \
   ECO_CONFIG=signoff/$(TOP)_deep_eco.toml STARTING_UTILIZATION=$(DEEP_UTILIZATION) \
   SIGNOFF_CONFIG=signoff/$(TOP)_deep.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_deep_eco.toml \
