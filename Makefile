@@ -251,7 +251,7 @@ base-locked:
 	mkdir -p $(dir $(BUILD))
 	flock $(BUILD).lock $(MAKE) $(BUILD)/$(TOP).gds
 
-$(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) $(ECO_SCRIPT) flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
+$(ECO)/routed.odb: $(ECO)/gate_patch.tcl $(BUILD)/routed.odb $(SDC) $(FLOW_COMMON) $(ECO_SCRIPT) flow/metal_eco_fallbacks.tcl flow/scan_swap.tcl flow/timing_reports.tcl flow/routed_reports.tcl
 	BUILD=$(ECO) ECO_BASE=$(BUILD) $(LAYOUT) $(ECO_SCRIPT) > $(ECO)/logs/eco.log 2>&1 || (tail -30 $(ECO)/logs/eco.log; exit 1)
 
 $(ECO)/$(TOP).gds: $(ECO)/routed.odb flow/gds.py

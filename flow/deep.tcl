@@ -37,13 +37,3 @@ set eco_fanout_quadrants 1
 # bank gets a spare inverter of its own, fed from the buffered rule select.
 set eco_fanout_site_inverters 1
 
-# spare fallbacks
-# The same patch needs two OA211x2 and an OR5x1, which the derivative's spare mix lacks.
-# OA211 as OA21x2 then AND2x2: ((A1 | A2) & B) & C
-set spare_fallbacks [concat $spare_fallbacks {OA211x2_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A1 A1 A2 A2 B B} AND2x2_ASAP7_75t_L {A series B C}}}]
-# OA211 as OR2x2 then AND3x1: (A1 | A2) & B & C
-set spare_fallbacks [concat $spare_fallbacks {OA211x2_ASAP7_75t_L {OR2x2_ASAP7_75t_L {A A1 B A2} AND3x1_ASAP7_75t_L {A series B B C C}}}]
-# OR5 as OR4x1 then OR2x2: (A | B | C | D) | E
-set spare_fallbacks [concat $spare_fallbacks {OR5x1_ASAP7_75t_L {OR4x1_ASAP7_75t_L {A A B B C C D D} OR2x2_ASAP7_75t_L {A series B E}}}]
-# OR5 as OR3x1 then OR3x1: (A | B | C) | D | E
-set spare_fallbacks [concat $spare_fallbacks {OR5x1_ASAP7_75t_L {OR3x1_ASAP7_75t_L {A A B B C C} OR3x1_ASAP7_75t_L {A series B D C E}}}]

@@ -8,6 +8,7 @@ set out $::env(BUILD)
 set base $::env(ECO_BASE)
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/metal_eco_fallbacks.tcl
 source $spare_sites_file
 
 read_db $base/routed.odb
