@@ -388,7 +388,7 @@ FAST_MAKE = $(MAKE) BUILD=$(FAST) ECO=$(FAST_ECO) FLOW_VARIANT="flow/compact.tcl
   SIGNOFF_CONFIG=signoff/$(TOP)_fast.toml SIGNOFF_ECO_CONFIG=signoff/$(TOP)_fast_eco.toml \
   CHECK_TARGETS_SPARES="--more-exceptions scripts/spare_register_exceptions.csv" MACRO_CLOCK_EXCEPTIONS= LOOP_RESERVE=75 SIGNOFF_PROOF=1 \
   PICTURE=runs/layout_fast.png ECO_PICTURE=runs/layout_fast_eco.png HANDOFF=$(HANDOFF)/fast \
-  WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml FLOORPLAN_WAIVERS=scripts/fast_floorplan_waivers.csv
+  WINDOW_CONFIG=signoff/$(TOP)_fast_window.toml FLOORPLAN_WAIVERS=
 
 # the speed grade's metal-only ECO, on its own base's spares; masks against its own base
 FAST_METAL_MAKE = $(FAST_MAKE) ECO=$(FAST_METAL_ECO) ECO_SCRIPT=flow/metal_eco.tcl ECO_EXCEPTIONS= ECO_REVISION=metal_eco \
