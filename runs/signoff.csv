@@ -94,19 +94,19 @@ bi_flow_checker_deep_eco,bench_headers_per_cycle,4
 bi_flow_checker_deep_eco,bench_traffic_end_ns,3254
 bi_flow_checker_deep_eco,bench_traffic_start_ns,254
 bi_flow_checker_deep_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_deep_eco,cell_area_um2,13041.7
+bi_flow_checker_deep_eco,cell_area_um2,13041.3
 bi_flow_checker_deep_eco,core_area_um2,23667.9
 bi_flow_checker_deep_eco,die_area_um2,24351
-bi_flow_checker_deep_eco,excepted_endpoints,33382
+bi_flow_checker_deep_eco,excepted_endpoints,33468
 bi_flow_checker_deep_eco,exceptions,11
-bi_flow_checker_deep_eco,hold_slack_ns,0.009038
+bi_flow_checker_deep_eco,hold_slack_ns,0.008894
 bi_flow_checker_deep_eco,max_delays_ns,11
 bi_flow_checker_deep_eco,period_ns,1
-bi_flow_checker_deep_eco,power_mw,71.0412
-bi_flow_checker_deep_eco,setup_slack_ns,0.025636
-bi_flow_checker_deep_eco,synth_cells,70678
+bi_flow_checker_deep_eco,power_mw,71.7812
+bi_flow_checker_deep_eco,setup_slack_ns,0.049756
+bi_flow_checker_deep_eco,synth_cells,71180
 bi_flow_checker_deep_eco,timed_endpoints,83726
-bi_flow_checker_deep_eco,wire_length_um,622251
+bi_flow_checker_deep_eco,wire_length_um,642061
 bi_flow_checker_deep_metal_eco,bench_cycles,7063
 bi_flow_checker_deep_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_deep_metal_eco,bench_traffic_end_ns,3254
@@ -202,19 +202,19 @@ bi_flow_checker_lowpower,bench_headers_per_cycle,4
 bi_flow_checker_lowpower,bench_traffic_end_ns,3254
 bi_flow_checker_lowpower,bench_traffic_start_ns,254
 bi_flow_checker_lowpower,bench_verdict_latency_cycles,7
-bi_flow_checker_lowpower,cell_area_um2,11025.2
+bi_flow_checker_lowpower,cell_area_um2,11113.1
 bi_flow_checker_lowpower,core_area_um2,19222
 bi_flow_checker_lowpower,die_area_um2,19837.7
-bi_flow_checker_lowpower,excepted_endpoints,28956
+bi_flow_checker_lowpower,excepted_endpoints,29038
 bi_flow_checker_lowpower,exceptions,11
-bi_flow_checker_lowpower,hold_slack_ns,0.007737
+bi_flow_checker_lowpower,hold_slack_ns,0.008125
 bi_flow_checker_lowpower,max_delays_ns,11
 bi_flow_checker_lowpower,period_ns,1
-bi_flow_checker_lowpower,power_mw,51.426
-bi_flow_checker_lowpower,setup_slack_ns,0.057031
-bi_flow_checker_lowpower,synth_cells,60421
+bi_flow_checker_lowpower,power_mw,51.4066
+bi_flow_checker_lowpower,setup_slack_ns,0.064525
+bi_flow_checker_lowpower,synth_cells,61505
 bi_flow_checker_lowpower,timed_endpoints,71727
-bi_flow_checker_lowpower,wire_length_um,489314
+bi_flow_checker_lowpower,wire_length_um,479866
 bi_flow_checker_lowpower_eco,bench_cycles,7063
 bi_flow_checker_lowpower_eco,bench_headers_per_cycle,4
 bi_flow_checker_lowpower_eco,bench_traffic_end_ns,3254
