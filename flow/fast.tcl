@@ -27,3 +27,6 @@ set spare_fallbacks [concat $spare_fallbacks {OR2x2_ASAP7_75t_SL {OR2x2_ASAP7_75
 # its wires to banks 2, 3, 6 and 7 gave 350 ps of slew at the far buffers, against 320 allowed, so
 # the driver's buffers serve a quadrant each.
 set eco_fanout_quadrants 1
+# On the base of release 1.6 the patch shares one inverter of the rule select among six banks, and
+# with it on one spare INVx1 the design kept 5.4 ps of setup, so each bank gets an inverter of its own.
+set eco_fanout_site_inverters 1

@@ -218,32 +218,40 @@ foreach cell [lsort $flops] {
 }
 
 
-# fallback forms from the settings, checked against the masters' pins
+# fallback forms from the settings, checked against the masters' pins; a later spare takes the
+# first spare's output as "series" and the second's as "series2"
+set series_names {series series2}
 set fallback_forms [dict create]
 foreach {master form} $spare_fallbacks {
   set gate_master [$db findMaster $master]
   if {$gate_master eq "NULL"} { error "spare fallback for $master, which the library lacks" }
   set gate_inputs [lmap mterm [$gate_master getMTerms] { expr {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]} }]
-  if {[llength $form] ni {2 4}} { error "spare fallback for $master is not one spare or two: $form" }
+  if {[llength $form] ni {2 4 6}} { error "spare fallback for $master is not one spare, two or three: $form" }
   set served {}
   set stage 0
+  set uses [dict create]
   foreach {stage_master pins} $form {
     set spare_master [$db findMaster $stage_master]
     if {$spare_master eq "NULL" || [$spare_master findMTerm Y] eq "NULL"} { error "spare fallback for $master names $stage_master, which has no output Y" }
-    set series 0
     foreach {spare_pin gate_pin} $pins {
       set mterm [$spare_master findMTerm $spare_pin]
       if {$mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} { error "spare fallback for $master: $stage_master has no input $spare_pin" }
-      if {$gate_pin eq "series"} {
-        incr series
+      if {$gate_pin in $series_names} {
+        set source [lsearch -exact $series_names $gate_pin]
+        if {$source >= $stage} { error "spare fallback for $master: spare [expr {$stage + 1}] takes $gate_pin, which no earlier spare drives" }
+        dict incr uses $source
       } elseif {$gate_pin ni $gate_inputs} {
         error "spare fallback for $master: $gate_pin is no input of $master"
       } else {
         lappend served $gate_pin
       }
     }
-    if {$series != ($stage ? 1 : 0)} { error "spare fallback for $master: only the second spare takes the first one's output, once" }
     incr stage
+  }
+  for {set source 0} {$source < $stage - 1} {incr source} {
+    if {![dict exists $uses $source] || [dict get $uses $source] != 1} {
+      error "spare fallback for $master: the output of spare [expr {$source + 1}] must feed a later spare once"
+    }
   }
   foreach gate_pin $gate_inputs {
     if {$gate_pin ni $served} { error "spare fallback for $master leaves its input $gate_pin unconnected" }
@@ -496,8 +504,8 @@ dict for {cell spare} $spare_of {
   $spare setDoNotTouch 0
 }
 
-# Fallback forms: the pins that the form leaves out must be on their cluster's tie, and a series
-# form's first spare drives the second on a net named from the gate.
+# Fallback forms: the pins that the form leaves out must be on their cluster's tie, and each spare
+# but the last drives a later one on a net named from the gate.
 dict for {cell stages} $fallback_of {
   foreach stage $stages {
     lassign $stage spare pins
@@ -510,19 +518,23 @@ dict for {cell stages} $fallback_of {
       }
     }
   }
-  if {[llength $stages] < 2} continue
-  set first [lindex $stages 0 0]
-  lassign [lindex $stages 1] second pins
-  set output [$first findITerm Y]
-  if {[$output getNet] ne "NULL"} { error "spare [$first getName] already drives [[$output getNet] getName]" }
-  set net [odb::dbNet_create $block "${cell}_series"]
-  $output connect $net
-  touch $net
-  foreach {spare_pin gate_pin} $pins {
-    if {$gate_pin ne "series"} continue
-    set iterm [$second findITerm $spare_pin]
-    release $iterm
-    join_net $iterm $net
+  for {set source 0} {$source < [llength $stages] - 1} {incr source} {
+    set name [lindex $series_names $source]
+    set driver [lindex $stages $source 0]
+    set output [$driver findITerm Y]
+    if {[$output getNet] ne "NULL"} { error "spare [$driver getName] already drives [[$output getNet] getName]" }
+    set net [odb::dbNet_create $block "${cell}_$name"]
+    $output connect $net
+    touch $net
+    foreach stage [lrange $stages [expr {$source + 1}] end] {
+      lassign $stage spare pins
+      foreach {spare_pin gate_pin} $pins {
+        if {$gate_pin ne $name} continue
+        set iterm [$spare findITerm $spare_pin]
+        release $iterm
+        join_net $iterm $net
+      }
+    }
   }
 }
 
