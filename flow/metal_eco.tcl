@@ -302,9 +302,9 @@ proc fallback_choice {master x y} {
 set fallback_of [dict create]
 # A gate whose place falls outside the banks waits while fewer than half of its connections are
 # placed: one placed connection (the rule select from the die's centre) would otherwise take a
-# bank's loop gate to a general site. Where every gate waits, the round takes them all. Only a
-# revision with fallback forms matches this way, because release 1.2's compact ECO must rebuild as
-# released.
+# bank's loop gate to a general site. Where every gate waits, the round takes them all. A revision
+# without fallback forms would match at once, as release 1.2's compact ECO did; every revision now
+# reads the forms of flow/metal_eco_fallbacks.tcl.
 proc placed_share {cell} {
   global connections new_cells spare_of
   set known 0
