@@ -25,3 +25,5 @@ set spare_fallbacks [concat $spare_fallbacks {OA33x2_ASAP7_75t_L {OR3x1_ASAP7_75
 set spare_fallbacks [concat $spare_fallbacks {OAI21x1_ASAP7_75t_L {OA21x2_ASAP7_75t_L {A1 A1 A2 A2 B B} INVx1_ASAP7_75t_L {A series}}}]
 # OAI21 as OR2x2 then NAND2x1: not ((A1 | A2) & B)
 set spare_fallbacks [concat $spare_fallbacks {OAI21x1_ASAP7_75t_L {OR2x2_ASAP7_75t_L {A A1 B A2} NAND2x1_ASAP7_75t_L {A series B B}}}]
+# OA222 as two OR2x2 into OA211x2: (C1 | C2) & (A1 | A2) & (B1 | B2)
+set spare_fallbacks [concat $spare_fallbacks {OA222x2_ASAP7_75t_L {OR2x2_ASAP7_75t_L {A A1 B A2} OR2x2_ASAP7_75t_L {A B1 B B2} OA211x2_ASAP7_75t_L {A1 C1 A2 C2 B series C series2}}}]
