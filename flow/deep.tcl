@@ -37,3 +37,7 @@ set eco_fanout_quadrants 1
 # bank gets a spare inverter of its own, fed from the buffered rule select.
 set eco_fanout_site_inverters 1
 
+# The patch also puts two bank loads 46 and 77 um from the AO21x1 of the base that drives them, which
+# took that net to 351 ps of slew at the slow corner, against 320 allowed, so spare loads farther than
+# 40 um from a base driver hang on a spare buffer.
+set eco_far_load_um 40.0

@@ -773,6 +773,32 @@ foreach name [dict keys $touched_nets] {
   }
   puts "metal ECO: $name to [dict size $groups] sites through spare buffers"
 }
+
+# Where the settings give a distance, the spare loads that the patch puts on a net of the base
+# farther than that from its driver move behind the free spare BUFx2 nearest the driver, so that
+# a weak base cell does not drive the new wire alone.
+if {![info exists eco_far_load_um]} {
+  set eco_far_load_um 0
+}
+if {$eco_far_load_um > 0} {
+  foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match spares.* [[$driver getInst] getName]]} continue
+    lassign [centre [$driver getInst]] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match spares.* [[$iterm getInst] getName]]} continue
+      lassign [centre [$iterm getInst]] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $eco_far_load_um * $dbu} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set spare [spare_buffer "" $driver_x $driver_y]
+    buffer_loads $net $far $spare
+    puts "metal ECO: $name, [llength $far] far loads behind [$spare getName]"
+  }
+}
 set map_file [open $out/spare_map.txt a]
 foreach name $buffered {
   puts $map_file "buffer BUFx2_ASAP7_75t_L $name 0.0"
