@@ -220,19 +220,19 @@ bi_flow_checker_lowpower_eco,bench_headers_per_cycle,4
 bi_flow_checker_lowpower_eco,bench_traffic_end_ns,3254
 bi_flow_checker_lowpower_eco,bench_traffic_start_ns,254
 bi_flow_checker_lowpower_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_lowpower_eco,cell_area_um2,11040.5
+bi_flow_checker_lowpower_eco,cell_area_um2,11125.4
 bi_flow_checker_lowpower_eco,core_area_um2,19222
 bi_flow_checker_lowpower_eco,die_area_um2,19837.7
-bi_flow_checker_lowpower_eco,excepted_endpoints,28966
+bi_flow_checker_lowpower_eco,excepted_endpoints,29052
 bi_flow_checker_lowpower_eco,exceptions,11
-bi_flow_checker_lowpower_eco,hold_slack_ns,0.007925
+bi_flow_checker_lowpower_eco,hold_slack_ns,0.008132
 bi_flow_checker_lowpower_eco,max_delays_ns,11
 bi_flow_checker_lowpower_eco,period_ns,1
-bi_flow_checker_lowpower_eco,power_mw,51.4428
-bi_flow_checker_lowpower_eco,setup_slack_ns,0.057034
-bi_flow_checker_lowpower_eco,synth_cells,61440
+bi_flow_checker_lowpower_eco,power_mw,51.4225
+bi_flow_checker_lowpower_eco,setup_slack_ns,0.064311
+bi_flow_checker_lowpower_eco,synth_cells,61005
 bi_flow_checker_lowpower_eco,timed_endpoints,71742
-bi_flow_checker_lowpower_eco,wire_length_um,492351
+bi_flow_checker_lowpower_eco,wire_length_um,483104
 bi_flow_checker_lowpower_metal_eco,bench_cycles,7063
 bi_flow_checker_lowpower_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_lowpower_metal_eco,bench_traffic_end_ns,3254
