@@ -238,16 +238,16 @@ bi_flow_checker_lowpower_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_lowpower_metal_eco,bench_traffic_end_ns,3254
 bi_flow_checker_lowpower_metal_eco,bench_traffic_start_ns,254
 bi_flow_checker_lowpower_metal_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_lowpower_metal_eco,cell_area_um2,11025.2
+bi_flow_checker_lowpower_metal_eco,cell_area_um2,11113.1
 bi_flow_checker_lowpower_metal_eco,core_area_um2,19222
 bi_flow_checker_lowpower_metal_eco,die_area_um2,19837.7
-bi_flow_checker_lowpower_metal_eco,excepted_endpoints,28960
+bi_flow_checker_lowpower_metal_eco,excepted_endpoints,29046
 bi_flow_checker_lowpower_metal_eco,exceptions,11
-bi_flow_checker_lowpower_metal_eco,hold_slack_ns,0.00776
+bi_flow_checker_lowpower_metal_eco,hold_slack_ns,0.008199
 bi_flow_checker_lowpower_metal_eco,max_delays_ns,11
 bi_flow_checker_lowpower_metal_eco,period_ns,1
-bi_flow_checker_lowpower_metal_eco,power_mw,51.4437
-bi_flow_checker_lowpower_metal_eco,setup_slack_ns,0.057031
-bi_flow_checker_lowpower_metal_eco,synth_cells,61440
+bi_flow_checker_lowpower_metal_eco,power_mw,51.424
+bi_flow_checker_lowpower_metal_eco,setup_slack_ns,0.064606
+bi_flow_checker_lowpower_metal_eco,synth_cells,61005
 bi_flow_checker_lowpower_metal_eco,timed_endpoints,71733
-bi_flow_checker_lowpower_metal_eco,wire_length_um,494780
+bi_flow_checker_lowpower_metal_eco,wire_length_um,485703
