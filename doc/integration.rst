@@ -90,13 +90,12 @@ register drives the macro's enable pin.
 
 The gates take the place of the clock buffer that each macro had in the
 compact base, on the same branch of the tree, so the macros keep their early
-clock. At the slow corner the latest clock at a flow table's pins is 164 to
-214 ps, at the FIFO's 250 to 251 ps and at the snoop-filter tables' 275 ps,
-against 155 to 216 ps, 232 ps and 258 to 267 ps in the compact base, while
-the port registers' mean is 296.3 ps (286.4 ps in the compact base). The
-enables meet their gates with 321 ps or more of setup at the slow corner and
-113 ps or more of hold at the fast corner (macro gate report of the routed
-low-power base, commit ``86f2ab2``).
+clock. At the slow corner the latest clock at a flow table's pins is 181 to
+220 ps, at the FIFO's 196 to 197 ps and at the snoop-filter tables' 268 to
+278 ps, while the port registers' mean is 284.9 ps. The enables meet their
+gates with 293 ps or more of setup at the slow corner and 121 ps or more of
+hold at the fast corner (macro gate report of the routed low-power base,
+commit ``dca4e4d``, release 1.6).
 
 1.1 GHz speed grade
 -------------------
@@ -176,12 +175,13 @@ floorplan or in its wiring to the block. It must:
 - take the derivative's views, built by ``make handoff-deep`` into
   ``build/handoff/deep``, in place of release 1.0's, and the low-power
   revision's constraints, which the derivative keeps at 1.0 GHz;
-- allow the derivative's power: 71.0 mW at the workload and 93.0 mW over the
-  traffic window with 2 mW on each of its twenty macros, against 103.8 mW at
-  the workload for release 1.0's, and a drop of 1.17% (VDD) and 1.06% (VSS) at
-  the workload and 1.69% and 1.55% over the window on release 1.0's feed
-  points (``make signoff-deep`` and ``make deep-power-window`` at ``56242e8``,
-  run record "Deep-table derivative");
+- allow the derivative's power: 71.8 mW at the workload and 93.7 mW over the
+  traffic window with 2 mW on each of its twenty macros, against 104.6 mW at
+  the workload for release 1.0's, and a drop of 1.18% (VDD) and 1.11% (VSS) at
+  the workload and 1.70% and 1.56% over the window on release 1.0's feed
+  points (``make signoff-deep`` at ``551c8f3`` and ``make deep-power-window``
+  on the same layout, release 1.6, run record "Ring reset and capacity
+  repair");
 - tell the derivative from the base by ``IDENTITY``, which reads 0xB1F00101
   (0xB1F00001 in the base).
 
@@ -318,11 +318,11 @@ The compact ECO adds three sinks to existing leaves: there ``core_clk`` arrives
 at 279.7 ps slow and 145.0 ps fast with 11.4 ps and 6.2 ps of skew, and
 ``ring_clk`` at 132.9 ps and 66.1 ps with 0.9 ps and 1.1 ps.
 
-In the low-power revision (targets check on the routed database of commit
-``86f2ab2``), whose register tree is built to a 15 ps skew bound, ``core_clk``
-arrives at 296.3 ps slow and 152.5 ps fast at the port registers with 17.0 ps
-and 9.7 ps of skew, and ``ring_clk`` at 107.8 ps and 52.1 ps with 0.8 ps and
-1.2 ps.
+In the low-power revision (targets check of its record run on commit
+``dca4e4d``, release 1.6), whose register tree is built to a 15 ps skew bound,
+``core_clk`` arrives at 284.9 ps slow and 143.1 ps fast at the port registers
+with 19.2 ps and 10.4 ps of skew, and ``ring_clk`` at 134.4 ps and 66.9 ps
+with 1.9 ps and 1.4 ps.
 
 The two clocks are asynchronous to each other. Their uncertainties are in
 the SDCs (setup 30 ps on ``core_clk`` and 300 ps on ``ring_clk``, hold 10 ps).
@@ -657,15 +657,16 @@ the same feed points:
      - 2.02%
    * - low-power revision, workload
      - 51.4 mW
-     - 0.93%
-     - 0.93%
+     - 0.92%
+     - 0.92%
    * - low-power revision, sustained rate
-     - 73.3 mW
-     - 1.24%
-     - 1.35%
+     - 73.2 mW
+     - 1.23%
+     - 1.34%
 
-The low-power figures are those of its base (commit ``86f2ab2``), and its two
-ECO revisions draw 51.4 mW at the workload with the same drop. Every figure
+The low-power figures are those of its base laid out in release 1.6 (commit
+``dca4e4d``), and its two ECO revisions draw 51.4 mW at the workload with the
+same drop. Every figure
 includes the specification's 2 mW for each macro. The chip should budget its
 own grid for the sustained rate. The specification's
 3% is shared between the levels because their drops add, so the chip's grid
