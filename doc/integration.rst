@@ -702,20 +702,21 @@ sign-off figures below are on the extracted wires.
      - 20 ps on placement estimates, since nothing repairs ``shift`` after
        routing
    * - worst hold end at sign-off
-     - +7.4 ps (base) and +7.6 ps (ECO), at ``ring_in_data[30]`` into
-       ``u_ring_station.request_data[30]``
+     - +2.0 ps (base) and +2.3 ps (ECO) in release 1.6, at ``scan_in[13]``
+       into the first flop of chain 13 (in ``u_counters``), below the 6 ps
+       that the flow repairs to on estimates
      - +9.8 ps (base and ECO), at a scan link inside the reporter
    * - worst path from an input port
-     - +7.4 ps (sign-off)
+     - +2.0 ps (sign-off, release 1.6)
      - +19.1 ps (layout tool, extracted), ``ring_in_data`` into the ring
        station; +16.2 ps for the removal check of ``core_rst_n`` in
        ``shift`` (sign-off)
 
 The low-power revision keeps the compact derivative's margins. Its worst
-hold end at sign-off is +7.7 ps at the fast corner, on a path inside bank 3
-(``lookup_timestamp[4]`` to ``outcome_timestamp[4]``), and its worst setup
-+57.0 ps at the slow corner, from a snoop-filter table's read (commit
-``86f2ab2``).
+hold end at sign-off is +8.1 ps at the fast corner, from bank 4's violation
+count flag into the counters (``u_counters.bank_increment[4][1][0]``), and its
+worst setup +64.5 ps at the slow corner, from ``event_ready`` into the enable
+of the output buffer's skid gate (record run on ``dca4e4d``, release 1.6).
 
 Timing the chip flat reads hold inside a block a few picoseconds worse than
 the block alone, 4 to 6 ps on this kit. The first whole sign-off run, for
