@@ -534,5 +534,11 @@ power but no output, so no run can see it. At a core reset the scoreboard
 forgets the records that it still expects, so a record owed before the reset
 and never sent is not reported missing. The rule-select reset test waits for
 every expected record before it resets the core, but ``core_reset`` and
-``backpressure`` do not. The ECO revision's bench has not been run in four states. Runs that
-fail stand in ``tb/pending`` with their reason.
+``backpressure`` do not. The ECO revision's bench has not been run in four
+states. Runs that fail stand in ``signoff/pending`` with their reason. At
+909 ps, ``+test=rule_select_all`` of the speed grade's ECO revisions fails
+there: after the core reset of ``rule_select_reset`` the seeded background
+traffic brings four unknown-history invalidations in two cycles, two to each
+table, and the design loses one as the specification allows, while the
+scoreboard allows no record lost by the snoop filter. At 1.0 GHz the same run
+loses a record the same way with seeds 12 and 15.
