@@ -148,19 +148,19 @@ bi_flow_checker_fast,bench_headers_per_cycle,4
 bi_flow_checker_fast,bench_traffic_end_ns,2984
 bi_flow_checker_fast,bench_traffic_start_ns,254
 bi_flow_checker_fast,bench_verdict_latency_cycles,7
-bi_flow_checker_fast,cell_area_um2,11042.4
+bi_flow_checker_fast,cell_area_um2,10925.8
 bi_flow_checker_fast,core_area_um2,19222
 bi_flow_checker_fast,die_area_um2,19837.7
-bi_flow_checker_fast,excepted_endpoints,28956
+bi_flow_checker_fast,excepted_endpoints,29038
 bi_flow_checker_fast,exceptions,11
-bi_flow_checker_fast,hold_slack_ns,0.007637
+bi_flow_checker_fast,hold_slack_ns,0.010377
 bi_flow_checker_fast,max_delays_ns,10.909
 bi_flow_checker_fast,period_ns,0.909
-bi_flow_checker_fast,power_mw,53.1144
-bi_flow_checker_fast,setup_slack_ns,0.022957
-bi_flow_checker_fast,synth_cells,60409
+bi_flow_checker_fast,power_mw,52.8056
+bi_flow_checker_fast,setup_slack_ns,0.039881
+bi_flow_checker_fast,synth_cells,60714
 bi_flow_checker_fast,timed_endpoints,71727
-bi_flow_checker_fast,wire_length_um,464312
+bi_flow_checker_fast,wire_length_um,475320
 bi_flow_checker_fast_eco,bench_cycles,7444
 bi_flow_checker_fast_eco,bench_headers_per_cycle,4
 bi_flow_checker_fast_eco,bench_traffic_end_ns,2984
