@@ -12,10 +12,12 @@ The block ships in two revisions. The base revision is the frozen RTL as
 ECO on the routed base database (``make eco``). The ECO keeps the base
 outline, pins, power grid and clock tree, and its sign-off compares them with
 the base, so the chip can take either revision into the same floorplan.
-The base revision was judged by
-its sixth whole sign-off run (commit ``a17dc3a``), which ended in SIGNOFF PASS with the project's own checks passing,
-and the ECO revision by
-its first whole sign-off run (``make signoff-eco``, commit ``2b42549``), which ended in SIGNOFF PASS with the equivalence proof against the changed RTL, the macro and grid check and the own checks passing.
+In release 1.6 every configuration was laid out again from mended RTL. The
+base revision was judged by its record run on commit ``b8d5f5e`` and the ECO
+revision by its record run (``make signoff-eco``) on the same commit. Both
+ended in SIGNOFF PASS with the own checks passing, the ECO's with the
+equivalence proof against the changed RTL and the macro and grid check (run
+record "Ring reset and capacity repair").
 
 Compact derivative
 ------------------
@@ -131,34 +133,36 @@ To run the part at 1.1 GHz, the chip must:
    :header-rows: 1
 
    * - figure
-     - low-power, 1.0 GHz (release 1.3)
+     - low-power, 1.0 GHz
      - speed grade, 1.1 GHz
    * - core clock mean arrival at the port registers, slow corner
-     - 296.3 ps
-     - 280.0 ps
+     - 284.9 ps
+     - 288.4 ps
    * - port register skew, ``core_clk`` slow
-     - 17.0 ps
-     - 16.3 ps
+     - 19.2 ps
+     - 13.5 ps
    * - power at the workload
      - 51.4 mW
-     - 53.1 mW
+     - 52.8 mW
    * - drop at the workload, VDD and VSS
-     - 0.93%, 0.93%
-     - 1.06%, 0.98%
+     - 0.92%, 0.92%
+     - 0.90%, 0.95%
    * - power over the traffic window
-     - 73.3 mW
-     - 78.0 mW (254 to 2,984 ns)
+     - 73.2 mW
+     - 77.6 mW (254 to 2,984 ns)
    * - drop over the traffic window, VDD and VSS
-     - 1.24%, 1.35%
-     - 1.31%, 1.43%
+     - 1.23%, 1.34%
+     - 1.32%, 1.43%
 
-The speed grade's figures come from its record run (``make signoff-fast``,
-commit ``c7d92f3``) and its traffic window configuration
-(``make fast-power-window``). The register files' read clocks arrive at 177
-to 194 ps (flow tables), 249 to 251 ps (reporter FIFO) and 230 ps
-(snoop-filter tables) at the slow corner, against 264 to 295 ps at the flops
-that capture their data. The macro gates' enables keep 194 ps of setup at
-the slow corner and 132 ps of hold at the fast corner.
+Both columns come from the record runs of release 1.6 (``make signoff-lowpower``
+on ``dca4e4d`` and ``make signoff-fast`` on ``f661962``) and the traffic
+window configurations (``make lowpower-power-window``, ``make
+fast-power-window``) on the same layouts. In the speed grade the register
+files' read clocks arrive at 185 to 196 ps (flow tables), 233 to 235 ps
+(reporter FIFO) and 234 to 235 ps (snoop-filter tables) at the slow corner,
+against 277 to 303 ps at the flops that capture their data. The macro gates'
+enables keep 207 ps of setup at the slow corner and 129 ps of hold at the
+fast corner.
 
 Deep-table derivative
 ---------------------
