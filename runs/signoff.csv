@@ -22,19 +22,19 @@ bi_flow_checker_compact,bench_headers_per_cycle,4
 bi_flow_checker_compact,bench_traffic_end_ns,3254
 bi_flow_checker_compact,bench_traffic_start_ns,254
 bi_flow_checker_compact,bench_verdict_latency_cycles,7
-bi_flow_checker_compact,cell_area_um2,10913.4
+bi_flow_checker_compact,cell_area_um2,10971.3
 bi_flow_checker_compact,core_area_um2,19222
 bi_flow_checker_compact,die_area_um2,19837.7
-bi_flow_checker_compact,excepted_endpoints,28908
+bi_flow_checker_compact,excepted_endpoints,28990
 bi_flow_checker_compact,exceptions,11
-bi_flow_checker_compact,hold_slack_ns,0.010121
+bi_flow_checker_compact,hold_slack_ns,0.007852
 bi_flow_checker_compact,max_delays_ns,11
 bi_flow_checker_compact,period_ns,1
-bi_flow_checker_compact,power_mw,103.89
-bi_flow_checker_compact,setup_slack_ns,0.070965
-bi_flow_checker_compact,synth_cells,61485
+bi_flow_checker_compact,power_mw,104.337
+bi_flow_checker_compact,setup_slack_ns,0.043615
+bi_flow_checker_compact,synth_cells,60798
 bi_flow_checker_compact,timed_endpoints,71655
-bi_flow_checker_compact,wire_length_um,481123
+bi_flow_checker_compact,wire_length_um,486580
 bi_flow_checker_compact_eco,bench_cycles,7063
 bi_flow_checker_compact_eco,bench_headers_per_cycle,4
 bi_flow_checker_compact_eco,bench_traffic_end_ns,3254
