@@ -314,13 +314,11 @@ on the ECO database of the same commit, ``core_clk`` arrives at 319.2 ps slow
 and 160.3 ps fast with 13.3 ps and 7.7 ps of skew, and ``ring_clk`` at
 141.7 ps and 69.3 ps with 1.4 ps and 2.1 ps.
 
-In the compact derivative (targets check on the routed database of commit
-``81408c4``), ``core_clk`` arrives at 279.6 ps slow and 144.9 ps fast at the
-port registers with 11.1 ps and 6.2 ps of skew, and ``ring_clk`` at 132.8 ps
-and 66.0 ps with 1.0 ps and 0.9 ps.
-The compact ECO adds three sinks to existing leaves: there ``core_clk`` arrives
-at 279.7 ps slow and 145.0 ps fast with 11.4 ps and 6.2 ps of skew, and
-``ring_clk`` at 132.9 ps and 66.1 ps with 0.9 ps and 1.1 ps.
+In the compact derivative (targets check of its base's record run on commit
+``9577891``, release 1.6), ``core_clk`` arrives at 295.6 ps slow and 149.3 ps
+fast at the port registers with 15.3 ps and 8.1 ps of skew, and ``ring_clk``
+at 125.3 ps and 61.8 ps with 1.3 ps and 2.4 ps. The compact ECO revisions add
+their sinks to existing leaves.
 
 In the low-power revision (targets check of its record run on commit
 ``dca4e4d``, release 1.6), whose register tree is built to a 15 ps skew bound,
@@ -652,13 +650,13 @@ the same feed points:
      - drop on ``VDD``
      - drop on ``VSS``
    * - compact base, workload
-     - 103.9 mW
-     - 2.24%
-     - 1.98%
-   * - compact base, sustained rate
-     - 109.2 mW
+     - 104.3 mW
      - 2.28%
      - 2.02%
+   * - compact base, sustained rate
+     - 109.7 mW
+     - 2.30%
+     - 2.06%
    * - low-power revision, workload
      - 51.4 mW
      - 0.92%
@@ -668,8 +666,9 @@ the same feed points:
      - 1.23%
      - 1.34%
 
-The low-power figures are those of its base laid out in release 1.6 (commit
-``dca4e4d``), and its two ECO revisions draw 51.4 mW at the workload with the
+The compact figures are those of its base laid out in release 1.6 (commit
+``9577891``), and the low-power figures those of its base (commit
+``dca4e4d``), whose two ECO revisions draw 51.4 mW at the workload with the
 same drop. Every figure
 includes the specification's 2 mW for each macro. The chip should budget its
 own grid for the sustained rate. The specification's
