@@ -40,19 +40,19 @@ bi_flow_checker_compact_eco,bench_headers_per_cycle,4
 bi_flow_checker_compact_eco,bench_traffic_end_ns,3254
 bi_flow_checker_compact_eco,bench_traffic_start_ns,254
 bi_flow_checker_compact_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_compact_eco,cell_area_um2,10924.5
+bi_flow_checker_compact_eco,cell_area_um2,10985.2
 bi_flow_checker_compact_eco,core_area_um2,19222
 bi_flow_checker_compact_eco,die_area_um2,19837.7
-bi_flow_checker_compact_eco,excepted_endpoints,28918
+bi_flow_checker_compact_eco,excepted_endpoints,29004
 bi_flow_checker_compact_eco,exceptions,11
-bi_flow_checker_compact_eco,hold_slack_ns,0.010146
+bi_flow_checker_compact_eco,hold_slack_ns,0.007848
 bi_flow_checker_compact_eco,max_delays_ns,11
 bi_flow_checker_compact_eco,period_ns,1
-bi_flow_checker_compact_eco,power_mw,103.909
-bi_flow_checker_compact_eco,setup_slack_ns,0.070562
-bi_flow_checker_compact_eco,synth_cells,60860
+bi_flow_checker_compact_eco,power_mw,104.358
+bi_flow_checker_compact_eco,setup_slack_ns,0.043526
+bi_flow_checker_compact_eco,synth_cells,60730
 bi_flow_checker_compact_eco,timed_endpoints,71670
-bi_flow_checker_compact_eco,wire_length_um,484536
+bi_flow_checker_compact_eco,wire_length_um,490117
 bi_flow_checker_compact_metal_eco,bench_cycles,7063
 bi_flow_checker_compact_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_compact_metal_eco,bench_traffic_end_ns,3254
