@@ -58,19 +58,19 @@ bi_flow_checker_compact_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_compact_metal_eco,bench_traffic_end_ns,3254
 bi_flow_checker_compact_metal_eco,bench_traffic_start_ns,254
 bi_flow_checker_compact_metal_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_compact_metal_eco,cell_area_um2,10913.4
+bi_flow_checker_compact_metal_eco,cell_area_um2,10971.3
 bi_flow_checker_compact_metal_eco,core_area_um2,19222
 bi_flow_checker_compact_metal_eco,die_area_um2,19837.7
-bi_flow_checker_compact_metal_eco,excepted_endpoints,28912
+bi_flow_checker_compact_metal_eco,excepted_endpoints,28998
 bi_flow_checker_compact_metal_eco,exceptions,11
-bi_flow_checker_compact_metal_eco,hold_slack_ns,0.01012
+bi_flow_checker_compact_metal_eco,hold_slack_ns,0.007592
 bi_flow_checker_compact_metal_eco,max_delays_ns,11
 bi_flow_checker_compact_metal_eco,period_ns,1
-bi_flow_checker_compact_metal_eco,power_mw,103.909
-bi_flow_checker_compact_metal_eco,setup_slack_ns,0.070941
-bi_flow_checker_compact_metal_eco,synth_cells,60860
+bi_flow_checker_compact_metal_eco,power_mw,104.355
+bi_flow_checker_compact_metal_eco,setup_slack_ns,0.043464
+bi_flow_checker_compact_metal_eco,synth_cells,60730
 bi_flow_checker_compact_metal_eco,timed_endpoints,71661
-bi_flow_checker_compact_metal_eco,wire_length_um,486463
+bi_flow_checker_compact_metal_eco,wire_length_um,492363
 bi_flow_checker_deep,bench_cycles,7063
 bi_flow_checker_deep,bench_headers_per_cycle,4
 bi_flow_checker_deep,bench_traffic_end_ns,3254
