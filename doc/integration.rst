@@ -59,8 +59,11 @@ revision, the rule select as a metal-only ECO on those spares (see "Spare
 cells" below). The three compact revisions of release 1.2 were judged by
 their whole sign-off runs on commits ``bcaf76b`` (base), ``c0438b4``
 (all-layer ECO) and ``576f87f`` (metal-only ECO), run record "Spare cells
-and the metal-only ECO". Every run named here ended in SIGNOFF PASS with the
-project's own checks passing.
+and the metal-only ECO". In release 1.6 the three were laid out again from
+mended RTL and judged by their record runs on commits ``9577891`` (base),
+``19478a7`` (all-layer ECO) and ``c3a7cf6`` (metal-only ECO), run record
+"Ring reset and capacity repair". Every run named here ended in SIGNOFF PASS
+with the project's own checks passing.
 
 Low-power revision
 ------------------
