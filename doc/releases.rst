@@ -2,11 +2,56 @@ Release notes
 =============
 
 Each release keeps the configurations of the one before it unchanged and adds
-new ones. The one exception is release 1.2, which replaced release 1.1's
-compact base with one that carries spare cells. A record run is the whole
+new ones. The exceptions are release 1.2, which replaced release 1.1's
+compact base with one that carries spare cells, and release 1.6, which lays
+every configuration out again from mended RTL. A record run is the whole
 sign-off run (``--record``) whose figures ``runs/signoff.csv`` holds, and a
 release run (``--release``) judges the same configuration against the release
 bars from a clean clone. Both are described in the run records named below.
+
+Release 1.6: ring reset and capacity repair
+-------------------------------------------
+
+Release 1.6 mends three faults of the RTL that every configuration shares
+(run record "Ring reset and capacity repair", ``runs/ring_reset_repair.rst``).
+The ring station now acts on a ring reset from its assertion:
+``ring_out_valid`` is 0 from the moment ``ring_rst_n`` falls, and no slot
+sampled during the reset is acted on or answered. In the ECO revisions the
+ring reset masks the rule select on its way into its synchronizer, so BISnps
+applied from the fourth core edge after the assertion take the base rule.
+The snoop filter compares the capacity with the peak stopped at 65,535. The
+timing models gain an arc from ``ring_rst_n`` to ``ring_out_valid``
+(integration notes, "Hand-off views"). The release also corrects the
+interface specification's wording of the snoop filter's table split, the
+mark lifetime, the stop at 65,535, the coarse time's phase, the counters and
+refused requests, and names the chip's feed points by the integration notes'
+table.
+
+Every configuration was laid out again from the mended RTL. Eleven of the
+fourteen were signed off by their record runs, each SIGNOFF PASS with the own
+checks passing: the base and ECO on ``b8d5f5e``, the compact base, all-layer
+and metal-only ECOs on ``9577891``, ``19478a7`` and ``c3a7cf6``, the low-power
+ones on ``dca4e4d``, ``100c401`` and ``3c13c48``, the 1.1 GHz base on
+``f661962``, and the deep-table base and all-layer ECO on ``551c8f3`` and
+``5119e3b``.
+The first runs found faults in the flow and the checks, mended before the
+record runs: crossing entries for the reset into the ring station and the
+rule select, a pin buffer on ``scan_en`` in every outline, CKINV cells in the
+scan tracers, fallback forms of up to three spares for the gates that the new
+metal-only patches need, and a spare inverter of the rule select at each
+bank in the deep-table and 1.1 GHz metal-only ECOs. Bank 1's table registers
+on the new base are waived in the floorplan check (``floorplan-base``), and
+the speed grade's waiver of release 1.4 is gone with its fault.
+
+The deep-table metal-only ECO's record run was stopped when the machine ran
+out of memory. On its layout the electrical and slack checks pass when run
+alone and the equivalence proof gives EQUIVALENT, but it is not signed off in
+this release. The speed grade's all-layer and metal-only ECOs are not signed
+off either. Their locked bench fails ``+test=rule_select_all`` at 909 ps,
+because the design loses a snoop-filter record after the test's core reset,
+as the specification allows, and the scoreboard allows no loss. The run
+stands in ``signoff/pending`` for both. No release run from a fresh clone has
+been made for release 1.6.
 
 Release 1.5: deep-table derivative
 ----------------------------------

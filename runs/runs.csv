@@ -57,3 +57,15 @@ release runs of the three speed-grade configurations,2026-12-24,626056c,all thre
 "deep-table base, signed off",2026-12-24,56242e8,signed off (deep-table base),25.6,0,9.0,0,0,13030,85458,deep.rst
 "deep-table all-layer ECO, signed off",2026-12-24,56242e8,signed off (deep-table ECO),25.6,0,9.0,0,0,13042,85600,deep.rst
 "deep-table metal-only ECO, first record run",2026-12-24,56242e8,sign-off failed (electrical: slew 363 ps at two spare buffers),25.6,0,9.0,0,0,13030,85458,deep.rst
+"base, release 1.6, signed off",2026-12-25,b8d5f5e,signed off (base),75.7,0,2.0,0,0,10840,70907,ring_reset_repair.rst
+"ECO, release 1.6, signed off",2026-12-25,b8d5f5e,signed off (ECO),75.9,0,2.3,0,0,10854,71094,ring_reset_repair.rst
+"compact base, release 1.6, signed off",2026-12-25,9577891,signed off (compact base),43.6,0,7.9,0,0,10971,71582,ring_reset_repair.rst
+"compact all-layer ECO, release 1.6, signed off",2026-12-25,19478a7,signed off (compact all-layer ECO),43.5,0,7.8,0,0,10985,71761,ring_reset_repair.rst
+"compact metal-only ECO, release 1.6, signed off",2026-12-25,c3a7cf6,signed off (compact metal-only ECO),43.5,0,7.6,0,0,10971,71582,ring_reset_repair.rst
+"low-power base, release 1.6, signed off",2026-12-25,dca4e4d,signed off (low-power base),64.5,0,8.1,0,0,11113,72844,ring_reset_repair.rst
+"low-power all-layer ECO, release 1.6, signed off",2026-12-25,100c401,signed off (low-power all-layer ECO),64.3,0,8.1,0,0,11125,73010,ring_reset_repair.rst
+"low-power metal-only ECO, release 1.6, signed off",2026-12-25,3c13c48,signed off (low-power metal-only ECO),64.6,0,8.2,0,0,11113,72844,ring_reset_repair.rst
+"1.1 GHz base, release 1.6, signed off",2026-12-25,f661962,signed off (1.1 GHz base),39.9,0,10.4,0,0,10926,71313,ring_reset_repair.rst
+"deep-table base, release 1.6, signed off",2026-12-25,551c8f3,signed off (deep-table base),50.1,0,8.9,0,0,13027,84982,ring_reset_repair.rst
+"deep-table all-layer ECO, release 1.6, signed off",2026-12-25,5119e3b,signed off (deep-table all-layer ECO),49.8,0,8.9,0,0,13041,85155,ring_reset_repair.rst
+"deep-table metal-only ECO, release 1.6, record run",2026-12-25,7f67c03,sign-off stopped (out of memory),,,,,,,84982,ring_reset_repair.rst

@@ -18,52 +18,57 @@ run records in `runs/`.*
 
 ## Targets and results
 
-The current release is 1.5, which adds the deep-table derivative. The release
-history is in [doc/releases.rst](doc/releases.rst).
+The current release is 1.6. It mends three faults that every configuration
+shares: a ring reset now acts at once at the ring port and at the rule
+select, and a capacity of 65,535 no longer raises capacity records at a
+count of 65,535. Every configuration was laid out again from the mended RTL
+(run record "Ring reset and capacity repair", `runs/ring_reset_repair.rst`).
+The release history is in [doc/releases.rst](doc/releases.rst).
 Each column gives the figures of a family's configurations in the order of its
 heading, from the record runs keyed in the first row. A dash marks a target
 that does not apply.
 
 | target | limit | 1.0 (base, ECO) | compact (base, all-layer, metal-only) | low-power (base, all-layer, metal-only) | 1.1 GHz (base, all-layer, metal-only) | deep-table (base, all-layer, metal-only) |
 |---|---|---|---|---|---|---|
-| record runs | | [1], [2] | [3], [4], [5] | [6], [7], [8] | [9], [10], [11] | [15], [16], [17] |
-| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in each | PASS in each |
-| setup WNS, `func`, SS, 5% OCV | ≥ 0 ps at 1.0 GHz (909 ps for 1.1 GHz), 30 ps uncertainty | +61.1, +60.5 ps | +71.0, +70.6, +70.9 ps | +57.0 ps in each | +23.0 ps in each | +25.6 ps in each |
-| hold WNS, FF | ≥ 0 ps, 10 ps uncertainty | +7.4, +7.6 ps | +10.1 ps in each | +7.7, +7.9, +7.8 ps | +7.6, +7.7, +7.8 ps | +9.0 ps in each |
-| loop slack at SS by the layout tool (worst bank) | ≥ 60 ps before the rule select (75 ps for low-power, 1.1 GHz and deep-table), ≥ 0 ps after | +129.4 (6), +131.8 (6) ps | +118.6 (7), +69.3 (2), +90.2 (2) ps | +126.6 (7), +102.4 (1), +88.2 (1) ps | +126.5 (7), +100.5 (0), +21.2 (7) ps | +99.8 (1), +72.9 (6), +68.7 (1) ps |
-| bench rate, header to verdict | ≥ 4 headers per cycle, ≤ 7 cycles | 4.00, 7 in both | 4.00, 7 in each | 4.00, 7 in each | 4.00, 7 in each at 909 ps | 4.00, 7 in each |
-| power at the workload | ≤ 65 mW (low-power, 1.1 GHz), ≤ 81 mW (deep-table) | 103.8 mW in both | 103.9 mW in each | 51.4 mW in each | 53.1 mW in each | 71.0 mW in each |
-| power at the sustained rate, base | | not measured | 109.2 mW [12] | 73.3 mW [13] | 78.0 mW [14] | 93.0 mW [18] |
-| static IR drop at the workload, VDD/VSS | ≤ 3% per rail | 2.05/2.10% in both | 2.24/1.98% in each | 0.93/0.93% in each | 1.06/0.98, 1.06/0.99, 1.06/0.98% | 1.17/1.06% in each |
+| record runs | | [1], [2] | [3], [4], [5] | [6], [7], [8] | [9] | [10], [11] |
+| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in the base; the ECOs not run | PASS in the base and all-layer ECO; the metal-only ECO not run |
+| setup WNS, `func`, SS, 5% OCV | ≥ 0 ps at 1.0 GHz (909 ps for 1.1 GHz), 30 ps uncertainty | +75.7, +75.9 ps | +43.6, +43.5, +43.5 ps | +64.5, +64.3, +64.6 ps | +39.9 ps in the base | +50.1, +49.8 ps |
+| hold WNS, all corners | ≥ 0 ps, 10 ps uncertainty | +2.0, +2.3 ps | +7.9, +7.8, +7.6 ps | +8.1, +8.1, +8.2 ps | +10.4 ps in the base | +8.9, +8.9 ps |
+| loop slack at SS by the layout tool (worst bank) | ≥ 60 ps before the rule select (75 ps for low-power, 1.1 GHz and deep-table), ≥ 0 ps after | +118.7 (6), +116.9 (2) ps | +145.9 (6), +114.4 (2), +50.2 (3) ps | +132.9 (1), +104.7 (4), +41.3 (7) ps | +137.1 (3) ps in the base | +116.4 (5), +71.9 (7) ps |
+| bench rate, header to verdict | ≥ 4 headers per cycle, ≤ 7 cycles | 4.00, 7 in both | 4.00, 7 in each | 4.00, 7 in each | 4.00, 7 in the base at 909 ps | 4.00, 7 in both |
+| power at the workload | ≤ 65 mW (low-power, 1.1 GHz), ≤ 81 mW (deep-table) | 104.6 mW in both | 104.3, 104.4, 104.4 mW | 51.4 mW in each | 52.8 mW in the base | 71.8 mW in both |
+| power at the sustained rate, base | | not measured | 109.7 mW [12] | 73.2 mW [13] | 77.6 mW [14] | 93.7 mW [15] |
+| static IR drop at the workload, VDD/VSS | ≤ 3% per rail | 2.05/2.10% in both | 2.28/2.02% in each | 0.92/0.92% in each | 0.90/0.95% in the base | 1.18/1.11% in both |
 | die area | ≤ 24,351 um2 (1.0, deep-table), ≤ 20,698 um2 (others) | 24,351 um2 | 19,838 um2 | 19,838 um2 | 19,838 um2 | 24,351 um2 |
-| placed cells | ≤ 100,000 (about 50,000 planned) | 70,659, 70,806 | 71,603, 71,742, 71,603 | 71,765, 71,948, 71,765 | 71,987, 72,170, 71,987 | 85,458, 85,600, 85,458 |
-| SLVT share | ≤ 32% of cells | 0.7% in both | 1.1% in each | 1.6% in each | 1.2% in each | 0.7% in each |
-| port register skew, `core_clk`, SS | ≤ 30 ps | 10.3 ps in both | 15.6, 15.7, 15.6 ps | 17.0 ps in each | 16.3, 16.3, 16.2 ps | 15.4, 15.1, 15.3 ps |
-| line and branch coverage | ≥ 90% each | 99.46/97.15%, 99.46/97.20% | 99.46/97.15%, then 99.46/97.20% in the ECOs | as compact | as compact | 99.46/97.15%, then 99.46/97.20% in the ECOs |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in each | the same in each |
-| ECO cells added, resized, moved | ≤ 400 in all, 0 in a metal-only ECO | -, 188/1/0 | -, 192/0/0, 0/0/0 | -, 199/0/0, 0/0/0 | -, 219/0/0, 0/0/0 | -, 195/5/0, 0/0/0 |
-| masks changed by the metal-only ECO | | - | 12 (M2 to M7, V1 to V6) | 12 | 12 | 12 |
+| placed cells | ≤ 100,000 (about 50,000 planned) | 70,907, 71,094 | 71,582, 71,761, 71,582 | 72,844, 73,010, 72,844 | 71,313 in the base | 84,982, 85,155 |
+| SLVT share | ≤ 32% of cells | 1.7% in both | 1.1% in each | 1.6% in each | 2.3% in the base | 1.3% in each |
+| port register skew, `core_clk`, SS | ≤ 30 ps | 13.1, 13.3 ps | 15.3, 15.4, 15.4 ps | 19.2 ps in each | 13.5 ps in the base | 22.0, 21.8 ps |
+| line and branch coverage | ≥ 90% each | 99.46/97.67%, 99.46/97.71% | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67% in the base | 99.46/97.67%, then 99.46/97.71% in the ECOs |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in the base | the same in both |
+| ECO cells added, resized, moved | ≤ 400 in all, 0 in a metal-only ECO | -, 220/0/0 | -, 203/0/0, 0/0/0 | -, 206/0/0, 0/0/0 | not run | -, 217/5/4, not run |
+| masks changed by the metal-only ECO | | - | 12 (M2 to M7, V1 to V6) | 11 (M2 to M6, V1 to V6) | not run | not run |
 
-Record runs, by run record and commit:
+Record runs, by configuration and commit, all in the run record "Ring reset
+and capacity repair" (`runs/ring_reset_repair.rst`):
 
-1. "Sixth whole sign-off run: the closure of the base revision" (`runs/signoff_6.rst`), `a17dc3a`
-2. "First whole sign-off run of the ECO revision" (`runs/eco_signoff_1.rst`), `2b42549`
-3. "Spare cells and the metal-only ECO" (`runs/spare_cells.rst`), compact base with spares, `bcaf76b`
-4. The same record, all-layer ECO, `c0438b4`
-5. The same record, metal-only ECO, `576f87f`
-6. "Low-power revision: macro clock gating" (`runs/lowpower.rst`), base, `86f2ab2`
-7. The same record, all-layer ECO, started at `c72ca92`
-8. The same record, metal-only ECO, started at `c72ca92`
-9. "1.1 GHz speed grade" (`runs/fast.rst`), base, `c7d92f3`
-10. "Speed grade ECO revisions, release 1.4.1" (`runs/fast_eco_signoff.rst`), all-layer ECO, `745f18d`
-11. The same record, metal-only ECO, `745f18d`
-12. Traffic window on the compact base of `bcaf76b`, in `runs/lowpower.rst`
-13. Traffic window on the low-power base of `86f2ab2`, in `runs/lowpower.rst`
-14. Traffic window on the speed grade's base of `c7d92f3`, in `runs/fast.rst`
-15. "Deep-table derivative" (`runs/deep.rst`), base, `56242e8`
-16. The same record, all-layer ECO, `56242e8`
-17. The same record, metal-only ECO, `b493d1d`
-18. Traffic window on the deep-table base of `56242e8`, in `runs/deep.rst`
+1. Base, `b8d5f5e`
+2. ECO, `b8d5f5e`
+3. Compact base, `9577891`
+4. Compact all-layer ECO, `19478a7`
+5. Compact metal-only ECO, `c3a7cf6`
+6. Low-power base, `dca4e4d`
+7. Low-power all-layer ECO, `100c401`
+8. Low-power metal-only ECO, `3c13c48`
+9. 1.1 GHz base, `f661962`
+10. Deep-table base, `551c8f3`
+11. Deep-table all-layer ECO, `5119e3b`
+12. Traffic window on the compact base of `9577891` (`make compact-power-window`)
+13. Traffic window on the low-power base of `dca4e4d` (`make lowpower-power-window`)
+14. Traffic window on the 1.1 GHz base of `f661962` (`make fast-power-window`)
+15. Traffic window on the deep-table base of `551c8f3` (`make deep-power-window`)
+
+The figures of releases 1.0 to 1.5 are in their release notes and run
+records.
 
 Every slack through a register-file macro rests on the kit's typical-only view
 of the macro and is an estimate. Power and drop are estimates too, because they
@@ -71,33 +76,48 @@ add the specification's 2 mW to each macro's Liberty power.
 
 ## Closed and open
 
-The fourteen configurations of releases 1.0 to 1.5 are signed off. Each record
-run above ended in SIGNOFF PASS with the project's own checks passing, and each
-configuration's release run passed from a clean clone. Every ECO netlist is
-proved equal to its changed RTL by the equivalence tool, and every layout ECO
-leaves macros, pins, power grid and clock tree unchanged. In the deep-table
-derivative, a mutant that survived the first record run got a better pair
-test, and a slew fault of the first metal-only record run got quadrant
-buffers; both are in `runs/deep.rst`, and the figures above are of the runs
-after them.
+Release 1.6 mends the ring reset and the capacity compare in the RTL of every
+configuration, and the three tests of the locked bench that show the faults
+fail on the old RTL and pass on the new one in every configuration but the
+speed grade's ECOs (below). Eleven of the fourteen configurations are signed
+off on the mended RTL: the base and ECO, the three compact and the three
+low-power revisions, the 1.1 GHz base, and the deep-table base and all-layer
+ECO. Each of these record runs ended in SIGNOFF PASS with the project's own
+checks passing, every ECO and derivative netlist is proved equal to its RTL by
+the equivalence tool, and every layout ECO leaves macros, pins, power grid and
+clock tree unchanged.
 
 Open items:
 
+- The speed grade's all-layer and metal-only ECOs are not signed off on the
+  mended RTL. Their locked bench fails `+test=rule_select_all` at 909 ps: the
+  design loses one snoop-filter record after the test's core reset, as the
+  specification allows, and the scoreboard allows no such loss. The run
+  stands in `signoff/pending` for both, and release 1.5's figures of the two
+  revisions no longer describe a layout that `make` builds.
+- The deep-table metal-only ECO is laid out on the mended RTL with the
+  fallback forms, an inverter of the rule select at each bank and buffers on
+  far spare loads. On that layout the sign-off's electrical and slack checks
+  pass when run alone, the equivalence tool gives EQUIVALENT, and macros,
+  grid and cells are frozen with 12 masks changed, but its record run was
+  stopped when the machine ran out of memory and has not been repeated.
+- No release run from a fresh clone has been made for release 1.6.
+- The base's worst hold end keeps +2.0 ps (ECO +2.3 ps) at `scan_in[13]`,
+  below the 6 ps that the flow repairs to on estimates.
 - The deep-table derivative's bench has not been run in four states, and its
   table-conflict rate at the sustained workload is estimated, not measured:
   the generator opens flows only on free slots, so the workload raises none.
-- `signoff/pending` holds one row, `floorplan-fast`. In the speed grade, bank
-  5's table registers sit 1.6 um inside the macro's pin edge, and the
-  floorplan check waives this with its reason in
-  `scripts/fast_floorplan_waivers.csv`.
-- The planned size of about 50,000 placed cells is not reached, and the plan's
-  size is corrected to the synthesized figure (61,485 cells).
+- `signoff/pending` holds `floorplan-base`: on the base laid out in release
+  1.6, bank 1's table registers sit 2.0 um inside the macro's pin edge, and
+  the floorplan check waives this with its reason in
+  `scripts/base_floorplan_waivers.csv`. The speed grade's waiver of release
+  1.4 is gone, because its fault is.
+- The planned size of about 50,000 placed cells is not reached. The
+  synthesized base has 60,798 cells.
 - The logic ECO pairs nets without regard to timing, so a patch can move a
   loop pin onto a late net. Only the targets check's loop bound of 0 guards it.
-- The metal-only ECO changes 12 masks (M2 to M7, V1 to V6). Keeping the
-  changed nets' wire in the low-power revision cut the changed upper-layer wire
-  by about 90%, but new branches of nets whose wire runs above M4 still reach
-  M5 to M7.
+- The metal-only ECOs change 11 or 12 masks (M2 to M6 or M7, V1 to V6). New
+  branches of nets whose wire runs above M4 still reach M5 and up.
 - The bench's known gaps are listed in the verification plan, "Not covered".
 
 Some checks cannot judge everything. The kit's technology LEF has no antenna
