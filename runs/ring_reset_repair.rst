@@ -29,9 +29,10 @@ The bench is the locked one with the three new tests: ``+test=ring_reset``
 puts a write to ``SNOOP_CAPACITY`` in the slot that the reset's first edge
 samples, ``+test=snoop`` ends with one set granted four times per cycle for
 16,400 cycles at a capacity of 65,535, and the ECO bench sweeps twelve
-BISnps across a ring reset. Each line is the sign-off's bench check
-(``signoff run ... --only design,bench``). The unmended RTL is that of
-``4d08651`` with the new bench.
+BISnps across a ring reset. Each entry is the sign-off's bench check: on the
+unmended RTL (``4d08651`` with the new bench) by ``signoff run ... --only
+design,bench``, on the mended RTL by the record runs below, and for the
+speed grade's ECO by ``--only design,bench``.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +53,8 @@ BISnps across a ring reset. Each line is the sign-off's bench check
      - FAIL 13 of 16 (``snoop``, ``ring_reset``, ``rule_select_all``)
      - FAIL 15 of 16 (``rule_select_all``, see below)
 
-The failing lines on the unmended RTL (base and ECO; the other
-configurations give the same lines)::
+The failing lines on the unmended RTL, base and ECO (the other
+configurations fail the same runs)::
 
     fail run/test=snoop: BENCH FAIL scoreboard: cycle 31740: snoop-filter record
       that the model does not expect: kind 6 source 8 rule 0 ts 0000 address
