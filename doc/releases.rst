@@ -27,13 +27,13 @@ mark lifetime, the stop at 65,535, the coarse time's phase, the counters and
 refused requests, and names the chip's feed points by the integration notes'
 table.
 
-Every configuration was laid out again from the mended RTL. Eleven of the
+Every configuration was laid out again from the mended RTL. Twelve of the
 fourteen were signed off by their record runs, each SIGNOFF PASS with the own
 checks passing: the base and ECO on ``b8d5f5e``, the compact base, all-layer
 and metal-only ECOs on ``9577891``, ``19478a7`` and ``c3a7cf6``, the low-power
 ones on ``dca4e4d``, ``100c401`` and ``3c13c48``, the 1.1 GHz base on
-``f661962``, and the deep-table base and all-layer ECO on ``551c8f3`` and
-``5119e3b``.
+``f661962``, and the deep-table base, all-layer and metal-only ECOs on
+``551c8f3``, ``5119e3b`` and ``744a8f9``.
 The first runs found faults in the flow and the checks, mended before the
 record runs: crossing entries for the reset into the ring station and the
 rule select, a pin buffer on ``scan_en`` in every outline, CKINV cells in the
@@ -43,13 +43,10 @@ bank in the deep-table and 1.1 GHz metal-only ECOs. Bank 1's table registers
 on the new base are waived in the floorplan check (``floorplan-base``), and
 the speed grade's waiver of release 1.4 is gone with its fault.
 
-The deep-table metal-only ECO's record run was stopped when the machine ran
-out of memory. On its layout the electrical and slack checks pass when run
-alone and the equivalence proof gives EQUIVALENT, but it is not signed off in
-this release. The speed grade's all-layer and metal-only ECOs are not signed
-off either. Their locked bench fails ``+test=rule_select_all`` at 909 ps,
-because the design loses a snoop-filter record after the test's core reset,
-as the specification allows, and the scoreboard allows no loss. The run
+The speed grade's all-layer and metal-only ECOs are not signed off. Their
+locked bench fails ``+test=rule_select_all`` at 909 ps, because the design
+loses a snoop-filter record after the test's core reset, as the
+specification allows, and the scoreboard allows no loss. The run
 stands in ``signoff/pending`` for both. No release run from a fresh clone has
 been made for release 1.6.
 

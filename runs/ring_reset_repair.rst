@@ -151,7 +151,10 @@ at a time. Every run below ended in SIGNOFF PASS with the project's own
 checks passing, and every ECO and derivative netlist was proved EQUIVALENT
 to its RTL. The "before" figures are release 1.5's record runs. The loop is
 the worst bank by the layout tool, before the rule select for a base and
-after it for an ECO.
+after it for an ECO. The deep-table metal-only ECO's first record run, at
+``7f67c03``, was killed by the out-of-memory killer after its macros check,
+while a CI run and a partial check shared the machine; it was run again
+alone on the same layout at ``744a8f9``.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +231,19 @@ after it for an ECO.
      - +9.0, +8.9 ps
      - +72.9 (6), +71.9 (7) ps
      - 71.0, 71.8 mW
+   * - deep-table metal-only ECO
+     - ``744a8f9``
+     - +25.6, +50.1 ps
+     - +9.0, +9.1 ps
+     - +68.7 (1), +78.5 (6) ps
+     - 71.0, 71.8 mW
 
 The ECO cells, added, resized and moved, are 220/0/0 (ECO), 203/0/0
 (compact), 206/0/0 (low-power) and 217/5/4 (deep-table); each metal-only ECO
 adds, resizes and moves none. The low-power metal-only ECO changes 11 masks
 (M2 to M6, V1 to V6) and keeps 289.9 ps as its worst slew, the compact one
-12 masks (M2 to M7, V1 to V6) and 309.0 ps. Over the traffic
+12 masks (M2 to M7, V1 to V6) and 309.0 ps, and the deep-table one 12 masks
+(M2 to M7, V1 to V6) and 313.4 ps, at a scan enable pin. Over the traffic
 window the bases draw 109.7 mW (compact), 73.2 mW (low-power), 77.6 mW
 (1.1 GHz) and 93.7 mW (deep-table), by ``make compact-power-window`` and its
 like on the same layouts.
@@ -249,14 +259,6 @@ Excerpt of the base's run::
 
 Not run or not met
 ------------------
-
-- The deep-table metal-only ECO's record run (``make signoff-deep-metal-eco``
-  at ``7f67c03``) was killed by the machine's out-of-memory killer after its
-  macros check, while a CI run and a partial check shared the machine. On its
-  layout ``--only electrical,slack`` passed, the equivalence proof gave
-  EQUIVALENT, macros and grid are frozen, 12 masks differ (M2 to M7, V1 to
-  V6), and the layout tool gives its loop +78.5 ps (bank 6). It is not signed
-  off until the record run is repeated.
 
 - The speed grade's all-layer and metal-only ECOs were not signed off on the
   mended RTL. Their bench fails ``rule_select_all`` as described above, and

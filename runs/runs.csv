@@ -69,3 +69,4 @@ release runs of the three speed-grade configurations,2026-12-24,626056c,all thre
 "deep-table base, release 1.6, signed off",2026-12-25,551c8f3,signed off (deep-table base),50.1,0,8.9,0,0,13027,84982,ring_reset_repair.rst
 "deep-table all-layer ECO, release 1.6, signed off",2026-12-25,5119e3b,signed off (deep-table all-layer ECO),49.8,0,8.9,0,0,13041,85155,ring_reset_repair.rst
 "deep-table metal-only ECO, release 1.6, record run",2026-12-25,7f67c03,sign-off stopped (out of memory),,,,,,,84982,ring_reset_repair.rst
+"deep-table metal-only ECO, release 1.6, signed off",2026-12-25,744a8f9,signed off (deep-table metal-only ECO),50.1,0,9.1,0,0,13027,84982,ring_reset_repair.rst

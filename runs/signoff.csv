@@ -112,19 +112,19 @@ bi_flow_checker_deep_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_deep_metal_eco,bench_traffic_end_ns,3254
 bi_flow_checker_deep_metal_eco,bench_traffic_start_ns,254
 bi_flow_checker_deep_metal_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_deep_metal_eco,cell_area_um2,13030.3
+bi_flow_checker_deep_metal_eco,cell_area_um2,13027.3
 bi_flow_checker_deep_metal_eco,core_area_um2,23667.9
 bi_flow_checker_deep_metal_eco,die_area_um2,24351
-bi_flow_checker_deep_metal_eco,excepted_endpoints,33376
+bi_flow_checker_deep_metal_eco,excepted_endpoints,33462
 bi_flow_checker_deep_metal_eco,exceptions,11
-bi_flow_checker_deep_metal_eco,hold_slack_ns,0.00898
+bi_flow_checker_deep_metal_eco,hold_slack_ns,0.009075
 bi_flow_checker_deep_metal_eco,max_delays_ns,11
 bi_flow_checker_deep_metal_eco,period_ns,1
-bi_flow_checker_deep_metal_eco,power_mw,71.0262
-bi_flow_checker_deep_metal_eco,setup_slack_ns,0.025624
-bi_flow_checker_deep_metal_eco,synth_cells,70678
+bi_flow_checker_deep_metal_eco,power_mw,71.7681
+bi_flow_checker_deep_metal_eco,setup_slack_ns,0.050095
+bi_flow_checker_deep_metal_eco,synth_cells,71180
 bi_flow_checker_deep_metal_eco,timed_endpoints,83717
-bi_flow_checker_deep_metal_eco,wire_length_um,621178
+bi_flow_checker_deep_metal_eco,wire_length_um,640881
 bi_flow_checker_eco,bench_cycles,7063
 bi_flow_checker_eco,bench_headers_per_cycle,4
 bi_flow_checker_eco,bench_traffic_end_ns,3254
