@@ -46,8 +46,10 @@ the speed grade's waiver of release 1.4 is gone with its fault.
 The speed grade's all-layer and metal-only ECOs are not signed off. Their
 locked bench fails ``+test=rule_select_all`` at 909 ps, because the design
 loses a snoop-filter record after the test's core reset, as the
-specification allows, and the scoreboard allows no loss. The run
-stands in ``signoff/pending`` for both. No release run from a fresh clone has
+specification allows, and the scoreboard allows no loss. The coverage,
+mutant and gate-level runs include that run and fail with it. These stand
+in ``signoff/pending`` for both; every other check of their record runs
+(``744a8f9`` and ``002fb34``) passed. No release run from a fresh clone has
 been made for release 1.6.
 
 Release 1.5: deep-table derivative

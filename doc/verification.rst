@@ -540,5 +540,6 @@ states. Runs that fail stand in ``signoff/pending`` with their reason. At
 there: after the core reset of ``rule_select_reset`` the seeded background
 traffic brings four unknown-history invalidations in two cycles, two to each
 table, and the design loses one as the specification allows, while the
-scoreboard allows no record lost by the snoop filter. At 1.0 GHz the same run
-loses a record the same way with seeds 12 and 15.
+scoreboard allows no record lost by the snoop filter. The coverage, mutant
+and gate-level runs of those revisions include the run and fail with it. At
+1.0 GHz the same run loses a record the same way with seeds 12 and 15.

@@ -148,8 +148,9 @@ Record runs
 
 Each record run is ``make signoff... SIGNOFF_FLAGS=--record THREADS=8``, one
 at a time. Every run below ended in SIGNOFF PASS with the project's own
-checks passing, and every ECO and derivative netlist was proved EQUIVALENT
-to its RTL. The "before" figures are release 1.5's record runs. The loop is
+checks passing, except the speed grade's two ECOs (see "Not run or not
+met"), and every ECO and derivative netlist was proved EQUIVALENT to its
+RTL. The "before" figures are release 1.5's record runs. The loop is
 the worst bank by the layout tool, before the rule select for a base and
 after it for an ECO. The deep-table metal-only ECO's first record run, at
 ``7f67c03``, was killed by the out-of-memory killer after its macros check,
@@ -219,6 +220,18 @@ alone on the same layout at ``744a8f9``.
      - +7.6, +10.4 ps
      - +126.5 (7), +137.1 (3) ps
      - 53.1, 52.8 mW
+   * - 1.1 GHz all-layer ECO (not signed off, below)
+     - ``744a8f9``
+     - +23.0, +41.6 ps
+     - +7.7, +10.4 ps
+     - +100.5 (0), +94.9 (1) ps
+     - 53.1, 52.8 mW
+   * - 1.1 GHz metal-only ECO (not signed off, below)
+     - ``002fb34``
+     - +23.0, +40.0 ps
+     - +7.8, +10.4 ps
+     - +21.2 (7), +121.0 (2) ps
+     - 53.1, 52.8 mW
    * - deep-table base
      - ``551c8f3``
      - +25.6, +50.1 ps
@@ -260,11 +273,32 @@ Excerpt of the base's run::
 Not run or not met
 ------------------
 
-- The speed grade's all-layer and metal-only ECOs were not signed off on the
+- The speed grade's all-layer and metal-only ECOs are not signed off on the
   mended RTL. Their bench fails ``rule_select_all`` as described above, and
-  their record runs were left for later. Their layouts were built: the
-  metal-only ECO maps its patch with the fallback forms and closes its loop
-  at +121.0 ps by the layout tool (trial above).
+  the coverage, mutant and gate-level runs, which include that run, fail
+  with it (for the gate-level runs, on the synthesized and the routed
+  netlist from every starting state). Every other check passed in their
+  record runs (rows above), and so did the equivalence proof (EQUIVALENT),
+  the frozen macros and grid, the mask check (12 masks, M2 to M7 and V1 to
+  V6, for the metal-only ECO) and the project's own checks. The all-layer
+  ECO adds 165 cells and resizes and moves none; the metal-only ECO adds,
+  resizes and moves none. The all-layer ECO's run ended::
+
+    SIGNOFF FAIL bi_flow_checker_fast_eco (not signed off): 25 passed;
+      failed: coverage, mutants, gatesim; open: bench; ...
+
+  Those three checks were then listed in ``signoff/pending`` with the bench
+  run, and the metal-only ECO's run ended::
+
+    SIGNOFF OPEN bi_flow_checker_fast_metal_eco (not signed off): 25 passed;
+      open: bench, coverage, mutants, gatesim; ...
+    OPEN  bench        15 of 16 items passed
+      fail run/test=rule_select_all: BENCH FAIL scoreboard: cycle 10091:
+      records were lost where the test allows none: kind 10 source 8 ...
+      detail 000000000001, after: [9067] sweep to 0 by a ring reset: ring
+      edge at cycle 8761
+
+  The bench is locked, so the project cannot change it.
 - The base's worst hold end is +2.0 ps (ECO +2.3 ps), at ``scan_in[13]`` into
   the first flop of chain 13, below the 6 ps that the flow repairs to on
   estimates. It meets the specification's 0 ps.

@@ -70,3 +70,5 @@ release runs of the three speed-grade configurations,2026-12-24,626056c,all thre
 "deep-table all-layer ECO, release 1.6, signed off",2026-12-25,5119e3b,signed off (deep-table all-layer ECO),49.8,0,8.9,0,0,13041,85155,ring_reset_repair.rst
 "deep-table metal-only ECO, release 1.6, record run",2026-12-25,7f67c03,sign-off stopped (out of memory),,,,,,,84982,ring_reset_repair.rst
 "deep-table metal-only ECO, release 1.6, signed off",2026-12-25,744a8f9,signed off (deep-table metal-only ECO),50.1,0,9.1,0,0,13027,84982,ring_reset_repair.rst
+"1.1 GHz all-layer ECO, release 1.6, record run",2026-12-25,744a8f9,SIGNOFF FAIL (bench run; coverage, mutants and gate-level runs with it),41.6,0,10.4,0,0,10937,71442,ring_reset_repair.rst
+"1.1 GHz metal-only ECO, release 1.6, record run",2026-12-25,002fb34,SIGNOFF OPEN (bench run; coverage, mutants and gate-level runs with it),40.0,0,10.4,0,0,10926,71313,ring_reset_repair.rst

@@ -166,37 +166,37 @@ bi_flow_checker_fast_eco,bench_headers_per_cycle,4
 bi_flow_checker_fast_eco,bench_traffic_end_ns,2984
 bi_flow_checker_fast_eco,bench_traffic_start_ns,254
 bi_flow_checker_fast_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_fast_eco,cell_area_um2,11056.7
+bi_flow_checker_fast_eco,cell_area_um2,10937
 bi_flow_checker_fast_eco,core_area_um2,19222
 bi_flow_checker_fast_eco,die_area_um2,19837.7
-bi_flow_checker_fast_eco,excepted_endpoints,28966
+bi_flow_checker_fast_eco,excepted_endpoints,29052
 bi_flow_checker_fast_eco,exceptions,11
-bi_flow_checker_fast_eco,hold_slack_ns,0.007669
+bi_flow_checker_fast_eco,hold_slack_ns,0.010377
 bi_flow_checker_fast_eco,max_delays_ns,10.909
 bi_flow_checker_fast_eco,period_ns,0.909
-bi_flow_checker_fast_eco,power_mw,53.1337
-bi_flow_checker_fast_eco,setup_slack_ns,0.023016
-bi_flow_checker_fast_eco,synth_cells,60638
+bi_flow_checker_fast_eco,power_mw,52.8225
+bi_flow_checker_fast_eco,setup_slack_ns,0.041609
+bi_flow_checker_fast_eco,synth_cells,60828
 bi_flow_checker_fast_eco,timed_endpoints,71742
-bi_flow_checker_fast_eco,wire_length_um,467536
+bi_flow_checker_fast_eco,wire_length_um,478352
 bi_flow_checker_fast_metal_eco,bench_cycles,7444
 bi_flow_checker_fast_metal_eco,bench_headers_per_cycle,4
 bi_flow_checker_fast_metal_eco,bench_traffic_end_ns,2984
 bi_flow_checker_fast_metal_eco,bench_traffic_start_ns,254
 bi_flow_checker_fast_metal_eco,bench_verdict_latency_cycles,7
-bi_flow_checker_fast_metal_eco,cell_area_um2,11042.4
+bi_flow_checker_fast_metal_eco,cell_area_um2,10925.8
 bi_flow_checker_fast_metal_eco,core_area_um2,19222
 bi_flow_checker_fast_metal_eco,die_area_um2,19837.7
-bi_flow_checker_fast_metal_eco,excepted_endpoints,28960
+bi_flow_checker_fast_metal_eco,excepted_endpoints,29046
 bi_flow_checker_fast_metal_eco,exceptions,11
-bi_flow_checker_fast_metal_eco,hold_slack_ns,0.007752
+bi_flow_checker_fast_metal_eco,hold_slack_ns,0.010377
 bi_flow_checker_fast_metal_eco,max_delays_ns,10.909
 bi_flow_checker_fast_metal_eco,period_ns,0.909
-bi_flow_checker_fast_metal_eco,power_mw,53.1339
-bi_flow_checker_fast_metal_eco,setup_slack_ns,0.023007
-bi_flow_checker_fast_metal_eco,synth_cells,60638
+bi_flow_checker_fast_metal_eco,power_mw,52.8212
+bi_flow_checker_fast_metal_eco,setup_slack_ns,0.039992
+bi_flow_checker_fast_metal_eco,synth_cells,60828
 bi_flow_checker_fast_metal_eco,timed_endpoints,71733
-bi_flow_checker_fast_metal_eco,wire_length_um,469806
+bi_flow_checker_fast_metal_eco,wire_length_um,479808
 bi_flow_checker_lowpower,bench_cycles,7063
 bi_flow_checker_lowpower,bench_headers_per_cycle,4
 bi_flow_checker_lowpower,bench_traffic_end_ns,3254

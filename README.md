@@ -30,23 +30,23 @@ that does not apply.
 
 | target | limit | 1.0 (base, ECO) | compact (base, all-layer, metal-only) | low-power (base, all-layer, metal-only) | 1.1 GHz (base, all-layer, metal-only) | deep-table (base, all-layer, metal-only) |
 |---|---|---|---|---|---|---|
-| record runs | | [1], [2] | [3], [4], [5] | [6], [7], [8] | [9] | [10], [11], [12] |
-| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in the base; the ECOs not run | PASS in each |
-| setup WNS, `func`, SS, 5% OCV | ≥ 0 ps at 1.0 GHz (909 ps for 1.1 GHz), 30 ps uncertainty | +75.7, +75.9 ps | +43.6, +43.5, +43.5 ps | +64.5, +64.3, +64.6 ps | +39.9 ps in the base | +50.1, +49.8, +50.1 ps |
-| hold WNS, all corners | ≥ 0 ps, 10 ps uncertainty | +2.0, +2.3 ps | +7.9, +7.8, +7.6 ps | +8.1, +8.1, +8.2 ps | +10.4 ps in the base | +8.9, +8.9, +9.1 ps |
-| loop slack at SS by the layout tool (worst bank) | ≥ 60 ps before the rule select (75 ps for low-power, 1.1 GHz and deep-table), ≥ 0 ps after | +118.7 (6), +116.9 (2) ps | +145.9 (6), +114.4 (2), +50.2 (3) ps | +132.9 (1), +104.7 (4), +41.3 (7) ps | +137.1 (3) ps in the base | +116.4 (5), +71.9 (7), +78.5 (6) ps |
-| bench rate, header to verdict | ≥ 4 headers per cycle, ≤ 7 cycles | 4.00, 7 in both | 4.00, 7 in each | 4.00, 7 in each | 4.00, 7 in the base at 909 ps | 4.00, 7 in each |
-| power at the workload | ≤ 65 mW (low-power, 1.1 GHz), ≤ 81 mW (deep-table) | 104.6 mW in both | 104.3, 104.4, 104.4 mW | 51.4 mW in each | 52.8 mW in the base | 71.8 mW in each |
-| power at the sustained rate, base | | not measured | 109.7 mW [13] | 73.2 mW [14] | 77.6 mW [15] | 93.7 mW [16] |
-| static IR drop at the workload, VDD/VSS | ≤ 3% per rail | 2.05/2.10% in both | 2.28/2.02% in each | 0.92/0.92% in each | 0.90/0.95% in the base | 1.18/1.11% in each |
+| record runs | | [1], [2] | [3], [4], [5] | [6], [7], [8] | [9], [10], [11] | [12], [13], [14] |
+| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in the base; OPEN in the ECOs (below) | PASS in each |
+| setup WNS, `func`, SS, 5% OCV | ≥ 0 ps at 1.0 GHz (909 ps for 1.1 GHz), 30 ps uncertainty | +75.7, +75.9 ps | +43.6, +43.5, +43.5 ps | +64.5, +64.3, +64.6 ps | +39.9, +41.6, +40.0 ps | +50.1, +49.8, +50.1 ps |
+| hold WNS, all corners | ≥ 0 ps, 10 ps uncertainty | +2.0, +2.3 ps | +7.9, +7.8, +7.6 ps | +8.1, +8.1, +8.2 ps | +10.4 ps in each | +8.9, +8.9, +9.1 ps |
+| loop slack at SS by the layout tool (worst bank) | ≥ 60 ps before the rule select (75 ps for low-power, 1.1 GHz and deep-table), ≥ 0 ps after | +118.7 (6), +116.9 (2) ps | +145.9 (6), +114.4 (2), +50.2 (3) ps | +132.9 (1), +104.7 (4), +41.3 (7) ps | +137.1 (3), +94.9 (1), +121.0 (2) ps | +116.4 (5), +71.9 (7), +78.5 (6) ps |
+| bench rate, header to verdict | ≥ 4 headers per cycle, ≤ 7 cycles | 4.00, 7 in both | 4.00, 7 in each | 4.00, 7 in each | 4.00, 7 in each at 909 ps | 4.00, 7 in each |
+| power at the workload | ≤ 65 mW (low-power, 1.1 GHz), ≤ 81 mW (deep-table) | 104.6 mW in both | 104.3, 104.4, 104.4 mW | 51.4 mW in each | 52.8 mW in each | 71.8 mW in each |
+| power at the sustained rate, base | | not measured | 109.7 mW [15] | 73.2 mW [16] | 77.6 mW [17] | 93.7 mW [18] |
+| static IR drop at the workload, VDD/VSS | ≤ 3% per rail | 2.05/2.10% in both | 2.28/2.02% in each | 0.92/0.92% in each | 0.90/0.95% in each | 1.18/1.11% in each |
 | die area | ≤ 24,351 um2 (1.0, deep-table), ≤ 20,698 um2 (others) | 24,351 um2 | 19,838 um2 | 19,838 um2 | 19,838 um2 | 24,351 um2 |
-| placed cells | ≤ 100,000 (about 50,000 planned) | 70,907, 71,094 | 71,582, 71,761, 71,582 | 72,844, 73,010, 72,844 | 71,313 in the base | 84,982, 85,155, 84,982 |
-| SLVT share | ≤ 32% of cells | 1.7% in both | 1.1% in each | 1.6% in each | 2.3% in the base | 1.3% in each |
-| port register skew, `core_clk`, SS | ≤ 30 ps | 13.1, 13.3 ps | 15.3, 15.4, 15.4 ps | 19.2 ps in each | 13.5 ps in the base | 22.0, 21.8, 22.0 ps |
-| line and branch coverage | ≥ 90% each | 99.46/97.67%, 99.46/97.71% | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67% in the base | 99.46/97.67%, then 99.46/97.71% in the ECOs |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in the base | the same in each |
-| ECO cells added, resized, moved | ≤ 400 in all, 0 in a metal-only ECO | -, 220/0/0 | -, 203/0/0, 0/0/0 | -, 206/0/0, 0/0/0 | not run | -, 217/5/4, 0/0/0 |
-| masks changed by the metal-only ECO | | - | 12 (M2 to M7, V1 to V6) | 11 (M2 to M6, V1 to V6) | not run | 12 (M2 to M7, V1 to V6) |
+| placed cells | ≤ 100,000 (about 50,000 planned) | 70,907, 71,094 | 71,582, 71,761, 71,582 | 72,844, 73,010, 72,844 | 71,313, 71,442, 71,313 | 84,982, 85,155, 84,982 |
+| SLVT share | ≤ 32% of cells | 1.7% in both | 1.1% in each | 1.6% in each | 2.3% in each | 1.3% in each |
+| port register skew, `core_clk`, SS | ≤ 30 ps | 13.1, 13.3 ps | 15.3, 15.4, 15.4 ps | 19.2 ps in each | 13.5, 13.4, 13.4 ps | 22.0, 21.8, 22.0 ps |
+| line and branch coverage | ≥ 90% each | 99.46/97.67%, 99.46/97.71% | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67% in the base; not measured in the ECOs (below) | 99.46/97.67%, then 99.46/97.71% in the ECOs |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in the base; not judged in the ECOs (below) | the same in each |
+| ECO cells added, resized, moved | ≤ 400 in all, 0 in a metal-only ECO | -, 220/0/0 | -, 203/0/0, 0/0/0 | -, 206/0/0, 0/0/0 | -, 165/0/0, 0/0/0 | -, 217/5/4, 0/0/0 |
+| masks changed by the metal-only ECO | | - | 12 (M2 to M7, V1 to V6) | 11 (M2 to M6, V1 to V6) | 12 (M2 to M7, V1 to V6) | 12 (M2 to M7, V1 to V6) |
 
 Record runs, by configuration and commit, all in the run record "Ring reset
 and capacity repair" (`runs/ring_reset_repair.rst`):
@@ -60,13 +60,17 @@ and capacity repair" (`runs/ring_reset_repair.rst`):
 7. Low-power all-layer ECO, `100c401`
 8. Low-power metal-only ECO, `3c13c48`
 9. 1.1 GHz base, `f661962`
-10. Deep-table base, `551c8f3`
-11. Deep-table all-layer ECO, `5119e3b`
-12. Deep-table metal-only ECO, `744a8f9`
-13. Traffic window on the compact base of `9577891` (`make compact-power-window`)
-14. Traffic window on the low-power base of `dca4e4d` (`make lowpower-power-window`)
-15. Traffic window on the 1.1 GHz base of `f661962` (`make fast-power-window`)
-16. Traffic window on the deep-table base of `551c8f3` (`make deep-power-window`)
+10. 1.1 GHz all-layer ECO, `744a8f9`: SIGNOFF FAIL, before the coverage,
+    mutant and gate-level runs that follow the bench run below were listed in
+    `signoff/pending`
+11. 1.1 GHz metal-only ECO, `002fb34` with those rows listed: SIGNOFF OPEN
+12. Deep-table base, `551c8f3`
+13. Deep-table all-layer ECO, `5119e3b`
+14. Deep-table metal-only ECO, `744a8f9`
+15. Traffic window on the compact base of `9577891` (`make compact-power-window`)
+16. Traffic window on the low-power base of `dca4e4d` (`make lowpower-power-window`)
+17. Traffic window on the 1.1 GHz base of `f661962` (`make fast-power-window`)
+18. Traffic window on the deep-table base of `551c8f3` (`make deep-power-window`)
 
 The figures of releases 1.0 to 1.5 are in their release notes and run
 records.
@@ -82,9 +86,10 @@ configuration, and the three tests of the locked bench that show the faults
 fail on the old RTL and pass on the new one in every configuration but the
 speed grade's ECOs (below). Twelve of the fourteen configurations are signed
 off on the mended RTL: the base and ECO, the three compact, the three
-low-power and the three deep-table revisions, and the 1.1 GHz base. Each of these record runs ended in SIGNOFF PASS with the project's own
-checks passing, every ECO and derivative netlist is proved equal to its RTL by
-the equivalence tool, and every layout ECO leaves macros, pins, power grid and
+low-power and the three deep-table revisions, and the 1.1 GHz base. Each of
+these record runs ended in SIGNOFF PASS with the project's own checks
+passing, every ECO and derivative netlist is proved equal to its RTL by the
+equivalence tool, and every layout ECO leaves macros, pins, power grid and
 clock tree unchanged.
 
 Open items:
@@ -92,9 +97,11 @@ Open items:
 - The speed grade's all-layer and metal-only ECOs are not signed off on the
   mended RTL. Their locked bench fails `+test=rule_select_all` at 909 ps: the
   design loses one snoop-filter record after the test's core reset, as the
-  specification allows, and the scoreboard allows no such loss. The run
-  stands in `signoff/pending` for both, and release 1.5's figures of the two
-  revisions no longer describe a layout that `make` builds.
+  specification allows, and the scoreboard allows no such loss. The coverage,
+  mutant and gate-level runs include that run and fail with it. These runs
+  stand in `signoff/pending` for both revisions, and every other check of
+  their record runs passed, with the equivalence proof and the project's own
+  checks.
 - No release run from a fresh clone has been made for release 1.6.
 - The base's worst hold end keeps +2.0 ps (ECO +2.3 ps) at `scan_in[13]`,
   below the 6 ps that the flow repairs to on estimates.
