@@ -49,8 +49,14 @@ loses a snoop-filter record after the test's core reset, as the
 specification allows, and the scoreboard allows no loss. The coverage,
 mutant and gate-level runs include that run and fail with it. These stand
 in ``signoff/pending`` for both; every other check of their record runs
-(``744a8f9`` and ``002fb34``) passed. No release run from a fresh clone has
-been made for release 1.6.
+(``744a8f9`` and ``002fb34``) passed.
+
+A fresh clone of ``002fb34`` rebuilt all fourteen layouts byte for byte.
+Eight release runs from it ended in SIGNOFF PASS with the own checks
+passing: the base, the ECO, the compact, low-power, 1.1 GHz and deep-table
+bases, and the compact and low-power all-layer ECOs (``runs/release_1.6.rst``).
+The release runs of the three metal-only ECOs and of the deep-table
+all-layer ECO were not made.
 
 Release 1.5: deep-table derivative
 ----------------------------------

@@ -302,7 +302,5 @@ Not run or not met
 - The base's worst hold end is +2.0 ps (ECO +2.3 ps), at ``scan_in[13]`` into
   the first flop of chain 13, below the 6 ps that the flow repairs to on
   estimates. It meets the specification's 0 ps.
-- The release runs from a fresh clone were not made for release 1.6.
-- The hand-off views were rebuilt for the base and ECO revisions only. The
-  arc from ``ring_rst_n`` to ``ring_out_valid`` was read in the base's slow
-  Liberty view.
+- The release runs and the hand-off views of release 1.6 are in the record
+  "Release 1.6" (``runs/release_1.6.rst``).

@@ -102,7 +102,12 @@ Open items:
   stand in `signoff/pending` for both revisions, and every other check of
   their record runs passed, with the equivalence proof and the project's own
   checks.
-- No release run from a fresh clone has been made for release 1.6.
+- Release runs from one fresh clone (`runs/release_1.6.rst`), which rebuilt
+  all fourteen layouts byte for byte, passed for the base, the ECO, the
+  compact, low-power, 1.1 GHz and deep-table bases, and the compact and
+  low-power all-layer ECOs. Those of the three metal-only ECOs and the
+  deep-table all-layer ECO were not made, and the speed grade's ECOs cannot
+  pass one while their rows in `signoff/pending` stand.
 - The base's worst hold end keeps +2.0 ps (ECO +2.3 ps) at `scan_in[13]`,
   below the 6 ps that the flow repairs to on estimates.
 - The deep-table derivative's bench has not been run in four states, and its
