@@ -16,7 +16,7 @@ diff -ruN base/tb/bfc_bench_pkg.sv src/tb/bfc_bench_pkg.sv
 diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
 --- base/tb/bfc_reference_model.sv
 +++ src/tb/bfc_reference_model.sv
-@@ -100,6 +100,12 @@
+@@ -103,6 +103,12 @@
      // transfer may land. A decision that differs between them is ambiguous.
      control_t candidates[$];
  
@@ -29,7 +29,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
      // ingress registers
      logic [3:0] s1_valid;
      logic [3:0][79:0] s1_header;
-@@ -136,6 +142,9 @@
+@@ -150,6 +156,9 @@
  
      function new();
        errors = 0;
@@ -39,7 +39,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
        core_reset(0);
        reset_end = 0;
      endfunction
-@@ -275,8 +284,22 @@
+@@ -290,8 +299,22 @@
        return result;
      endfunction
  
@@ -62,7 +62,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
        if (in_reset || cycle < reset_end) begin
          s1_valid = '0;
          return;
-@@ -469,6 +492,8 @@
+@@ -484,6 +507,8 @@
              rule = RULE_DATA_WITHOUT_READ;
            else
              entry.reads--;
@@ -71,7 +71,7 @@ diff -ruN base/tb/bfc_reference_model.sv src/tb/bfc_reference_model.sv
          end
          CLASS_WRITE_DONE: begin
            if (entry.writes == 0)
-@@ -486,14 +511,20 @@
+@@ -501,14 +526,20 @@
            end else begin
              entry.snoop_open = 1;
              entry.snoop_type = int'(opcode[1:0]);
@@ -610,7 +610,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
    logic [15:0] station_capacity = RESET_SNOOP_CAPACITY;
    logic [7:0] station_lifetime = RESET_UNTRACKED_LIFETIME;
    longint settings_deadline = 0;
-@@ -411,6 +412,7 @@
+@@ -413,6 +414,7 @@
        ring_reset_end = ring_reset_release + RELEASE_CYCLES;
        ring_reset_request = 0;
        station_rule_enable = RESET_RULE_ENABLE;
@@ -618,7 +618,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
        station_capacity = RESET_SNOOP_CAPACITY;
        station_lifetime = RESET_UNTRACKED_LIFETIME;
        outstanding = 0;
-@@ -612,9 +614,12 @@
+@@ -614,9 +616,12 @@
      if (address <= REGISTER_STATUS) begin
        case (address)
          REGISTER_RULE_ENABLE: begin
@@ -633,7 +633,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
          end
          REGISTER_SNOOP_CAPACITY: begin
            if (write)
-@@ -661,6 +666,36 @@
+@@ -663,6 +668,36 @@
      expect_own(slot, valid, data, answer_of(slot.data, COMMAND_ERROR, value), 1);
    endtask
  
@@ -670,7 +670,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
    // requests from the tests
    function automatic int ring_post(logic [47:0] packet, bit during_reset = 0);
      slot_t slot;
-@@ -739,7 +774,7 @@
+@@ -741,7 +776,7 @@
  
    task automatic program_settings(logic [7:0] rule_enable, logic [15:0] capacity, logic [7:0] lifetime);
      if (rule_enable != station_rule_enable)
@@ -679,7 +679,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
      if (capacity != station_capacity)
        ring_write(REGISTER_SNOOP_CAPACITY, {16'd0, capacity});
      if (lifetime != station_lifetime)
-@@ -1010,6 +1045,7 @@
+@@ -1013,6 +1048,7 @@
    //--------------------------------------------------------------------------
  
    `include "bfc_tests.svh"
@@ -687,7 +687,7 @@ diff -ruN base/tb/bi_flow_checker_tb.sv src/tb/bi_flow_checker_tb.sv
  
    initial begin
      int station;
-@@ -1047,6 +1083,16 @@
+@@ -1050,6 +1086,16 @@
        "ring_reset": test_ring_reset();
        "backpressure": test_backpressure();
        "random": test_random();

@@ -31,6 +31,9 @@ package bfc_reference_model_pkg;
     int count_options[$];
     int peak_options[$];
 
+    // a snoop-filter record that a merge with the set's update just before may take away
+    bit optional;
+
     function new(logic [127:0] record, longint pins_cycle, longint raised_edge);
       this.record = record;
       this.pins_cycle = pins_cycle;
@@ -122,6 +125,17 @@ package bfc_reference_model_pkg;
     bit drops_possible;
     bfc_expected snoop_expected[$];
 
+    // The merge buffer may hold a change until the next change to its word
+    // arrives, so an update of a set that comes a cycle or two after the set's
+    // last one may be merged with it. Its records are then optional where the
+    // last update raised the same kind, and both take the figures of the two
+    // merged.
+    localparam int MERGE_CYCLES = 2;
+    longint last_update[512];
+    int last_start[512];
+    int last_deltas[512][$];
+    bfc_expected last_records[512][$];
+
     // counters
     longint checked[8];
     longint violations[8];
@@ -190,6 +204,7 @@ package bfc_reference_model_pkg;
         set_count[set] = 0;
         set_peak[set] = 0;
         set_dirty[set] = 0;
+        last_update[set] = -1000;
       end
       s1_valid = '0;
       s1_header = '0;
@@ -584,16 +599,8 @@ package bfc_reference_model_pkg;
     // rather than going below it. The peak is the highest count after a change.
     // Counts stop at 65,535: the update's count and peak go no higher, and the
     // capacity is compared with that peak.
-    function void update_set(int set, int deltas[$], longint cycle);
-      int walk;
-      int peak;
-      bit emptied;
-      bit over;
-      logic [3:0] kinds[$];
-      bfc_expected expected;
-      logic [127:0] record;
-
-      walk = set_count[set];
+    function void apply_changes(int start, int deltas[$], output int walk, output int peak, output bit emptied);
+      walk = start;
       peak = 0;
       emptied = 0;
       foreach (deltas[i]) begin
@@ -608,6 +615,24 @@ package bfc_reference_model_pkg;
         walk = COUNT_LIMIT;
       if (peak > COUNT_LIMIT)
         peak = COUNT_LIMIT;
+    endfunction
+
+    function void update_set(int set, int deltas[$], longint cycle);
+      int walk;
+      int peak;
+      bit emptied;
+      bit over;
+      bit mergeable;
+      int merged[$];
+      int merged_walk;
+      int merged_peak;
+      bit merged_emptied;
+      logic [3:0] kinds[$];
+      bfc_expected expected;
+      bfc_expected raised[$];
+      logic [127:0] record;
+
+      apply_changes(set_count[set], deltas, walk, peak, emptied);
 
       over = above_capacity(peak);
       if (over)
@@ -620,14 +645,38 @@ package bfc_reference_model_pkg;
       if (over && emptied)
         ambiguous($sformatf("set %0d passes the capacity and empties in one update, which gives two records for one slot", set));
 
+      mergeable = last_update[set] >= cycle - MERGE_CYCLES && last_update[set] < cycle;
+      if (mergeable) begin
+        merged = last_deltas[set];
+        foreach (deltas[i])
+          merged.push_back(deltas[i]);
+        apply_changes(last_start[set], merged, merged_walk, merged_peak, merged_emptied);
+        foreach (last_records[set][i]) begin
+          add_option(last_records[set][i].count_options, merged_walk);
+          add_option(last_records[set][i].peak_options, merged_peak);
+        end
+      end
+
       foreach (kinds[i]) begin
         record = make_record(kinds[i], SOURCE_SNOOP_FILTER, 4'd0, 16'd0, 46'(set), 3'd0, 4'd0, 47'd0);
         expected = new(record, -1, cycle);
         expected.count_options.push_back(walk);
         expected.peak_options.push_back(peak);
+        if (mergeable) begin
+          add_option(expected.peak_options, merged_peak);
+          foreach (last_records[set][j])
+            if (record_kind(last_records[set][j].record) == kinds[i])
+              expected.optional = 1;
+        end
         snoop_expected.push_back(expected);
         log.push_back(expected);
+        raised.push_back(expected);
       end
+
+      last_update[set] = cycle;
+      last_start[set] = set_count[set];
+      last_deltas[set] = deltas;
+      last_records[set] = raised;
 
       set_count[set] = walk;
       if (peak > set_peak[set])

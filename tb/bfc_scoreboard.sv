@@ -20,6 +20,20 @@ package bfc_scoreboard_pkg;
     longint by_kind[16];
     longint first_overflow;
 
+    // Flows that a core reset leaves running find their slots marked and raise
+    // a record at every header, and their invalidations find sets of unknown
+    // history, faster at times than the event port takes records. Records
+    // lost at the banks' buffers are accepted until this cycle.
+    longint loss_window_end;
+
+    // The snoop-filter model reports the records that it loses at its one-record
+    // slots, and those that its buffer loses, by records-lost records of source
+    // 8. Only the second kind is in the records-lost counter. Lost records are
+    // matched with predicted ones that have not come once these are old enough.
+    localparam int SNOOP_SETTLE_CYCLES = 100;
+    longint snoop_lost;
+    int snoop_lost_open;
+
     // sources of the records taken, in port order, while a test asks for them
     bit keep_sources;
     int sources[$];
@@ -35,6 +49,7 @@ package bfc_scoreboard_pkg;
       losses_allowed = 0;
       snoop_drops_allowed = 0;
       keep_sources = 0;
+      loss_window_end = -1;
       core_reset();
     endfunction
 
@@ -49,6 +64,8 @@ package bfc_scoreboard_pkg;
       taken = 0;
       lost = 0;
       snoop_drops = 0;
+      snoop_lost = 0;
+      snoop_lost_open = 0;
       foreach (by_kind[i])
         by_kind[i] = 0;
       first_overflow = -1;
@@ -76,10 +93,18 @@ package bfc_scoreboard_pkg;
 
       if (kind == KIND_LOST) begin
         count = int'(record[15:0]);
-        if (!losses_allowed)
-          fail($sformatf("cycle %0d: records were lost where the test allows none: %s", cycle, record_text(record)));
         if (record[119:16] != '0 || count == 0)
           fail($sformatf("cycle %0d: malformed records-lost record %s", cycle, record_text(record)));
+        if (source == SOURCE_SNOOP_FILTER) begin
+          if (model.snoop_expected.size() < snoop_lost_open + count)
+            fail($sformatf("cycle %0d: %0d snoop-filter records lost, but only %0d predicted ones have not come: %s",
+                           cycle, snoop_lost_open + count, model.snoop_expected.size(), record_text(record)));
+          snoop_lost += count;
+          snoop_lost_open += count;
+          return;
+        end
+        if (!losses_allowed && cycle > loss_window_end)
+          fail($sformatf("cycle %0d: records were lost where the test allows none: %s", cycle, record_text(record)));
         if (source > 4'd7) begin
           fail($sformatf("cycle %0d: records-lost record for source %0d, which the tests keep quiet", cycle, source));
           return;
@@ -142,12 +167,33 @@ package bfc_scoreboard_pkg;
       fail($sformatf("cycle %0d: record from unknown source %0d: %s", cycle, source, record_text(record)));
     endfunction
 
+    // Snoop-filter records still expected once they are old enough have been
+    // lost or merged away. That stands when the losses reported cover those
+    // that no merge can explain and none beyond them.
+    function void settle_snoop_records();
+      int optional;
+      if (model.snoop_expected.size() == 0)
+        return;
+      optional = 0;
+      foreach (model.snoop_expected[i]) begin
+        if (model.snoop_expected[i].raised_edge > model.s1_cycle - SNOOP_SETTLE_CYCLES)
+          return;
+        if (model.snoop_expected[i].optional)
+          optional++;
+      end
+      if (model.snoop_expected.size() - optional <= snoop_lost_open && snoop_lost_open <= model.snoop_expected.size()) begin
+        model.snoop_expected.delete();
+        snoop_lost_open = 0;
+      end
+    endfunction
+
     // every predicted record delivered
     function bit settled();
       for (int bank = 0; bank < 8; bank++)
         if (model.bank_expected[bank].size() > 0)
           return 0;
-      return model.snoop_expected.size() == 0;
+      settle_snoop_records();
+      return model.snoop_expected.size() == 0 && snoop_lost_open == 0;
     endfunction
 
     function void report_missing();
@@ -168,12 +214,15 @@ package bfc_scoreboard_pkg;
           errors++;
         shown++;
       end
+      if (snoop_lost_open > 0)
+        fail($sformatf("%0d snoop-filter records reported lost that the model cannot match", snoop_lost_open));
     endfunction
 
     function void forget_missing();
       for (int bank = 0; bank < 8; bank++)
         model.bank_expected[bank].delete();
       model.snoop_expected.delete();
+      snoop_lost_open = 0;
     endfunction
 
     function int latency_of(logic [45:0] address);

@@ -235,6 +235,8 @@ module bi_flow_checker_tb;
       model.core_reset(core_cycle);
       scoreboard.core_reset();
       traffic.core_reset(12);
+      if (!traffic.idle())
+        scoreboard.loss_window_end = core_reset_release + 1000;
       if (outstanding && ring_cycle - outstanding_ring_cycle <= 1)
         outstanding_error = 1;
       else if (outstanding)
@@ -973,8 +975,9 @@ module bi_flow_checker_tb;
     ring_read(8'h81, drops);
     ring_read(8'h82, value);
     ring_read(8'h83, value);
-    if (longint'(value) != scoreboard.lost)
-      bench_fail($sformatf("records lost reads %0d, the port saw %0d", value, scoreboard.lost));
+    if (longint'(value) < scoreboard.lost || longint'(value) > scoreboard.lost + scoreboard.snoop_lost)
+      bench_fail($sformatf("records lost reads %0d, the port saw %0d from the banks and %0d from the snoop-filter model",
+                           value, scoreboard.lost, scoreboard.snoop_lost));
     if (longint'(drops) != scoreboard.snoop_drops)
       bench_fail($sformatf("snoop-filter drops read %0d, the overflow records report %0d", drops, scoreboard.snoop_drops));
     if (longint'(merged) + longint'(drops) != model.changes)
