@@ -60,12 +60,16 @@ record, timestamp, address and entry detail included, three edges after the
 issue. The
 snoop filter takes each cycle's changes to one set as one update, in lane order,
 and predicts capacity, empty-set and unknown-history records with the count and
-peak. The model keeps every counter of the register map.
+peak. Changes to one word are merged while they wait, so an update of a set
+that comes one or two cycles after the set's last update may be merged with
+it. The later update's records are then optional where the earlier update
+raised the same kind, and the records of both also accept the count and peak
+of the two updates merged. The model keeps every counter of the register map.
 
 Some outcomes depend on timing that the specification leaves open, such as
 when a settings transfer lands. The model carries every setting that may be in
 use. It also takes the coarse time as a range of 16 cycles on either side of
-each step, although the specification now gives the step exactly. When a decision differs between
+each step, although the specification gives the step exactly. When a decision differs between
 them it reports the run as failed, so a test that depends on such timing shows
 up as a fault of the test.
 
@@ -95,8 +99,22 @@ sent while a ring reset is asserted, from the first one.
 Every run ends by reading all 44 counters over the ring, which must equal the
 model exactly. A counter read under traffic must lie between the model's value
 16 cycles before the request was taken and its value when the answer arrived.
-Records lost and snoop-filter changes dropped are compared with the records-lost
-and snoop-filter overflow records seen at the port.
+Snoop-filter changes dropped are compared with the snoop-filter overflow
+records seen at the port.
+
+A records-lost record from a bank fails the run, except in the tests that
+slow the port (``backpressure`` and ``random``) and after a core reset that
+leaves generated flows running. Those flows meet marked slots and sets of unknown history, and raise records faster
+at times than the port takes them, so a bank's losses are accepted until
+1,000 cycles after the release of such a reset. A lost record is matched with
+the bank's next expected record. A records-lost record of source 8 reports
+snoop-filter records lost at a table's one-record slot or in the snoop
+filter's own buffer, and is accepted while at least as many predicted
+snoop-filter records have not come. Once every snoop-filter record still
+expected is 100 cycles old, the losses reported must cover them, less those
+that a merge may explain, and no more. Only the buffer's losses enter the
+records-lost counter, so the counter must read at least the bank losses seen
+at the port and at most those plus the losses reported by source 8.
 
 A run passes when its last line is ``BENCH PASS``. Every mismatch prints
 ``BENCH FAIL`` with the core cycle. A watchdog ends a run after 200 us of
@@ -265,8 +283,6 @@ Readings of the specification
 
 The bench takes these readings where the interface specification is silent:
 
-- Changes to one set in consecutive cycles may or may not be merged, so tests
-  that make them accept either count.
 - A core-domain request within 40 core cycles after a core reset ends may be
   answered with error or with its value.
 - A core-domain request is answered within 12 ring cycles when empty slots
@@ -524,22 +540,23 @@ assertion fired at its first edge.
 
 The bench does not cover scan and test mode, queue depths other than the
 design's default, the wrap of the coarse time at 256, the stop of counts at
-65,535 other than for one set granted past it, a merged update that gains and
-loses lines at the stop, or records lost by the snoop filter itself (kind 10
-from source 8).
+65,535 other than for one set granted past it, or a merged update that gains
+and loses lines at the stop.
 It checks which changes the snoop filter drops only against the counters, not
-one by one. The clock gates are checked only through the values of the
-registers behind them: a gate left open where its group does not load changes
+one by one. Records lost by the snoop filter (kind 10 from source 8) are
+checked only in number, once the records still expected are 100 cycles old:
+the bench does not tell which record was lost, and tells a slot's loss from
+the buffer's only through the bounds of the records-lost counter. No test
+sets out to make such a loss; the background traffic after a core reset
+makes them. For 1,000 cycles after a core reset that leaves generated flows
+running, a bank's lost records are accepted without a check that its buffer
+was full. The model accepts an update of a set one or two cycles after the
+set's last one both merged with it and apart, so the bench does not check
+which of them the design merges. The clock gates are checked only through
+the values of the registers behind them: a gate left open where its group does not load changes
 power but no output, so no run can see it. At a core reset the scoreboard
 forgets the records that it still expects, so a record owed before the reset
 and never sent is not reported missing. The rule-select reset test waits for
 every expected record before it resets the core, but ``core_reset`` and
 ``backpressure`` do not. The ECO revision's bench has not been run in four
-states. Runs that fail stand in ``signoff/pending`` with their reason. At
-909 ps, ``+test=rule_select_all`` of the speed grade's ECO revisions fails
-there: after the core reset of ``rule_select_reset`` the seeded background
-traffic brings four unknown-history invalidations in two cycles, two to each
-table, and the design loses one as the specification allows, while the
-scoreboard allows no record lost by the snoop filter. The coverage, mutant
-and gate-level runs of those revisions include the run and fail with it. At
-1.0 GHz the same run loses a record the same way with seeds 12 and 15.
+states.
