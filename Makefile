@@ -569,24 +569,27 @@ bench-four-state:
 model:
 	MODEL_THREADS=$(THREADS) bash model/run.sh build/model
 
-# Everything CI runs, in three lanes side by side. The RTL lane: the base's function checks, the
-# random-start run and the ECO's function checks, then the low-power RTL's bench at 1.0 and 1.1 GHz,
-# whose only change is the register files' clock gates (mutants and coverage of the shared RTL come
-# from the base and ECO runs), and the ECO copies with both patches, linted; then the deep-table
-# derivative's bench with the pick coverage of its runs, and its ECO copy's bench. The layout lanes:
+# Everything CI runs, in four lanes side by side. The RTL lane: the base's function checks, the
+# random-start run and the ECO's function checks, then the low-power RTL's bench with its ECO copy
+# linted. The derivatives' RTL lane: the low-power RTL's bench at 1.1 GHz, whose only change from the
+# base is the register files' clock gates (mutants and coverage of the shared RTL come from the base
+# and ECO runs), with its ECO copy linted, then the deep-table derivative's bench with the pick
+# coverage of its runs, its ECO copy linted, and its ECO copy's bench. The layout lanes:
 # the flow through placement with its checks for the base, and for the speed grade, whose settings are
 # the compact derivative's with the low-power revision's, which act only at the tree, and its own; that
 # covers the compact and low-power flows up to placement as well, at 909 ps. The derivative's flow
 # through placement, with its own floorplan, runs in a lane of its own.
-.PHONY: ci-rtl ci-layout ci-layout-deep
+.PHONY: ci-rtl ci-rtl-derivatives ci-layout ci-layout-deep
 ci:
-	$(MAKE) --no-print-directory --output-sync=recurse -j 3 ci-rtl ci-layout ci-layout-deep
+	$(MAKE) --no-print-directory --output-sync=recurse -j 4 ci-rtl ci-rtl-derivatives ci-layout ci-layout-deep
 
 ci-rtl:
 	$(MAKE) test
 	$(MAKE) bench-random-start
 	$(MAKE) eco-test
 	$(LOWPOWER_MAKE) test-bench eco-lint
+
+ci-rtl-derivatives:
 	$(FAST_MAKE) test-bench eco-lint
 	$(DEEP_MAKE) test-bench eco-lint
 	$(MAKE) deep-pick-coverage

@@ -136,14 +136,15 @@ them.
 ## Using the repository
 
 CI runs `.ci/run` on a clean checkout, and it calls `make ci`, the test
-command. That runs two lanes side by side. The RTL lane runs lint, the
+command. That runs four lanes side by side. The RTL lane runs lint, the
 sign-off command's function checks on the base and ECO revisions, a bench run
-from random register values, and the low-power and speed-grade benches, with
-their ECO source copies linted. The layout lane runs the flow through placement
-with the equivalence proof, the early sign-off run and the floorplan check, for
-release 1.0's outline and for the speed grade, and a third lane does the same
-for the deep-table derivative. The RTL lane also runs the derivative's bench,
-its pick coverage and its ECO copy's bench.
+from random register values, and the low-power bench with its ECO source copy
+linted. A second RTL lane runs the speed-grade bench and the deep-table
+derivative's bench with their ECO source copies linted, the derivative's pick
+coverage and its ECO copy's bench. The layout lane runs the flow through
+placement with the equivalence proof, the early sign-off run and the
+floorplan check, for release 1.0's outline and for the speed grade, and a
+fourth lane does the same for the deep-table derivative.
 
 | configuration | build folders | whole sign-off | single stages |
 |---|---|---|---|
