@@ -27,13 +27,14 @@ mark lifetime, the stop at 65,535, the coarse time's phase, the counters and
 refused requests, and names the chip's feed points by the integration notes'
 table.
 
-Every configuration was laid out again from the mended RTL. Twelve of the
+Every configuration was laid out again from the mended RTL, and all
 fourteen were signed off by their record runs, each SIGNOFF PASS with the own
 checks passing: the base and ECO on ``b8d5f5e``, the compact base, all-layer
 and metal-only ECOs on ``9577891``, ``19478a7`` and ``c3a7cf6``, the low-power
 ones on ``dca4e4d``, ``100c401`` and ``3c13c48``, the 1.1 GHz base on
-``f661962``, and the deep-table base, all-layer and metal-only ECOs on
-``551c8f3``, ``5119e3b`` and ``744a8f9``.
+``f661962`` and its all-layer and metal-only ECOs on ``2d83fde``, and the
+deep-table base, all-layer and metal-only ECOs on ``551c8f3``, ``5119e3b``
+and ``744a8f9``.
 The first runs found faults in the flow and the checks, mended before the
 record runs: crossing entries for the reset into the ring station and the
 rule select, a pin buffer on ``scan_en`` in every outline, CKINV cells in the
@@ -43,20 +44,23 @@ bank in the deep-table and 1.1 GHz metal-only ECOs. Bank 1's table registers
 on the new base are waived in the floorplan check (``floorplan-base``), and
 the speed grade's waiver of release 1.4 is gone with its fault.
 
-The speed grade's all-layer and metal-only ECOs are not signed off. Their
-locked bench fails ``+test=rule_select_all`` at 909 ps, because the design
-loses a snoop-filter record after the test's core reset, as the
-specification allows, and the scoreboard allows no loss. The coverage,
-mutant and gate-level runs include that run and fail with it. These stand
-in ``signoff/pending`` for both; every other check of their record runs
-(``744a8f9`` and ``002fb34``) passed.
+The locked bench of the release accepts the records that the specification
+lets the design lose or merge: a bank's losses while generated flows run on
+after a core reset, the snoop filter's losses (kind 10
+from source 8), and an update of a set merged with the set's update of one or
+two cycles before. On it the speed grade's ECOs were signed off, and the
+function checks of every configuration pass (record "Speed grade's ECOs on
+the mended bench", ``runs/fast_eco_bench.rst``). The speed grade's ECOs reach
+99.82% of lines and 98.47% of branches, since at 909 ps their rule-select
+run loses a snoop-filter record.
 
 A fresh clone of ``002fb34`` rebuilt all fourteen layouts byte for byte.
 Eight release runs from it ended in SIGNOFF PASS with the own checks
 passing: the base, the ECO, the compact, low-power, 1.1 GHz and deep-table
 bases, and the compact and low-power all-layer ECOs (``runs/release_1.6.rst``).
-The release runs of the three metal-only ECOs and of the deep-table
-all-layer ECO were not made.
+They were made on the bench before its last change. The release runs of the
+four metal-only ECOs and of the deep-table and 1.1 GHz all-layer ECOs were
+not made.
 
 Release 1.5: deep-table derivative
 ----------------------------------

@@ -298,7 +298,9 @@ Not run or not met
       detail 000000000001, after: [9067] sweep to 0 by a ring reset: ring
       edge at cycle 8761
 
-  The bench is locked, so the project cannot change it.
+  The bench is locked, so the project cannot change it. The mended locked
+  bench and the two revisions' sign-off on it are in the run record "Speed
+  grade's ECOs on the mended bench" (``runs/fast_eco_bench.rst``).
 - The base's worst hold end is +2.0 ps (ECO +2.3 ps), at ``scan_in[13]`` into
   the first flop of chain 13, below the 6 ps that the flow repairs to on
   estimates. It meets the specification's 0 ps.

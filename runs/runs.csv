@@ -73,3 +73,5 @@ release runs of the three speed-grade configurations,2026-12-24,626056c,all thre
 "1.1 GHz all-layer ECO, release 1.6, record run",2026-12-25,744a8f9,SIGNOFF FAIL (bench run; coverage, mutants and gate-level runs with it),41.6,0,10.4,0,0,10937,71442,ring_reset_repair.rst
 "1.1 GHz metal-only ECO, release 1.6, record run",2026-12-25,002fb34,SIGNOFF OPEN (bench run; coverage, mutants and gate-level runs with it),40.0,0,10.4,0,0,10926,71313,ring_reset_repair.rst
 "release runs of release 1.6 from a fresh clone",2026-12-25,002fb34,"eight SIGNOFF PASS with --release (base, ECO, four derivative bases, compact and low-power all-layer ECOs)",,,,,,,,release_1.6.rst
+"1.1 GHz all-layer ECO, release 1.6, on the mended bench, signed off",2026-12-25,2d83fde,signed off (1.1 GHz all-layer ECO),41.6,0,10.4,0,0,10937,71442,fast_eco_bench.rst
+"1.1 GHz metal-only ECO, release 1.6, on the mended bench, signed off",2026-12-25,2d83fde,signed off (1.1 GHz metal-only ECO),40.0,0,10.4,0,0,10926,71313,fast_eco_bench.rst

@@ -22,7 +22,8 @@ The current release is 1.6. It mends three faults that every configuration
 shares: a ring reset now acts at once at the ring port and at the rule
 select, and a capacity of 65,535 no longer raises capacity records at a
 count of 65,535. Every configuration was laid out again from the mended RTL
-(run record "Ring reset and capacity repair", `runs/ring_reset_repair.rst`).
+(run record "Ring reset and capacity repair", `runs/ring_reset_repair.rst`),
+and all fourteen are signed off on it.
 The release history is in [doc/releases.rst](doc/releases.rst).
 Each column gives the figures of a family's configurations in the order of its
 heading, from the record runs keyed in the first row. A dash marks a target
@@ -31,7 +32,7 @@ that does not apply.
 | target | limit | 1.0 (base, ECO) | compact (base, all-layer, metal-only) | low-power (base, all-layer, metal-only) | 1.1 GHz (base, all-layer, metal-only) | deep-table (base, all-layer, metal-only) |
 |---|---|---|---|---|---|---|
 | record runs | | [1], [2] | [3], [4], [5] | [6], [7], [8] | [9], [10], [11] | [12], [13], [14] |
-| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in the base; OPEN in the ECOs (below) | PASS in each |
+| sign-off | SIGNOFF PASS | PASS in both | PASS in each | PASS in each | PASS in each | PASS in each |
 | setup WNS, `func`, SS, 5% OCV | ≥ 0 ps at 1.0 GHz (909 ps for 1.1 GHz), 30 ps uncertainty | +75.7, +75.9 ps | +43.6, +43.5, +43.5 ps | +64.5, +64.3, +64.6 ps | +39.9, +41.6, +40.0 ps | +50.1, +49.8, +50.1 ps |
 | hold WNS, all corners | ≥ 0 ps, 10 ps uncertainty | +2.0, +2.3 ps | +7.9, +7.8, +7.6 ps | +8.1, +8.1, +8.2 ps | +10.4 ps in each | +8.9, +8.9, +9.1 ps |
 | loop slack at SS by the layout tool (worst bank) | ≥ 60 ps before the rule select (75 ps for low-power, 1.1 GHz and deep-table), ≥ 0 ps after | +118.7 (6), +116.9 (2) ps | +145.9 (6), +114.4 (2), +50.2 (3) ps | +132.9 (1), +104.7 (4), +41.3 (7) ps | +137.1 (3), +94.9 (1), +121.0 (2) ps | +116.4 (5), +71.9 (7), +78.5 (6) ps |
@@ -43,13 +44,15 @@ that does not apply.
 | placed cells | ≤ 100,000 (about 50,000 planned) | 70,907, 71,094 | 71,582, 71,761, 71,582 | 72,844, 73,010, 72,844 | 71,313, 71,442, 71,313 | 84,982, 85,155, 84,982 |
 | SLVT share | ≤ 32% of cells | 1.7% in both | 1.1% in each | 1.6% in each | 2.3% in each | 1.3% in each |
 | port register skew, `core_clk`, SS | ≤ 30 ps | 13.1, 13.3 ps | 15.3, 15.4, 15.4 ps | 19.2 ps in each | 13.5, 13.4, 13.4 ps | 22.0, 21.8, 22.0 ps |
-| line and branch coverage | ≥ 90% each | 99.46/97.67%, 99.46/97.71% | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67% in the base; not measured in the ECOs (below) | 99.46/97.67%, then 99.46/97.71% in the ECOs |
-| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in the base; not judged in the ECOs (below) | the same in each |
+| line and branch coverage | ≥ 90% each | 99.46/97.67%, 99.46/97.71% | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs | 99.46/97.67%, then 99.82/98.47% in the ECOs | 99.46/97.67%, then 99.46/97.71% in the ECOs |
+| mutants caught, all and control | ≥ 85%, ≥ 70% | 30 of 30, 20 of 20 in both | the same in each | the same in each | the same in each | the same in each |
 | ECO cells added, resized, moved | ≤ 400 in all, 0 in a metal-only ECO | -, 220/0/0 | -, 203/0/0, 0/0/0 | -, 206/0/0, 0/0/0 | -, 165/0/0, 0/0/0 | -, 217/5/4, 0/0/0 |
 | masks changed by the metal-only ECO | | - | 12 (M2 to M7, V1 to V6) | 11 (M2 to M6, V1 to V6) | 12 (M2 to M7, V1 to V6) | 12 (M2 to M7, V1 to V6) |
 
-Record runs, by configuration and commit, all in the run record "Ring reset
-and capacity repair" (`runs/ring_reset_repair.rst`):
+Record runs, by configuration and commit, in the run record "Ring reset and
+capacity repair" (`runs/ring_reset_repair.rst`), except runs 10 and 11, which
+are in the run record "Speed grade's ECOs on the mended bench"
+(`runs/fast_eco_bench.rst`):
 
 1. Base, `b8d5f5e`
 2. ECO, `b8d5f5e`
@@ -60,10 +63,8 @@ and capacity repair" (`runs/ring_reset_repair.rst`):
 7. Low-power all-layer ECO, `100c401`
 8. Low-power metal-only ECO, `3c13c48`
 9. 1.1 GHz base, `f661962`
-10. 1.1 GHz all-layer ECO, `744a8f9`: SIGNOFF FAIL, before the coverage,
-    mutant and gate-level runs that follow the bench run below were listed in
-    `signoff/pending`
-11. 1.1 GHz metal-only ECO, `002fb34` with those rows listed: SIGNOFF OPEN
+10. 1.1 GHz all-layer ECO, `2d83fde`
+11. 1.1 GHz metal-only ECO, `2d83fde`
 12. Deep-table base, `551c8f3`
 13. Deep-table all-layer ECO, `5119e3b`
 14. Deep-table metal-only ECO, `744a8f9`
@@ -83,31 +84,25 @@ add the specification's 2 mW to each macro's Liberty power.
 
 Release 1.6 mends the ring reset and the capacity compare in the RTL of every
 configuration, and the three tests of the locked bench that show the faults
-fail on the old RTL and pass on the new one in every configuration but the
-speed grade's ECOs (below). Twelve of the fourteen configurations are signed
-off on the mended RTL: the base and ECO, the three compact, the three
-low-power and the three deep-table revisions, and the 1.1 GHz base. Each of
-these record runs ended in SIGNOFF PASS with the project's own checks
-passing, every ECO and derivative netlist is proved equal to its RTL by the
-equivalence tool, and every layout ECO leaves macros, pins, power grid and
-clock tree unchanged.
+fail on the old RTL and pass on the new one in every configuration. All
+fourteen configurations are signed off on the mended RTL: the base and ECO,
+and the three revisions (base, all-layer and metal-only ECO) of the compact,
+low-power, 1.1 GHz and deep-table families. Each of these record runs ended
+in SIGNOFF PASS with the project's own checks passing, every ECO and
+derivative netlist is proved equal to its RTL by the equivalence tool, and
+every layout ECO leaves macros, pins, power grid and clock tree unchanged.
+The function checks (lock, design, bench, coverage, mutants and gate-level
+runs) of every configuration pass on the current locked bench (run record
+"Speed grade's ECOs on the mended bench").
 
 Open items:
 
-- The speed grade's all-layer and metal-only ECOs are not signed off on the
-  mended RTL. Their locked bench fails `+test=rule_select_all` at 909 ps: the
-  design loses one snoop-filter record after the test's core reset, as the
-  specification allows, and the scoreboard allows no such loss. The coverage,
-  mutant and gate-level runs include that run and fail with it. These runs
-  stand in `signoff/pending` for both revisions, and every other check of
-  their record runs passed, with the equivalence proof and the project's own
-  checks.
 - Release runs from one fresh clone (`runs/release_1.6.rst`), which rebuilt
   all fourteen layouts byte for byte, passed for the base, the ECO, the
   compact, low-power, 1.1 GHz and deep-table bases, and the compact and
-  low-power all-layer ECOs. Those of the three metal-only ECOs and the
-  deep-table all-layer ECO were not made, and the speed grade's ECOs cannot
-  pass one while their rows in `signoff/pending` stand.
+  low-power all-layer ECOs, on the locked bench before its last change.
+  Those of the four metal-only ECOs and of the deep-table and 1.1 GHz
+  all-layer ECOs were not made.
 - The base's worst hold end keeps +2.0 ps (ECO +2.3 ps) at `scan_in[13]`,
   below the 6 ps that the flow repairs to on estimates.
 - The deep-table derivative's bench has not been run in four states, and its
